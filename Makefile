@@ -6,7 +6,18 @@ THREADS := 8
 export YOSYS_MAX_THREADS := $(THREADS)
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SETTINGS := flow/settings.tcl flow/common.tcl design.json
+TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
+# Give each stage the settings files of its own and the earlier stages, so that a later setting rebuilds nothing upstream
+# Synthesis takes the top and the file list from design.json on its command line, so that a change to the bench alone rebuilds nothing.
+STAGE_SETTINGS = flow/settings.tcl flow/common.tcl $(foreach name,platform synthesis $(1),flow/settings/$(name).tcl)
+SETTINGS_SYNTH := $(call STAGE_SETTINGS,)
+SETTINGS_FLOORPLAN := $(call STAGE_SETTINGS,floorplan)
+SETTINGS_PDN := $(call STAGE_SETTINGS,floorplan pdn)
+SETTINGS_PLACE := $(call STAGE_SETTINGS,floorplan pdn placement)
+SETTINGS_SCAN := $(call STAGE_SETTINGS,floorplan pdn placement scan)
+SETTINGS_CTS := $(call STAGE_SETTINGS,floorplan pdn placement scan cts)
+SETTINGS_ROUTE := $(call STAGE_SETTINGS,floorplan pdn placement scan cts route)
+SETTINGS := $(call STAGE_SETTINGS,floorplan pdn placement scan cts route finish)
 SDC := $(wildcard constraints/*.sdc)
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
@@ -23,63 +34,63 @@ rtl:
 # Synthesize at the lane count in the RTL
 synth:
 	@mkdir -p $(BUILD)
-	flow/stage.sh $(BUILD)/synth $(BUILD)/synth/synth.v $(RTL) $(SETTINGS) flow/synth.tcl -- \
-	  env STAGE_DIR=$(BUILD)/synth yosys -c flow/synth.tcl
+	flow/stage.sh $(BUILD)/synth $(BUILD)/synth/synth.v $(RTL) $(SETTINGS_SYNTH) flow/synth.tcl -- \
+	  env STAGE_DIR=$(BUILD)/synth TOP=$(TOP) yosys -c flow/synth.tcl
 
 # Synthesize at eight lanes for the size record
 synth-lanes8:
-	flow/stage.sh $(BUILD)/lanes8/synth $(BUILD)/lanes8/synth/synth.v $(RTL) $(SETTINGS) flow/synth.tcl -- \
-	  env STAGE_DIR=$(BUILD)/lanes8/synth LANES=8 yosys -c flow/synth.tcl
+	flow/stage.sh $(BUILD)/lanes8/synth $(BUILD)/lanes8/synth/synth.v $(RTL) $(SETTINGS_SYNTH) flow/synth.tcl -- \
+	  env STAGE_DIR=$(BUILD)/lanes8/synth TOP=$(TOP) LANES=8 yosys -c flow/synth.tcl
 
 floorplan: synth
-	flow/stage.sh $(BUILD)/floorplan $(BUILD)/floorplan/floorplan.odb $(BUILD)/synth/synth.v $(SETTINGS) constraints/pin_order.tcl flow/floorplan.tcl -- \
+	flow/stage.sh $(BUILD)/floorplan $(BUILD)/floorplan/floorplan.odb $(BUILD)/synth/synth.v $(SETTINGS_FLOORPLAN) constraints/pin_order.tcl flow/floorplan.tcl -- \
 	  env STAGE_DIR=$(BUILD)/floorplan INPUT=$(BUILD)/synth/synth.v $(OPENROAD) flow/floorplan.tcl
 
 pdn: floorplan
-	flow/stage.sh $(BUILD)/pdn $(BUILD)/pdn/pdn.odb $(BUILD)/floorplan/floorplan.odb $(SETTINGS) flow/pdn.tcl -- \
+	flow/stage.sh $(BUILD)/pdn $(BUILD)/pdn/pdn.odb $(BUILD)/floorplan/floorplan.odb $(SETTINGS_PDN) flow/pdn.tcl -- \
 	  env STAGE_DIR=$(BUILD)/pdn INPUT=$(BUILD)/floorplan/floorplan.odb $(OPENROAD) flow/pdn.tcl
 
 place: pdn
-	flow/stage.sh $(BUILD)/place $(BUILD)/place/placed.odb $(BUILD)/pdn/pdn.odb $(SETTINGS) $(SDC) flow/place.tcl flow/scan_swap.tcl -- \
+	flow/stage.sh $(BUILD)/place $(BUILD)/place/placed.odb $(BUILD)/pdn/pdn.odb $(SETTINGS_PLACE) $(SDC) flow/place.tcl flow/scan_swap.tcl -- \
 	  env STAGE_DIR=$(BUILD)/place INPUT=$(BUILD)/pdn/pdn.odb $(OPENROAD) flow/place.tcl
 
 reports: place
-	flow/stage.sh $(BUILD)/reports $(BUILD)/reports/summary.txt $(BUILD)/place/placed.odb $(SETTINGS) $(SDC) flow/reports.tcl flow/reports.sh flow/layout_image.py -- \
+	flow/stage.sh $(BUILD)/reports $(BUILD)/reports/summary.txt $(BUILD)/place/placed.odb $(SETTINGS_PLACE) $(SDC) flow/reports.tcl flow/reports.sh flow/layout_image.py -- \
 	  env STAGE_DIR=$(BUILD)/reports INPUT=$(BUILD)/place/placed.odb flow/reports.sh
 
 # Stitch the scan chains in placement order
 scan: place
-	flow/stage.sh $(BUILD)/scan $(BUILD)/scan/scan.odb $(BUILD)/place/placed.odb $(SETTINGS) flow/scan_stitch.tcl flow/check_chains.tcl -- \
+	flow/stage.sh $(BUILD)/scan $(BUILD)/scan/scan.odb $(BUILD)/place/placed.odb $(SETTINGS_SCAN) flow/scan_stitch.tcl flow/check_chains.tcl -- \
 	  env STAGE_DIR=$(BUILD)/scan INPUT=$(BUILD)/place/placed.odb $(OPENROAD) flow/scan_stitch.tcl
 
 # Build the clock trees and repair setup and hold at both corners
 cts: scan
-	flow/stage.sh $(BUILD)/cts $(BUILD)/cts/cts.odb $(BUILD)/scan/scan.odb $(SETTINGS) $(SDC) flow/cts.tcl -- \
+	flow/stage.sh $(BUILD)/cts $(BUILD)/cts/cts.odb $(BUILD)/scan/scan.odb $(SETTINGS_CTS) $(SDC) flow/cts.tcl -- \
 	  env STAGE_DIR=$(BUILD)/cts INPUT=$(BUILD)/scan/scan.odb $(OPENROAD) flow/cts.tcl
 
 # Repair the hold checks that only the shift mode has
 shift-hold: cts
-	flow/stage.sh $(BUILD)/hold $(BUILD)/hold/hold.odb $(BUILD)/cts/cts.odb $(SETTINGS) $(SDC) flow/shift_hold.tcl -- \
+	flow/stage.sh $(BUILD)/hold $(BUILD)/hold/hold.odb $(BUILD)/cts/cts.odb $(SETTINGS_CTS) $(SDC) flow/shift_hold.tcl -- \
 	  env STAGE_DIR=$(BUILD)/hold INPUT=$(BUILD)/cts/cts.odb $(OPENROAD) flow/shift_hold.tcl
 
 # Time the tree in every mode at both corners
 cts-timing: shift-hold
-	flow/stage.sh $(BUILD)/hold/timing $(BUILD)/hold/timing/summary.txt $(BUILD)/hold/hold.odb $(SETTINGS) $(SDC) flow/timing.tcl flow/timing.sh -- \
+	flow/stage.sh $(BUILD)/hold/timing $(BUILD)/hold/timing/summary.txt $(BUILD)/hold/hold.odb $(SETTINGS_CTS) $(SDC) flow/timing.tcl flow/timing.sh -- \
 	  env STAGE_DIR=$(BUILD)/hold/timing INPUT=$(BUILD)/hold/hold.odb PARASITICS=placement flow/timing.sh
 
 # Route globally and repair on the routed estimate
 global-route: shift-hold
-	flow/stage.sh $(BUILD)/global_route $(BUILD)/global_route/global_route.odb $(BUILD)/hold/hold.odb $(SETTINGS) $(SDC) flow/global_route.tcl -- \
+	flow/stage.sh $(BUILD)/global_route $(BUILD)/global_route/global_route.odb $(BUILD)/hold/hold.odb $(SETTINGS_ROUTE) $(SDC) flow/global_route.tcl -- \
 	  env STAGE_DIR=$(BUILD)/global_route INPUT=$(BUILD)/hold/hold.odb $(OPENROAD) flow/global_route.tcl
 
 # Route in detail
 route: global-route
-	flow/stage.sh $(BUILD)/route $(BUILD)/route/routed.odb $(BUILD)/global_route/global_route.odb $(SETTINGS) flow/route.tcl -- \
+	flow/stage.sh $(BUILD)/route $(BUILD)/route/routed.odb $(BUILD)/global_route/global_route.odb $(SETTINGS_ROUTE) flow/route.tcl -- \
 	  env STAGE_DIR=$(BUILD)/route INPUT=$(BUILD)/global_route/global_route.odb $(OPENROAD) flow/route.tcl
 
 # Time the routed design in every mode at both corners on extracted wires
 route-timing: route
-	flow/stage.sh $(BUILD)/route/timing $(BUILD)/route/timing/summary.txt $(BUILD)/route/routed.odb $(SETTINGS) $(SDC) flow/timing.tcl flow/timing.sh -- \
+	flow/stage.sh $(BUILD)/route/timing $(BUILD)/route/timing/summary.txt $(BUILD)/route/routed.odb $(SETTINGS_ROUTE) $(SDC) flow/timing.tcl flow/timing.sh -- \
 	  env STAGE_DIR=$(BUILD)/route/timing INPUT=$(BUILD)/route/routed.odb PARASITICS=extracted flow/timing.sh
 
 # Fill, write the final database, DEF and netlist, and stream the GDS with the platform's layer map
