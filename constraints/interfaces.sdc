@@ -25,6 +25,7 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 # Loads
 set_load 2.0 [get_ports {cor_valid cor_data[*] ph_valid ph_data[*]}]
 set_load 5.0 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp tap_tdo}]
+set_load 5.0 [get_ports {scan_out[*]}]
 
 # Budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
@@ -62,3 +63,12 @@ set_input_delay {*}$tap_edge -max $tap_budget [get_ports {tap_tms tap_tdi}]
 set_input_delay {*}$tap_edge -min 0 [get_ports {tap_tms tap_tdi}]
 set_output_delay {*}$tap_edge -max $tap_budget [get_ports tap_tdo]
 set_output_delay {*}$tap_edge -min 0 [get_ports tap_tdo]
+
+# Scan data, 40% of the core clock's period in every mode
+# The tester shifts only in the shift mode, at 100 MHz, but the other modes keep a bound on these ports too.
+set scan_edge [at_mean_arrival clk]
+set scan_budget [expr {0.4 * [get_property [get_clocks clk] period]}]
+set_input_delay {*}$scan_edge -max $scan_budget [get_ports {scan_in[*]}]
+set_input_delay {*}$scan_edge -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$scan_edge -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_edge -min 0 [get_ports {scan_out[*]}]

@@ -11,16 +11,19 @@ set_case_analysis 1 [get_ports scan_en]
 # Hold the test mode high, because the SCAN instruction is loaded before any shift clock runs.
 set_case_analysis 1 [get_pins -of_objects [get_nets test_mode] -filter "direction == output"]
 
-# Load the scan outputs before any budget is measured
-set_load 5.0 [get_ports {scan_out[*]}]
-
 source constraints/interfaces.sdc
 source constraints/crossings.sdc
 
-# Scan data, 40% of the shift period
-set shift_edge [at_mean_arrival clk]
-set shift_budget [expr {0.4 * [get_property [get_clocks clk] period]}]
-set_input_delay {*}$shift_edge -max $shift_budget [get_ports {scan_in[*]}]
-set_input_delay {*}$shift_edge -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$shift_edge -max $shift_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$shift_edge -min 0 [get_ports {scan_out[*]}]
+# Widen the margin between clk and hclk by the 500 ps of skew that the tester may leave between their pins in shift.
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks hclk] -setup 530
+set_clock_uncertainty -from [get_clocks hclk] -to [get_clocks clk] -setup 530
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks hclk] -hold 508
+set_clock_uncertainty -from [get_clocks hclk] -to [get_clocks clk] -hold 508
+
+# Drop the hold checks between clk and hclk at the data pins of scan flops, because with scan_en high every scan flop takes SI and its D pin captures nothing.
+# The pins are found once scan flops exist, so the check applies from the scan stage on.
+set scan_data_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] -filter "direction == input && lib_pin_name == D"]
+if {[llength $scan_data_pins]} {
+  set_false_path -hold -from [get_clocks clk] -through $scan_data_pins -to [get_clocks hclk]
+  set_false_path -hold -from [get_clocks hclk] -through $scan_data_pins -to [get_clocks clk]
+}

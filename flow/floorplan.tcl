@@ -125,11 +125,12 @@ foreach inst $window_rams position {0 1 2 3 4 5 6 7} {
 }
 
 # Stack the log RAMs flush with the east and south edges, pins facing west
+# Leave a gap between them, because a pin 48 nm from the shared edge had no legal M4 access when they abutted.
 set log_width [microns [[$db findMaster $log_macro] getWidth]]
 set log_height [microns [[$db findMaster $log_macro] getHeight]]
 set log_x [expr {$core_right - $log_width}]
 foreach inst [find_macros $log_macro 2 0] level {0 1} {
-  place_macro_at $inst $log_x [expr {$core_bottom + $level * $log_height}] R0
+  place_macro_at $inst $log_x [expr {$core_bottom + $level * ($log_height + $log_gap)}] R0
 }
 
 # Cut rows under the macros, keeping a narrow halo so hold buffers fit beside the pins

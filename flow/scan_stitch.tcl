@@ -196,6 +196,10 @@ proc output_net {iterm name} {
 
 # Stitch each chain from its scan_in port to its scan_out port
 # A lockup latch on the launching clock goes wherever the chain changes clock, so the next flop sees the data half a cycle late.
+# The scan ports count as cells of the port clock, since the tester times scan data against it.
+if {[$block findBTerm $scan_port_clock] eq "NULL" || [[$block findBTerm $scan_port_clock] getNet] eq "NULL"} {
+  error "scan: no net on the port clock $scan_port_clock"
+}
 set lockups 0
 set handle [open $out/chains.txt w]
 puts $handle "# Mesquite scan chains, written by flow/scan_stitch.tcl from the placed database"
@@ -222,8 +226,10 @@ foreach cells $chains {
   [$buffer findITerm A] connect $in_net
   set previous [$buffer findITerm Y]
   set previous_name "scan_chain_${chain}_in"
-  set previous_clock ""
-  set previous_clock_net ""
+
+  # Count the scan input as launched by the port clock, so that a chain starting on another clock begins with a lockup latch
+  set previous_clock $scan_port_clock
+  set previous_clock_net [[$block findBTerm $scan_port_clock] getNet]
 
   set lines {}
   set position 0
@@ -240,7 +246,7 @@ foreach cells $chains {
       [$latch findITerm CLK] connect $previous_clock_net
       [$latch findITerm D] connect [output_net $previous $previous_name]
       set previous [$latch findITerm Q]
-      set previous_name "scan_lockup_${chain}_$chain_lockups"
+      set previous_name "scan_lockup_${chain}_${chain_lockups}_q"
       lappend lines [list $position lockup [$latch getName] $previous_clock $parity]
       incr position
       incr chain_lockups
@@ -256,6 +262,19 @@ foreach cells $chains {
     set previous_name "scan_chain_${chain}_$position"
     set previous_clock $clock
     set previous_clock_net [[$flop findITerm CLK] getNet]
+  }
+
+  # End a chain that leaves the port clock with a lockup latch, because the tester samples scan_out against that clock
+  if {$previous_clock ne $scan_port_clock} {
+    lassign [[lindex $cells end 0] getLocation] x y
+    set latch [new_cell $lockup_cell "scan_lockup_${chain}_$chain_lockups" $x $y]
+    [$latch findITerm CLK] connect $previous_clock_net
+    [$latch findITerm D] connect [output_net $previous $previous_name]
+    set previous [$latch findITerm Q]
+    set previous_name "scan_lockup_${chain}_${chain_lockups}_q"
+    lappend lines [list $position lockup [$latch getName] $previous_clock $parity]
+    incr position
+    incr chain_lockups
   }
 
   # Drive the scan output from the last flop in place of the tie

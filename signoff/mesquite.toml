@@ -61,6 +61,21 @@ output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
+# Scan data keeps the shift budget in the other modes, where the chains stand still.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "capture", "mbist"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# Lockup latches join chains where they pass between clk and hclk flops.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the scan stage puts a DLLx1 lockup latch wherever a chain changes clock, so that the next flop takes the data half a cycle late"
+
 # Memories, with the project's models in place of the kit's
 [[macro]]
 name = "fakeram7_256x32"
@@ -119,5 +134,5 @@ reason = "crossing registers hold their data from the request toggle until the a
 # Supplies
 [power]
 # Bump feed points, written by flow/power_sources.tcl: one 50.0 um grid, VDD and VSS on alternate sites, 16.0 um bumps
-sources.VDD = [["M9", 10.160, 9.880], ["M9", 10.160, 17.880], ["M9", 10.160, 25.880], ["M9", 10.160, 109.880], ["M9", 10.160, 117.880], ["M9", 10.160, 125.880], ["M9", 70.160, 59.880], ["M9", 70.160, 67.880], ["M9", 70.160, 75.880], ["M9", 58.160, 59.880], ["M9", 58.160, 67.880], ["M9", 58.160, 75.880], ["M9", 70.160, 159.880], ["M9", 70.160, 167.880], ["M9", 70.160, 175.880], ["M9", 58.160, 159.880], ["M9", 58.160, 167.880], ["M9", 58.160, 175.880], ["M9", 118.160, 9.880], ["M9", 118.160, 17.880], ["M9", 118.160, 25.880], ["M9", 106.160, 9.880], ["M9", 106.160, 17.880], ["M9", 106.160, 25.880], ["M9", 118.160, 109.880], ["M9", 118.160, 117.880], ["M9", 118.160, 125.880], ["M9", 106.160, 109.880], ["M9", 106.160, 117.880], ["M9", 106.160, 125.880]]
-sources.VSS = [["M9", 16.160, 59.880], ["M9", 16.160, 67.880], ["M9", 16.160, 75.880], ["M9", 16.160, 159.880], ["M9", 16.160, 167.880], ["M9", 16.160, 175.880], ["M9", 64.160, 9.880], ["M9", 64.160, 17.880], ["M9", 64.160, 25.880], ["M9", 64.160, 109.880], ["M9", 64.160, 117.880], ["M9", 64.160, 125.880], ["M9", 112.160, 59.880], ["M9", 112.160, 67.880], ["M9", 112.160, 75.880], ["M9", 112.160, 159.880], ["M9", 112.160, 167.880], ["M9", 112.160, 175.880]]
+sources.VDD = [["M9", 19.160, 9.880], ["M9", 19.160, 17.880], ["M9", 19.160, 25.880], ["M9", 13.160, 9.880], ["M9", 13.160, 17.880], ["M9", 13.160, 25.880], ["M9", 7.160, 9.880], ["M9", 7.160, 17.880], ["M9", 7.160, 25.880], ["M9", 19.160, 109.880], ["M9", 19.160, 117.880], ["M9", 19.160, 125.880], ["M9", 13.160, 109.880], ["M9", 13.160, 117.880], ["M9", 13.160, 125.880], ["M9", 7.160, 109.880], ["M9", 7.160, 117.880], ["M9", 7.160, 125.880], ["M9", 67.160, 59.880], ["M9", 67.160, 67.880], ["M9", 67.160, 75.880], ["M9", 61.160, 59.880], ["M9", 61.160, 67.880], ["M9", 61.160, 75.880], ["M9", 55.160, 59.880], ["M9", 55.160, 67.880], ["M9", 55.160, 75.880], ["M9", 67.160, 159.880], ["M9", 67.160, 167.880], ["M9", 67.160, 175.880], ["M9", 61.160, 159.880], ["M9", 61.160, 167.880], ["M9", 61.160, 175.880], ["M9", 55.160, 159.880], ["M9", 55.160, 167.880], ["M9", 55.160, 175.880], ["M9", 115.160, 9.880], ["M9", 115.160, 17.880], ["M9", 115.160, 25.880], ["M9", 109.160, 9.880], ["M9", 109.160, 17.880], ["M9", 109.160, 25.880], ["M9", 115.160, 109.880], ["M9", 115.160, 117.880], ["M9", 115.160, 125.880], ["M9", 109.160, 109.880], ["M9", 109.160, 117.880], ["M9", 109.160, 125.880]]
+sources.VSS = [["M9", 16.160, 59.880], ["M9", 16.160, 67.880], ["M9", 16.160, 75.880], ["M9", 10.160, 59.880], ["M9", 10.160, 67.880], ["M9", 10.160, 75.880], ["M9", 16.160, 159.880], ["M9", 16.160, 167.880], ["M9", 16.160, 175.880], ["M9", 10.160, 159.880], ["M9", 10.160, 167.880], ["M9", 10.160, 175.880], ["M9", 70.160, 9.880], ["M9", 70.160, 17.880], ["M9", 70.160, 25.880], ["M9", 64.160, 9.880], ["M9", 64.160, 17.880], ["M9", 64.160, 25.880], ["M9", 58.160, 9.880], ["M9", 58.160, 17.880], ["M9", 58.160, 25.880], ["M9", 70.160, 109.880], ["M9", 70.160, 117.880], ["M9", 70.160, 125.880], ["M9", 64.160, 109.880], ["M9", 64.160, 117.880], ["M9", 64.160, 125.880], ["M9", 58.160, 109.880], ["M9", 58.160, 117.880], ["M9", 58.160, 125.880], ["M9", 118.160, 59.880], ["M9", 118.160, 67.880], ["M9", 118.160, 75.880], ["M9", 112.160, 59.880], ["M9", 112.160, 67.880], ["M9", 112.160, 75.880], ["M9", 106.160, 59.880], ["M9", 106.160, 67.880], ["M9", 106.160, 75.880], ["M9", 118.160, 159.880], ["M9", 118.160, 167.880], ["M9", 118.160, 175.880], ["M9", 112.160, 159.880], ["M9", 112.160, 167.880], ["M9", 112.160, 175.880], ["M9", 106.160, 159.880], ["M9", 106.160, 167.880], ["M9", 106.160, 175.880]]

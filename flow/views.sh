@@ -1,0 +1,72 @@
+#!/bin/bash
+# Mesquite hand-off views
+
+set -euo pipefail
+out=$STAGE_DIR
+log=$out/log
+design=$TOP
+corners="SS TT FF"
+modes="func shift capture mbist"
+mkdir -p "$log"
+
+# Remove the views of an earlier run
+views="$design.gds $design.lef $design.v ${design}_pins.txt"
+for corner in $corners; do
+  views="$views ${design}_$corner.lib ${design}_$corner.spef"
+done
+for mode in $modes; do
+  views="$views ${design}_$mode.sdc"
+done
+for view in $views; do
+  rm -f "$out/$view"
+done
+rm -f "$out/views.txt"
+
+# Copy the layout and the netlist
+echo "views: copying $GDS and $NETLIST"
+cp "$GDS" "$out/$design.gds"
+cp "$NETLIST" "$out/$design.v"
+
+# Run the sessions one after another, each within the thread count of OPENROAD
+status=0
+session() {
+  local name=$1
+  shift
+  local start=$(date +%s)
+  echo "views: $name"
+  if env "$@" STAGE_DIR="$out" LOG_DIR="$log" $OPENROAD flow/views.tcl > "$log/$name.log" 2>&1; then
+    echo "views: $name done in $(( $(date +%s) - start )) s"
+  else
+    echo "views: $name FAILED, see $log/$name.log" >&2
+    tail -5 "$log/$name.log" >&2
+    status=1
+  fi
+}
+
+# Write the abstract and the pin table
+session abstract VIEW=abstract
+
+# Extract each corner and write its timing model
+# Each corner has a session of its own, because with several corners loaded the fast model takes the slow clock-to-output.
+for corner in $corners; do
+  session "model_$corner" VIEW=model CORNER=$corner
+done
+
+# Write each mode's constraints on the slow corner's wires
+for mode in $modes; do
+  session "sdc_$mode" VIEW=sdc CORNER=SS MODE=$mode
+done
+
+# Fail on a missing or empty view, and list the rest with their sizes
+for view in $views; do
+  if [ ! -s "$out/$view" ]; then
+    echo "views: $out/$view is missing or empty" >&2
+    status=1
+  fi
+done
+if [ $status -ne 0 ]; then
+  exit 1
+fi
+(cd "$out" && ls -l $views | awk '{printf "%12d  %s\n", $5, $9}') > "$out/views.txt"
+echo "views: written to $out"
+cat "$out/views.txt"
