@@ -110,9 +110,10 @@ check-floorplan: place
 early: place
 	signoff run signoff/mesquite.toml --early $(BUILD)/place/placed.odb
 
-# Run the sign-off command, then the project's own checks, which run even when the command fails
-signoff:
-	signoff run signoff/mesquite.toml; status=$$?; $(MAKE) -k checks || status=1; exit $$status
+# Rebuild to GDS, run the sign-off command, then the project's own checks, which run even when the command fails
+# SIGNOFF_ARGS may add --record or --out.
+signoff: finish
+	signoff run signoff/mesquite.toml $(SIGNOFF_ARGS); status=$$?; $(MAKE) -k checks || status=1; exit $$status
 
 checks: check-resets check-mbist check-scan layout-metrics ir-drop
 

@@ -992,11 +992,20 @@ Power grid
 Layers      Direction   Use
 ==========  ==========  ==========================================================
 M1, M2      horizontal  rails on every row boundary, following the cells
-M5          vertical    mesh, 0.12 µm straps at a 2.16 µm pitch per net pair
-M6          horizontal  mesh, 0.288 µm straps at a 4.32 µm pitch per net pair
-M8          horizontal  straps joining the M9 straps
-M9          vertical    straps under the bump sites
+M5          vertical    mesh, 0.12 µm stripes, one pair every 2.7 µm
+M6          horizontal  mesh, 0.288 µm stripes, one pair every 5.4 µm
+M7          vertical    risers, 0.544 µm, one pair every 10.8 µm
+M8          horizontal  straps, 1.6 µm, one pair every 5.4 µm
+M9          vertical    straps, 1.6 µm, one pair every 5.4 µm, under the bumps
 ==========  ==========  ==========================================================
+
+The M5 stripes are twice as dense as the M6 mesh, because the single-cut
+stacks from the M2 rails up to M5 carried most of the drop in the first
+grid. The grid climbs from M6 to M8 through the M7 risers. A direct stack
+from M5 to M8 is dropped by the grid generator wherever M6 metal lies
+under the strap, which left bands of the first grid without any path to
+M8. The cuts between M6 and M7 and between M8 and M9 are spaced apart,
+because the generator's default arrays break the V6 and V8 spacing rules.
 
 The SRAM grids join their M4 pins from M5. M8 and M9 carry only power.
 

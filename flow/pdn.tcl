@@ -15,16 +15,18 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $stripe_pitch -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $mesh_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_stripe -grid core -layer M7 -width $riser_width -spacing [expr {$riser_pitch / 2 - $riser_width}] -pitch $riser_pitch -offset $riser_offset
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] -pitch $strap_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] -pitch $strap_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Drop to the mesh from M8 onto M5, because M6 runs parallel to M8 and its stacks to M9 collide with M8.
-# Space the stacked cuts apart, because the stock via arrays break the V6 and V8 spacing rules.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# Step up through M7 risers rather than stacking from M5 to M8, because pdngen drops every such stack that meets M6 metal.
+# Space the cuts apart, because the stock via arrays break the V6 and V8 spacing rules.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Join the SRAM supply pins on M4 from M5

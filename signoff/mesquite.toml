@@ -134,5 +134,5 @@ reason = "crossing registers hold their data from the request toggle until the a
 # Supplies
 [power]
 # Bump feed points, written by flow/power_sources.tcl: one 50.0 um grid, VDD and VSS on alternate sites, 16.0 um bumps
-sources.VDD = [["M9", 19.160, 9.880], ["M9", 19.160, 17.880], ["M9", 19.160, 25.880], ["M9", 13.160, 9.880], ["M9", 13.160, 17.880], ["M9", 13.160, 25.880], ["M9", 7.160, 9.880], ["M9", 7.160, 17.880], ["M9", 7.160, 25.880], ["M9", 19.160, 109.880], ["M9", 19.160, 117.880], ["M9", 19.160, 125.880], ["M9", 13.160, 109.880], ["M9", 13.160, 117.880], ["M9", 13.160, 125.880], ["M9", 7.160, 109.880], ["M9", 7.160, 117.880], ["M9", 7.160, 125.880], ["M9", 67.160, 59.880], ["M9", 67.160, 67.880], ["M9", 67.160, 75.880], ["M9", 61.160, 59.880], ["M9", 61.160, 67.880], ["M9", 61.160, 75.880], ["M9", 55.160, 59.880], ["M9", 55.160, 67.880], ["M9", 55.160, 75.880], ["M9", 67.160, 159.880], ["M9", 67.160, 167.880], ["M9", 67.160, 175.880], ["M9", 61.160, 159.880], ["M9", 61.160, 167.880], ["M9", 61.160, 175.880], ["M9", 55.160, 159.880], ["M9", 55.160, 167.880], ["M9", 55.160, 175.880], ["M9", 115.160, 9.880], ["M9", 115.160, 17.880], ["M9", 115.160, 25.880], ["M9", 109.160, 9.880], ["M9", 109.160, 17.880], ["M9", 109.160, 25.880], ["M9", 115.160, 109.880], ["M9", 115.160, 117.880], ["M9", 115.160, 125.880], ["M9", 109.160, 109.880], ["M9", 109.160, 117.880], ["M9", 109.160, 125.880]]
-sources.VSS = [["M9", 16.160, 59.880], ["M9", 16.160, 67.880], ["M9", 16.160, 75.880], ["M9", 10.160, 59.880], ["M9", 10.160, 67.880], ["M9", 10.160, 75.880], ["M9", 16.160, 159.880], ["M9", 16.160, 167.880], ["M9", 16.160, 175.880], ["M9", 10.160, 159.880], ["M9", 10.160, 167.880], ["M9", 10.160, 175.880], ["M9", 70.160, 9.880], ["M9", 70.160, 17.880], ["M9", 70.160, 25.880], ["M9", 64.160, 9.880], ["M9", 64.160, 17.880], ["M9", 64.160, 25.880], ["M9", 58.160, 9.880], ["M9", 58.160, 17.880], ["M9", 58.160, 25.880], ["M9", 70.160, 109.880], ["M9", 70.160, 117.880], ["M9", 70.160, 125.880], ["M9", 64.160, 109.880], ["M9", 64.160, 117.880], ["M9", 64.160, 125.880], ["M9", 58.160, 109.880], ["M9", 58.160, 117.880], ["M9", 58.160, 125.880], ["M9", 118.160, 59.880], ["M9", 118.160, 67.880], ["M9", 118.160, 75.880], ["M9", 112.160, 59.880], ["M9", 112.160, 67.880], ["M9", 112.160, 75.880], ["M9", 106.160, 59.880], ["M9", 106.160, 67.880], ["M9", 106.160, 75.880], ["M9", 118.160, 159.880], ["M9", 118.160, 167.880], ["M9", 118.160, 175.880], ["M9", 112.160, 159.880], ["M9", 112.160, 167.880], ["M9", 112.160, 175.880], ["M9", 106.160, 159.880], ["M9", 106.160, 167.880], ["M9", 106.160, 175.880]]
+sources.VDD = [["M9", 17.660, 9.880], ["M9", 17.660, 17.880], ["M9", 17.660, 25.880], ["M9", 12.260, 9.880], ["M9", 12.260, 17.880], ["M9", 12.260, 25.880], ["M9", 6.860, 9.880], ["M9", 6.860, 17.880], ["M9", 6.860, 25.880], ["M9", 17.660, 109.880], ["M9", 17.660, 117.880], ["M9", 17.660, 125.880], ["M9", 12.260, 109.880], ["M9", 12.260, 117.880], ["M9", 12.260, 125.880], ["M9", 6.860, 109.880], ["M9", 6.860, 117.880], ["M9", 6.860, 125.880], ["M9", 66.260, 59.880], ["M9", 66.260, 67.880], ["M9", 66.260, 75.880], ["M9", 60.860, 59.880], ["M9", 60.860, 67.880], ["M9", 60.860, 75.880], ["M9", 55.460, 59.880], ["M9", 55.460, 67.880], ["M9", 55.460, 75.880], ["M9", 66.260, 159.880], ["M9", 66.260, 167.880], ["M9", 66.260, 175.880], ["M9", 60.860, 159.880], ["M9", 60.860, 167.880], ["M9", 60.860, 175.880], ["M9", 55.460, 159.880], ["M9", 55.460, 167.880], ["M9", 55.460, 175.880], ["M9", 120.260, 9.880], ["M9", 120.260, 17.880], ["M9", 120.260, 25.880], ["M9", 114.860, 9.880], ["M9", 114.860, 17.880], ["M9", 114.860, 25.880], ["M9", 109.460, 9.880], ["M9", 109.460, 17.880], ["M9", 109.460, 25.880], ["M9", 120.260, 109.880], ["M9", 120.260, 117.880], ["M9", 120.260, 125.880], ["M9", 114.860, 109.880], ["M9", 114.860, 117.880], ["M9", 114.860, 125.880], ["M9", 109.460, 109.880], ["M9", 109.460, 117.880], ["M9", 109.460, 125.880]]
+sources.VSS = [["M9", 20.360, 59.880], ["M9", 20.360, 67.880], ["M9", 20.360, 75.880], ["M9", 14.960, 59.880], ["M9", 14.960, 67.880], ["M9", 14.960, 75.880], ["M9", 9.560, 59.880], ["M9", 9.560, 67.880], ["M9", 9.560, 75.880], ["M9", 20.360, 159.880], ["M9", 20.360, 167.880], ["M9", 20.360, 175.880], ["M9", 14.960, 159.880], ["M9", 14.960, 167.880], ["M9", 14.960, 175.880], ["M9", 9.560, 159.880], ["M9", 9.560, 167.880], ["M9", 9.560, 175.880], ["M9", 68.960, 9.880], ["M9", 68.960, 17.880], ["M9", 68.960, 25.880], ["M9", 63.560, 9.880], ["M9", 63.560, 17.880], ["M9", 63.560, 25.880], ["M9", 58.160, 9.880], ["M9", 58.160, 17.880], ["M9", 58.160, 25.880], ["M9", 68.960, 109.880], ["M9", 68.960, 117.880], ["M9", 68.960, 125.880], ["M9", 63.560, 109.880], ["M9", 63.560, 117.880], ["M9", 63.560, 125.880], ["M9", 58.160, 109.880], ["M9", 58.160, 117.880], ["M9", 58.160, 125.880], ["M9", 117.560, 59.880], ["M9", 117.560, 67.880], ["M9", 117.560, 75.880], ["M9", 112.160, 59.880], ["M9", 112.160, 67.880], ["M9", 112.160, 75.880], ["M9", 106.760, 59.880], ["M9", 106.760, 67.880], ["M9", 106.760, 75.880], ["M9", 117.560, 159.880], ["M9", 117.560, 167.880], ["M9", 117.560, 175.880], ["M9", 112.160, 159.880], ["M9", 112.160, 167.880], ["M9", 112.160, 175.880], ["M9", 106.760, 159.880], ["M9", 106.760, 167.880], ["M9", 106.760, 175.880]]
