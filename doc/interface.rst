@@ -466,7 +466,10 @@ Every RO register except ID comes from a status snapshot that the core
 sends to the fabric continuously under a toggle handshake. A read returns
 the latest complete snapshot, which is at most about 16 ``hclk`` cycles
 old. While the core is in reset these registers read 0, except
-STATUS.CORE_RESET, which reads 1.
+STATUS.CORE_RESET, which reads 1. Each snapshot passes two synchronizer
+flops before the fabric copies it, so a snapshot register read in the first
+two ``hclk`` cycles after ``hresetn`` rises returns 0. The reset values in
+the register table are those of the first snapshot after a core reset.
 
 Configuration transfers
 =======================

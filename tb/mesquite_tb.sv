@@ -1053,6 +1053,36 @@ module mesquite_tb;
     check_status_after(name, monitor.pulses);
   endtask
 
+  // Read snapshot registers in the first two cycles after a fabric reset
+  // The first snapshot has to pass the two synchronizer flops of its request toggle, so these reads still give the reset value 0.
+  task automatic snapshot_after_fabric_reset(input string name);
+    logic [31:0] data;
+    int first_before;
+    first_before = first_cycle_transfers;
+    fork
+      fabric_reset(4);
+      begin
+        master.clear();
+        master.push(1'b0, REG_UPDATES, 32'h0);
+        master.push(1'b0, REG_LATENCY, 32'h0);
+        repeat (4) @(posedge hclk);
+        master.execute();
+      end
+    join
+    check(first_cycle_transfers == first_before + 1, $sformatf("%s: the snapshot read was not offered in the first cycle after the reset", name));
+    check(!master.result_error[0] && !master.result_error[1], $sformatf("%s: a snapshot read after the reset got ERROR", name));
+    check(master.result_rdata[0] == 32'h0, $sformatf("%s: UPDATES reads %0d in the first cycle after the reset, expected 0", name, master.result_rdata[0]));
+    check(master.result_rdata[1] == 32'h0, $sformatf("%s: LATENCY reads %0d in the second cycle after the reset, expected 0", name, master.result_rdata[1]));
+
+    // Expect the core's counts once a snapshot has crossed
+    hclk_cycles(24);
+    reg_read(REG_UPDATES, data);
+    check(data > 0, $sformatf("%s: UPDATES still reads 0 after the reset, though the core kept its count", name));
+    reg_read(REG_LATENCY, data);
+    check(data[7:0] == 8'd96, $sformatf("%s: LATENCY reads %0d after the reset, expected 96", name, data[7:0]));
+    progress($sformatf("%s: snapshot registers read 0 in the first cycles after the reset and the core's counts later", name));
+  endtask
+
   task automatic fabric_reset_alone(input int earlier);
     string name;
     logic [31:0] data;
@@ -1110,6 +1140,7 @@ module mesquite_tb;
       quiet_for(3 * frame_cycles, name);
       reg_read(REG_UPDATES, data);
       check(data >= updates && data > 0, $sformatf("%s: UPDATES went from %0d to %0d", name, updates, data));
+      snapshot_after_fabric_reset(name);
     end
     else begin
       fork
