@@ -1206,3 +1206,31 @@ You run the testbench of each unit group with its own script.
        a reset, 200 updates at 0.02 rad per update on each axis, and the
        output timing. With ``--inject`` the script corrupts one expected
        word, and the run must then fail.
+
+Mutants left alive
+------------------
+
+Sign-off draws 30 mutants over all modules and 20 in control logic. The
+bench catches all 30 and 17 of the 20 (commit c26f060). The three that live
+change nothing at the ports or registers under legal inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why the bench cannot see it
+   * - ``history_old`` in ``mq_kalman`` loses its reset
+     - During reset it copies ``history_new``, which is cleared in the first
+       reset cycle, so it is zero from the second cycle on. The shortest
+       legal ``rst_n`` pulse is 16 cycles.
+   * - ``history_new`` in ``mq_kalman`` keeps its state through reset
+     - The stale value is read only at lag 1 or 2, and the first windows
+       after a reset have lag 0 and 1, so a posterior rewrites it before an
+       update reads it. The ``mq_track`` unit bench catches it, at the lag-2
+       frame after its reset, but unit benches do not count in sign-off.
+   * - ``log_address_held`` in ``mq_core_regs`` reloads in every state
+     - The log address changes only on an accepted transfer, which needs
+       HREADY high, and a pending log read holds HREADYOUT low until the
+       core responder is idle again. Only a master that breaks AHB-Lite
+       could reach it.
