@@ -21,7 +21,7 @@ SETTINGS := $(call STAGE_SETTINGS,floorplan pdn placement scan cts route finish)
 SDC := $(wildcard constraints/*.sdc)
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: all rtl synth synth-lanes8 floorplan pdn place reports scan cts shift-hold cts-timing global-route route route-timing finish power-sources early check-floorplan signoff checks check-resets check-mbist check-scan check-scan-sample layout-metrics ir-drop ci clean
+.PHONY: all rtl synth synth-lanes8 floorplan pdn place reports scan cts shift-hold cts-timing global-route route route-timing finish power-sources views early check-floorplan signoff checks check-resets check-mbist check-scan check-scan-sample layout-metrics ir-drop ci clean
 
 all: reports
 
@@ -97,6 +97,12 @@ route-timing: route
 finish: route
 	flow/stage.sh $(BUILD)/final $(BUILD)/final/final.gds $(BUILD)/route/routed.odb $(BUILD)/scan/chains.txt $(SETTINGS) flow/finish.tcl flow/check_chains.tcl flow/stream_gds.py -- \
 	  env STAGE_DIR=$(BUILD)/final INPUT=$(BUILD)/route/routed.odb CHAINS=$(BUILD)/scan/chains.txt $(OPENROAD) flow/finish.tcl
+
+# Write the hand-off views from the final layout, with a timing model and SPEF at each corner
+views: finish
+	flow/stage.sh $(BUILD)/views $(BUILD)/views/views.txt $(BUILD)/final/final.odb $(BUILD)/final/final.gds $(BUILD)/final/final.v $(SETTINGS) $(SDC) flow/views.tcl flow/views.sh -- \
+	  env STAGE_DIR=$(BUILD)/views INPUT=$(BUILD)/final/final.odb GDS=$(BUILD)/final/final.gds NETLIST=$(BUILD)/final/final.v TOP=$(TOP) OPENROAD="$(OPENROAD)" flow/views.sh
+	@cat $(BUILD)/views/views.txt
 
 # List the bump feed points for signoff/mesquite.toml from the power grid
 power-sources: pdn

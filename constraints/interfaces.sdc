@@ -20,7 +20,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # Drivers
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing models are written without them, because write_timing_model counts a port's driver into every arc.
+if {!([info exists ::without_driving_cell] && $::without_driving_cell)} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # Loads
 set_load 2.0 [get_ports {cor_valid cor_data[*] ph_valid ph_data[*]}]

@@ -14,8 +14,12 @@ foreach file [liberty_files $corner] {
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 if {$::env(PARASITICS) eq "extracted"} {
+  # Read the extraction back from SPEF, because extract_parasitics alone leaves the timer without wire parasitics
   define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out/${mode}_${corner}.spef
+  read_spef $out/${mode}_${corner}.spef
+  file delete $out/${mode}_${corner}.spef
 } else {
   estimate_parasitics -placement
 }
