@@ -3,6 +3,7 @@
 SHELL := /bin/bash
 BUILD := build/flow
 THREADS := 8
+ECO_THREADS := 4
 export YOSYS_MAX_THREADS := $(THREADS)
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -21,7 +22,7 @@ SETTINGS := $(call STAGE_SETTINGS,floorplan pdn placement scan cts route finish)
 SDC := $(wildcard constraints/*.sdc)
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: all rtl synth synth-lanes8 floorplan pdn place reports scan cts shift-hold cts-timing global-route route route-timing finish power-sources views early check-floorplan signoff checks check-resets check-mbist check-scan check-scan-sample layout-metrics ir-drop ci clean
+.PHONY: all rtl synth synth-lanes8 floorplan pdn place reports scan cts shift-hold cts-timing global-route route route-timing eco finish power-sources views early check-floorplan signoff checks check-resets check-mbist check-scan check-scan-sample layout-metrics ir-drop ci clean
 
 all: reports
 
@@ -93,10 +94,16 @@ route-timing: route
 	flow/stage.sh $(BUILD)/route/timing $(BUILD)/route/timing/summary.txt $(BUILD)/route/routed.odb $(SETTINGS_ROUTE) $(SDC) flow/timing.tcl flow/timing.sh -- \
 	  env STAGE_DIR=$(BUILD)/route/timing INPUT=$(BUILD)/route/routed.odb PARASITICS=extracted flow/timing.sh
 
+# Repair the last hold misses on extracted wires, timing every mode at both corners before and after
+# The timing runs one session a thread, so the ECO takes fewer threads than the other stages to stay within memory.
+eco: route
+	flow/stage.sh $(BUILD)/eco $(BUILD)/eco/eco.odb $(BUILD)/route/routed.odb $(SETTINGS_ROUTE) $(SDC) flow/eco.sh flow/eco.tcl flow/eco_parasitics.tcl flow/eco_timing.tcl -- \
+	  env STAGE_DIR=$(BUILD)/eco INPUT=$(BUILD)/route/routed.odb THREADS=$(ECO_THREADS) flow/eco.sh
+
 # Fill, write the final database, DEF and netlist, and stream the GDS with the platform's layer map
-finish: route
-	flow/stage.sh $(BUILD)/final $(BUILD)/final/final.gds $(BUILD)/route/routed.odb $(BUILD)/scan/chains.txt $(SETTINGS) flow/finish.tcl flow/check_chains.tcl flow/stream_gds.py -- \
-	  env STAGE_DIR=$(BUILD)/final INPUT=$(BUILD)/route/routed.odb CHAINS=$(BUILD)/scan/chains.txt $(OPENROAD) flow/finish.tcl
+finish: eco
+	flow/stage.sh $(BUILD)/final $(BUILD)/final/final.gds $(BUILD)/eco/eco.odb $(BUILD)/scan/chains.txt $(SETTINGS) flow/finish.tcl flow/check_chains.tcl flow/stream_gds.py -- \
+	  env STAGE_DIR=$(BUILD)/final INPUT=$(BUILD)/eco/eco.odb CHAINS=$(BUILD)/scan/chains.txt $(OPENROAD) flow/finish.tcl
 
 # Write the hand-off views from the final layout, with a timing model and SPEF at each corner
 views: finish

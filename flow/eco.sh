@@ -63,4 +63,41 @@ time_database() {
 
 # Time the routed database
 time_database "$INPUT" "$out/before"
-cat "$out/before/summary.txt"
+
+# Insert the delay cells and route them
+# A failed ECO still leaves its database, which is timed below for the record.
+echo "eco: repairing"
+eco_status=0
+rm -f "$out/eco.odb"
+env STAGE_DIR="$out" INPUT="$INPUT" BEFORE="$out/before" openroad -no_init -no_splash -exit -threads "$threads" flow/eco.tcl > "$out/eco.log" 2>&1 || eco_status=1
+grep '^eco:' "$out/eco.log" || true
+if [ ! -f "$out/eco.odb" ]; then
+  tail -30 "$out/eco.log"
+  echo "eco: no database written, see $out/eco.log" >&2
+  exit 1
+fi
+
+# Time the repaired database
+time_database "$out/eco.odb" "$out/after"
+
+# Compare worst slack before and after, and fail on any miss
+status=$eco_status
+hold_target=5.0
+printf "%-8s %-3s %12s %12s %12s %12s\n" mode corner setup_before setup_after hold_before hold_after | tee "$out/summary.txt"
+for corner in $corners; do
+  for mode in $modes; do
+    read -r _ _ _ setup_before _ _ _ hold_before _ _ < "$out/before/${mode}_${corner}.txt"
+    read -r _ _ _ setup_after _ _ _ hold_after _ _ < "$out/after/${mode}_${corner}.txt"
+    printf "%-8s %-3s %12s %12s %12s %12s\n" $mode $corner $setup_before $setup_after $hold_before $hold_after | tee -a "$out/summary.txt"
+    if awk -v setup="$setup_after" -v hold="$hold_after" -v target=$hold_target 'BEGIN { exit !(setup < 0 || hold < target) }'; then
+      echo "eco: $mode at $corner misses setup 0 or hold $hold_target ps after the ECO" >&2
+      status=1
+    fi
+  done
+done
+if [ -s "$out/unfixed.txt" ]; then
+  echo "eco: endpoints that delay cells cannot repair:" >&2
+  cat "$out/unfixed.txt" >&2
+  status=1
+fi
+exit $status
