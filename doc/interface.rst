@@ -323,7 +323,8 @@ The slave accepts 32-bit word transfers only. ``ahb_haddr[12]`` = 0 selects
 the registers and ``ahb_haddr[12]`` = 1 selects the log window.
 ``ahb_haddr[1:0]`` are ignored. ``ahb_hburst``, ``ahb_hprot`` and
 ``ahb_hmastlock`` are ignored, so a burst is served as a sequence of single
-transfers.
+transfers. Only ``ahb_htrans[1]`` is read, because NONSEQ and SEQ transfers
+are served alike and IDLE and BUSY both carry no transfer.
 
 ==========================================================  ===============
 Transfer                                                    Response

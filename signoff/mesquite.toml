@@ -76,6 +76,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "the scan stage puts a DLLx1 lockup latch wherever a chain changes clock, so that the next flop takes the data half a cycle late"
 
+# AHB-Lite inputs that the slave ignores by its specification
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
+reason = "the slave serves 32-bit words as single transfers, so the byte address, burst, protection and lock carry nothing it needs, and NONSEQ and SEQ are served alike"
+
 # Memories, with the project's models in place of the kit's
 [[macro]]
 name = "fakeram7_256x32"
@@ -130,6 +136,14 @@ reason = "handshake toggles and MBIST status each enter their domain through two
 scheme = "qualified"
 from = ["u_ahb_regs.config_data", "u_ahb_regs.log_address", "u_core_regs.status_data", "u_core_regs.log_data", "u_core_regs.log_error"]
 reason = "crossing registers hold their data from the request toggle until the acknowledge, and the far side loads them on its synchronized toggle"
+
+# The last lockup latch of a chain that ends on hclk drives scan_out, which the tester samples against clk only in shift, where the two are related.
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_22_1", "scan_lockup_23_1"]
+to = ["scan_out"]
+modes = ["func", "capture", "mbist"]
+reason = "scan_out is read by the tester only while the chains shift; in the other modes nothing samples it"
 
 # Supplies
 [power]
