@@ -22,7 +22,7 @@ SETTINGS := $(call STAGE_SETTINGS,floorplan pdn placement scan cts route finish)
 SDC := $(wildcard constraints/*.sdc)
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: all rtl synth synth-lanes8 floorplan pdn place reports scan cts shift-hold cts-timing global-route route route-timing eco finish power-sources views early check-floorplan signoff checks check-resets check-mbist check-scan check-scan-sample layout-metrics ir-drop ci clean
+.PHONY: all rtl synth synth-lanes8 floorplan pdn place reports scan cts shift-hold cts-timing global-route route route-timing eco finish picture power-sources views early check-floorplan signoff checks check-resets check-mbist check-scan check-scan-sample layout-metrics ir-drop ci clean
 
 all: reports
 
@@ -104,6 +104,10 @@ eco: route
 finish: eco
 	flow/stage.sh $(BUILD)/final $(BUILD)/final/final.gds $(BUILD)/eco/eco.odb $(BUILD)/scan/chains.txt $(SETTINGS) flow/finish.tcl flow/check_chains.tcl flow/stream_gds.py -- \
 	  env STAGE_DIR=$(BUILD)/final INPUT=$(BUILD)/eco/eco.odb CHAINS=$(BUILD)/scan/chains.txt $(OPENROAD) flow/finish.tcl
+
+# Draw the routed layout for the README, from the GDS
+picture: finish
+	python3 flow/gds_image.py $(BUILD)/final/final.gds $(BUILD)/final/layout.png 480
 
 # Write the hand-off views from the final layout, with a timing model and SPEF at each corner
 views: finish
