@@ -170,15 +170,17 @@ module scan_shift_tb;
     end
 
     // Shift a random pattern into every chain at 100 MHz
+    // Strobe scan_out 60% into the cycle, where the constraints put the tester's strobe, because a chain that ends on hclk changes it through a lockup latch at the falling edge.
     scan_en = 1'b1;
     #(SHIFT_PERIOD);
     for (int t = 0; t < cycles; t++) begin
+      #(SHIFT_PERIOD / 10);
       for (int c = 0; c < chains; c++) begin
         shifted_out[c][t] = scan_out[port[c]];
         shifted_in[c][t] = $random(random_state) >>> 9;
         scan_in[port[c]] = shifted_in[c][t];
       end
-      #(SHIFT_PERIOD / 2);
+      #(SHIFT_PERIOD / 2 - SHIFT_PERIOD / 10);
       shift_clock = 1'b1;
       #(SHIFT_PERIOD / 2);
       shift_clock = 1'b0;
