@@ -12,3 +12,5 @@ global_route_first,2026-12-24,c6a5973+flow,global route,0.5,0.0,5.8,0,,11724,con
 global_route,2026-12-24,c6a5973+flow,global route,0.5,0.0,5.8,0,,11724,tree on M4 to M7; -93.5 ps before repair; hold buffers 2.88% of cell area
 route_first,2026-12-24,1c2b502+flow,detailed route,295.5,0.0,-27.9,0,1,11724,extracted: func SS setup and FF hold; 1 M4 spacing at the stacked log RAMs; sign-off setup +3.0 ps and shift hold -91.8 ps at SS
 route_second,2026-12-24,e8937a3+flow,detailed route,313.8,0.0,-20.6,0,1,11858,own timing on OpenRCX: func SS setup and FF hold; sign-off: every setup met and hold only -1.1 ps (shift FF at scan_in[5]); same M4 spacing at the log RAMs
+signoff_first_complete,2026-12-25,29c9124,sign-off,0.0,0.0,3.8,0,0,7456,complete sign-off run: every mode met at SS TT FF; open gatesim (fails from all ones) and rtl (26 removed registers); IR 1.16% VDD; own checks pass but scan shift (strobe fixed after)
+power_grid_risers,2026-12-25,9ba99ce,placement,,,,,,,IR on a placed database: 0.107 mV per mW against 0.418 with the first grid (runs/power_grid.rst)
