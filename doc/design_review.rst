@@ -119,8 +119,9 @@ passed. The outcomes are from the bench at 4 lanes and the first placement
        feeding M9 under its footprint.
      - IR run of the project's script at 1.25 times the higher of tracking
        and capture, and the sign-off IR check at the workload
-     - open: no
-       run yet
+     - passed: sign-off 1.16% on VDD and 1.02% on VSS at the workload,
+       the project's script at most 1.37% in either case (first complete
+       run, ``runs/signoff_first_complete.rst``)
    * - R9
      - The 10 µm pin channels between facing SRAMs are narrower than the
        14 µm of rows that a macro otherwise keeps beside it, and soft
@@ -179,9 +180,11 @@ passed. The outcomes are from the bench at 4 lanes and the first placement
      - Shift drives ``clk`` and ``hclk`` in phase from one tester source
        with at most 500 ps of skew. They are related clocks in shift and
        asynchronous only in the other modes.
-     - shift timing across the lockup latches after scan stitching
-     - open:
-       clocks related in shift, chains not stitched yet
+     - shift timing across the lockup latches after scan stitching, with
+       500 ps of clock uncertainty between ``clk`` and ``hclk``
+     - passed: shift hold +3.8 ps at FF, setup +320 ps at SS, with
+       lockup latches also where a chain starts or ends off ``clk``
+       (first complete run)
    * - C5
      - The carrier phase is in the tap correction and is also sent to
        carrier recovery, with no rule on which of the two applies it, so
