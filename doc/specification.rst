@@ -836,7 +836,9 @@ chains. The flow swaps flops for SDFH by a script on the database. SDFH has
 only an inverted output, so a chain may invert between ``scan_in`` and
 ``scan_out``. It stitches at most 24 chains in placement order, with
 lengths within 2% of each other, and puts a DLLx1 lockup latch wherever a
-chain passes between ``clk`` and ``hclk`` flops. Clock gates are ICG cells
+chain passes between ``clk`` and ``hclk`` flops. The tester times the scan
+ports against ``clk``, so a chain that starts or ends on ``hclk`` flops
+also gets a lockup latch at that end. Clock gates are ICG cells
 behind ``mq_clock_gate`` with their test enable on ``scan_en``.
 
 The TAP instruction SCAN raises the test mode, which bypasses the core's
@@ -883,6 +885,14 @@ netlist (cell area, the growth of the scan flops, a 10% allowance for the
 clock tree and repair, and the macros). At 4 lanes it gives a core of
 120.7 µm by 181.4 µm, which matches the plan's 120 µm by 180 µm, so the
 numbers below stand. The die outline is frozen with the RTL.
+
+===================  ===========================================
+Outline              Size
+===================  ===========================================
+Die                  125.064 µm by 185.760 µm, long edge west
+Core                 120.744 µm by 181.440 µm, 2.16 µm inside the die
+Final utilization    53.9% (first complete run)
+===================  ===========================================
 
 Outline
 -------
@@ -944,7 +954,7 @@ window 5    R0           38.36, 82.00
 window 6    MY           46.72, 82.00
 window 7    R0           65.08, 82.00
 log 0       R0           103.28, 0.00     flush east and south
-log 1       R0           103.28, 42.00    stacked on log 0
+log 1       R0           103.28, 44.16    above log 0, 2.16 µm gap
 ==========  ===========  ===============  ===============================
 
 The SRAM block then spans x = 20 to 73.44 µm and y = 82 to 180 µm, which
@@ -954,10 +964,12 @@ Macros stay in R0 or MY, on the manufacturing grid, and each side is flush
 with a core edge, abuts another macro, or has 14 µm or more of rows beside
 it. The 14 µm gap between the SRAM rows follows from that rule, and the
 20 µm west band leaves room beyond it for the capture registers. The pair
-channels are the one exception. Their rows get taps from the tap step and
-carry only the lane input registers (64 flops per channel at 8 lanes), and
-they get no soft blockage. Every other gap between
-macros gets a soft placement blockage.
+channels and the 2.16 µm gap between the log SRAMs are the exceptions. The
+channels' rows get taps from the tap step and carry only the lane input
+registers (64 flops per channel at 8 lanes), and they get no soft
+blockage. The log SRAMs stand apart because a pin 48 nm from their shared
+edge had no legal M4 access when they abutted, and the halos leave no row
+in the gap. Every other gap between macros gets a soft placement blockage.
 
 Each macro has a halo of 1.08 µm (four rows, twenty sites) in which no
 standard cell is placed. It keeps the M4 pin access and the end of the
