@@ -968,8 +968,7 @@ channels and the 2.16 µm gap between the log SRAMs are the exceptions. The
 channels' rows get taps from the tap step and carry only the lane input
 registers (64 flops per channel at 8 lanes), and they get no soft
 blockage. The log SRAMs stand apart because a pin 48 nm from their shared
-edge had no legal M4 access when they abutted, and the halos leave no row
-in the gap. Every other gap between macros gets a soft placement blockage.
+edge had no legal M4 access when they abutted. Every other gap between macros gets a soft placement blockage.
 
 Each macro has a halo of 1.08 µm (four rows, twenty sites) in which no
 standard cell is placed. It keeps the M4 pin access and the end of the
