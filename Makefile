@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 BUILD := build/flow
 THREADS := 8
-ECO_THREADS := 4
+ECO_THREADS := 8
 export YOSYS_MAX_THREADS := $(THREADS)
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -95,7 +95,7 @@ route-timing: route
 	  env STAGE_DIR=$(BUILD)/route/timing INPUT=$(BUILD)/route/routed.odb PARASITICS=extracted flow/timing.sh
 
 # Repair the last hold misses on extracted wires, timing every mode at both corners before and after
-# The timing runs one session a thread, so the ECO takes fewer threads than the other stages to stay within memory.
+# The timing runs one session a thread, about 2 GB each.
 eco: route
 	flow/stage.sh $(BUILD)/eco $(BUILD)/eco/eco.odb $(BUILD)/route/routed.odb $(SETTINGS_ROUTE) $(SDC) flow/eco.sh flow/eco.tcl flow/eco_parasitics.tcl flow/eco_timing.tcl -- \
 	  env STAGE_DIR=$(BUILD)/eco INPUT=$(BUILD)/route/routed.odb THREADS=$(ECO_THREADS) flow/eco.sh

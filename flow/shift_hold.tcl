@@ -26,12 +26,6 @@ read_sdc constraints/shift.sdc
 # Free the scan enable again
 # OpenSTA passes no edge through a clock gate whose test enable is held high, so the registers behind the gates would go untimed.
 unset_case_analysis [get_ports scan_en]
-
-# Drop the hold checks between clk and hclk at the data pins of scan flops, which freeing the scan enable brings back.
-# With scan_en high every scan flop takes SI, so D captures nothing in shift, and sign-off, which holds scan_en, does not time these pins.
-set scan_data_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "direction == input && lib_pin_name == D"]
-set_false_path -hold -from [get_clocks clk] -through $scan_data_pins -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks hclk] -through $scan_data_pins -to [get_clocks clk]
 puts "shift_hold: before repair"
 report_worst_slack -min
 report_tns -min

@@ -399,6 +399,10 @@ module mesquite_tb;
     hresetn = 1'b1;
     hclk_cycles(4);
     tap.reset_to_idle();
+
+    // Drop any correction taken before the core reset reached the ports
+    // The ports carry power-up values until the reset synchronizer has flushed, and the equalizer model would apply them.
+    equalizer.reset_correction();
   endtask
 
   // Read the ID register and derive the frame length
