@@ -8,39 +8,60 @@ filter over three Jones rotation angles and the carrier phase, and returns a
 flat block in ASAP7 at 800 MHz, with an AHB-Lite register port, a posterior log
 in two SRAMs, full scan, an IEEE 1149.1 TAP and memory BIST.
 
-![Placed layout, four lanes](runs/placed_layout.png)
+![Routed layout, signal layers M2 to M7](runs/final_layout.png)
 
-The picture shows the placed block (120.7 µm by 181.4 µm core): the window SRAMs
-in two rows of facing pairs at the north-west, the log SRAMs flush with the east
-edge, and the soft blockage between the SRAM rows.
+The picture shows the routed block (125.1 µm by 185.8 µm die) from its GDS,
+drawn by `flow/gds_image.py` with M1 and the M8 and M9 straps hidden: the
+window SRAMs in two rows of facing pairs at the north-west, with M6 routes
+over them, and the two log SRAMs at the south-east.
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model, the testbench
-and the flow through detailed placement are in place and pass the landing
-checks. Scan stitching, the clock trees, routing and the GDS stream have run
-twice (`runs/route_first_pass.rst`, `runs/route_second_pass.rst`), but the
-router leaves one spacing marker at the stacked log RAMs, the static drop is
-far over its limit, and the complete sign-off run has not been made. Every
-open item stands in `signoff/pending` with its figure.
+The design is **not signed off**. The whole flow runs from synthesis to GDS,
+and the first complete run of the sign-off command
+(`runs/signoff_first_complete.rst`) met setup and hold in every mode at SS,
+TT and FF, with clean routing, DRC, LVS, IR drop and power. Two items stay
+open in `signoff/pending`: the rtl check, where synthesis ties off 26
+registers that only ever load a constant, and the exceptions check, which
+reports that the shift mode's hold exceptions at scan flops' D pins match
+no path although 307 pins miss hold without them (`runs/shift_exceptions.rst`).
+The exceptions row is a fault of the check, and the project's ECO timing,
+which rebuilds sign-off's view, stands in for it.
+
+**RTL freeze.** The RTL is frozen at commit 4c548fc, the last commit that
+changed `rtl/`. A later RTL change needs a reason from a report, a review
+or a failing test. The first such change is already known: the rtl check
+asks for the constants of the CORDIC and the reciprocal seed to be written
+as constants rather than as registers.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Update period | 160 cycles at 4 lanes (goal: period + 8 x lanes at most 192) | 160 cycles (192) | bench workload, `signoff --only bench`, 9dcac9e |
-| Latency, last read to correction | at most 96 cycles | 96 cycles | bench workload, LATENCY register, 9dcac9e |
-| Lanes | 4 to 8 | 4 | bench, ID register, 9dcac9e |
-| Cells after synthesis | about 50,000 (bar 150,000) | 53,547 | `runs/synthesis_sizes.rst`, 1d0288d |
-| Setup at SS, placed, ideal clocks | within 5% of 1,250 ps | +3.3 ps (func, capture, mbist) | `runs/placement_lanes4.rst`, 9dcac9e |
-| Core outline | 3:2, long edge west | 120.7 x 181.4 µm | `runs/placement_lanes4.rst`, 9dcac9e |
-| Utilization | 54% (final placement) | 51.6% (placed, before the tree) | `runs/placement_lanes4.rst`, 9dcac9e |
-| Bench coverage | 90% lines and branches | 98.1% lines, 95.5% branches | `signoff --only coverage`, 9dcac9e |
-| Mutants caught | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20 | `signoff --only mutants`, 9dcac9e |
-| Setup after routing | met in every mode and corner | met (second routed pass, sign-off slack check) | `runs/route_second_pass.rst` |
-| Hold after routing | met at SS and FF | -1.1 ps, shift at FF | `runs/route_second_pass.rst` |
-| Router DRC | 0 | 1 (M4 spacing at a log RAM pin) | `runs/route_second_pass.rst` |
-| Scan chains | at most 24, within 2% | 24 chains of 209 and 210 flops | `runs/scan_chains.rst` |
-| Static IR drop | at most 3% per rail | 11.7% VDD, 11.2% VSS (placed grid, capture case) | `scripts/ir_drop.py` |
-| SLVT share, hold buffers, DRC, LVS, power | see the specification | not measured on the final layout yet | |
+| Update period | 160 cycles at 4 lanes (goal: period + 8 x lanes at most 192) | 160 cycles (192) | first complete run, 29c9124 |
+| Latency, last read to correction | at most 96 cycles | 96 cycles | first complete run, 29c9124 |
+| Cells after synthesis | about 50,000 (bar 150,000) | 53,558 | first complete run, 29c9124 |
+| Setup, every mode, SS TT FF | 0 ps or better | met; flop to port +243 ps at SS | first complete run, 29c9124 |
+| Hold, every mode, SS TT FF | 0 ps or better | +3.8 ps at FF | first complete run, 29c9124 |
+| Shift with 500 ps clk to hclk skew | met | setup +320 ps at SS, hold +3.8 ps at FF | first complete run, 29c9124 |
+| Die outline | 3:2, long edge west, 54% | 125.064 x 185.760 µm die, 120.744 x 181.440 µm core | `make floorplan`, 29c9124 |
+| Utilization, final placement | 54% | 53.9% | `make layout-metrics`, 29c9124 |
+| SLVT share | at most 28% of cells | 0% | `make layout-metrics`, 29c9124 |
+| Hold-buffer area | under 8% of cell area | 3.43% | `make layout-metrics`, 29c9124 |
+| Scan chains | at most 24, within 2% | 24 of 209 and 210 flops, 0.48% | `make layout-metrics`, 29c9124 |
+| Scan shift, final netlist | every chain | 24 chains at three skews | `make check-scan`, 29c9124 with the strobe of 2fb7330 |
+| MBIST and TAP, final netlist | all pass, one defect flags only its macro | pass with good models and each of ten defects | `make check-mbist`, 29c9124 |
+| Four-state reset, RTL and netlist | no unknown control output | 0 unknown of 7,576 samples | `make check-resets`, 29c9124 |
+| Static IR drop, 1.25 x higher case | at most 3% per rail | 0.86% VDD, 0.74% VSS at capture (64.9 mW); tracking 1.37%; sign-off at the workload 1.16% | `make ir-drop` and first complete run, 29c9124 |
+| Power at the workload, TT | none | 48.0 mW | first complete run, 29c9124 |
+| Router and deck DRC, LVS | clean | clean | first complete run, 29c9124 |
+| Bench coverage | 90% lines and branches | 98.2% lines, 95.6% branches | first complete run, 29c9124 |
+| Mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 17 of 20 | first complete run, 29c9124 |
+| Gate simulation | pass from random starts and all ones | 24 of 24 after the bench fix | `signoff --only bench,gatesim`, 7a2c9c8 |
+
+The three control mutants that live are listed with their reasons in the
+specification (section Mutants left alive). The assertion on LATENCY and
+APPLY_DELAY in `mq_core_regs` can fire in a simulation that starts from a
+random state before the reset reaches the core; the bench starts from the
+default state, so sign-off does not see it.
 
 ## What you need
 
@@ -55,8 +76,10 @@ open item stands in `signoff/pending` with its figure.
 |---|---|
 | `make ci` | The test command: sign-off's lock, design, bench, coverage, mutants and goals checks, the flow through placement, `signoff --early` on the placed database, and the floorplan check |
 | `make reports` | Synthesis, floorplan, power grid, placement and timing reports at SS and FF in every mode |
-| `make finish` | Scan stitch, clock trees, global and detailed route, fill, final netlist and GDS |
-| `make signoff` | The whole sign-off command, then the project's own checks (`make checks`) |
+| `make finish` | Scan stitch, clock trees, global and detailed route, the timing ECO, fill, final netlist and GDS |
+| `make views` | The hand-off views in `build/flow/views/`: GDS, LEF, netlist, SPEF and a Liberty model per corner, the SDC of every mode, the pin order |
+| `make picture` | The routed layout picture, from the GDS |
+| `make signoff` | Rebuilds to GDS, runs the whole sign-off command, then the project's own checks (`make checks`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make synth-lanes8` | The eight-lane synthesis count kept for the size record |
 | `python3 model/gen_cases.py` | Regenerates the bench cases in `tests/cases/` |
 | `python3 model/check_model.py` | Checks the reference model and the case files |
