@@ -15,3 +15,4 @@ route_second,2026-12-24,e8937a3+flow,detailed route,313.8,0.0,-20.6,0,1,11858,ow
 signoff_first_complete,2026-12-25,29c9124,sign-off,0.0,0.0,3.8,0,0,7456,complete sign-off run: every mode met at SS TT FF; open gatesim (fails from all ones) and rtl (26 removed registers); IR 1.16% VDD; own checks pass but scan shift (strobe fixed after)
 power_grid_risers,2026-12-25,9ba99ce,placement,,,,,,,IR on a placed database: 0.107 mV per mW against 0.418 with the first grid (runs/power_grid.rst)
 eco_without_shift_exceptions,2026-12-25,e9270bd,eco,320.1,0.0,-582.3,0,,,shift hold misses at 307 scan flop D pins without the shift hold exceptions; exceptions restored (runs/shift_exceptions.rst)
+signoff_second_complete,2026-12-25,0ce06d5,sign-off,2.0,0.0,5.4,0,0,7456,make signoff: SIGNOFF OPEN with 26 passed; open rtl (26 tied-off constant registers) and exceptions (tool row); own checks pass
