@@ -17,50 +17,64 @@ over them, and the two log SRAMs at the south-east.
 
 ## Status
 
-The design is **not signed off**. The whole flow runs from synthesis to GDS,
-and the first complete run of the sign-off command
-(`runs/signoff_first_complete.rst`) met setup and hold in every mode at SS,
-TT and FF, with clean routing, DRC, LVS, IR drop and power. Two items stay
-open in `signoff/pending`: the rtl check, where synthesis ties off 26
-registers that only ever load a constant, and the exceptions check, which
-reports that the shift mode's hold exceptions at scan flops' D pins match
-no path although 307 pins miss hold without them (`runs/shift_exceptions.rst`).
-The exceptions row is a fault of the check, and the project's ECO timing,
-which rebuilds sign-off's view, stands in for it.
+The design is **not signed off**. `make signoff` at commit 0ce06d5 found
+every stage up to date and ran the whole sign-off command on the layout
+built by the flow of commit 7a2c9c8 (`runs/signoff_second_complete.rst`).
+It ended `SIGNOFF OPEN` with 26 checks passed: setup and hold met in every
+mode at SS, TT and FF, clean routing, DRC and LVS, equivalence, crossings,
+gate simulation, power and IR drop. The project's own checks then all
+passed. Two items stay open in `signoff/pending`:
+
+- rtl: synthesis ties off 26 registers that only ever load a constant
+  (the CORDIC gain and the reciprocal seed's leading one), so 269 registers'
+  next states differ from the RTL's from a random state. The fix is to
+  write those constants as constants in the RTL.
+- exceptions: the check reports that the shift mode's hold exceptions at
+  scan flops' D pins match no path, although 307 pins miss hold by up to
+  582 ps without them (`runs/shift_exceptions.rst`). This is a fault of
+  the check. The project's ECO timing, which rebuilds sign-off's timing
+  view, stands in for it.
+
+`make signoff` has not yet been run from a clean checkout in one go. The
+stages it found up to date were built by `make finish` from the same
+committed files, and the stages repeat exactly at the pinned thread count.
 
 **RTL freeze.** The RTL is frozen at commit 4c548fc, the last commit that
 changed `rtl/`. A later RTL change needs a reason from a report, a review
-or a failing test. The first such change is already known: the rtl check
-asks for the constants of the CORDIC and the reciprocal seed to be written
-as constants rather than as registers.
+or a failing test. The first such change is the rtl check's constants.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Update period | 160 cycles at 4 lanes (goal: period + 8 x lanes at most 192) | 160 cycles (192) | first complete run, 29c9124 |
-| Latency, last read to correction | at most 96 cycles | 96 cycles | first complete run, 29c9124 |
-| Cells after synthesis | about 50,000 (bar 150,000) | 53,558 | first complete run, 29c9124 |
-| Setup, every mode, SS TT FF | 0 ps or better | met; flop to port +243 ps at SS | first complete run, 29c9124 |
-| Hold, every mode, SS TT FF | 0 ps or better | +3.8 ps at FF | first complete run, 29c9124 |
-| Shift with 500 ps clk to hclk skew | met | setup +320 ps at SS, hold +3.8 ps at FF | first complete run, 29c9124 |
-| Die outline | 3:2, long edge west, 54% | 125.064 x 185.760 µm die, 120.744 x 181.440 µm core | `make floorplan`, 29c9124 |
-| Utilization, final placement | 54% | 53.9% | `make layout-metrics`, 29c9124 |
-| SLVT share | at most 28% of cells | 0% | `make layout-metrics`, 29c9124 |
-| Hold-buffer area | under 8% of cell area | 3.43% | `make layout-metrics`, 29c9124 |
-| Scan chains | at most 24, within 2% | 24 of 209 and 210 flops, 0.48% | `make layout-metrics`, 29c9124 |
-| Scan shift, final netlist | every chain | 24 chains at three skews | `make check-scan`, 29c9124 with the strobe of 2fb7330 |
-| MBIST and TAP, final netlist | all pass, one defect flags only its macro | pass with good models and each of ten defects | `make check-mbist`, 29c9124 |
-| Four-state reset, RTL and netlist | no unknown control output | 0 unknown of 7,576 samples | `make check-resets`, 29c9124 |
-| Static IR drop, 1.25 x higher case | at most 3% per rail | 0.86% VDD, 0.74% VSS at capture (64.9 mW); tracking 1.37%; sign-off at the workload 1.16% | `make ir-drop` and first complete run, 29c9124 |
-| Power at the workload, TT | none | 48.0 mW | first complete run, 29c9124 |
-| Router and deck DRC, LVS | clean | clean | first complete run, 29c9124 |
-| Bench coverage | 90% lines and branches | 98.2% lines, 95.6% branches | first complete run, 29c9124 |
-| Mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 17 of 20 | first complete run, 29c9124 |
-| Gate simulation | pass from random starts and all ones | 24 of 24 after the bench fix | `signoff --only bench,gatesim`, 7a2c9c8 |
+| Update period | 160 cycles at 4 lanes (goal: period + 8 x lanes at most 192) | 160 cycles (192) | second complete run, 0ce06d5 |
+| Latency, last read to correction | at most 96 cycles | 96 cycles | second complete run, 0ce06d5 |
+| Cells after synthesis | about 50,000 (bar 150,000) | 53,558 | second complete run, 0ce06d5 |
+| Setup, every mode, SS TT FF | 0 ps or better | +2.0 ps between flops at SS | second complete run, 0ce06d5 |
+| Hold, every mode, SS TT FF | 0 ps or better | +5.4 ps at FF | second complete run, 0ce06d5 |
+| Shift with 500 ps clk to hclk skew | met | met at SS, TT and FF | second complete run, 0ce06d5 |
+| Die outline | 3:2, long edge west, 54% | 125.064 x 185.760 µm die, 120.744 x 181.440 µm core | `make floorplan`, 7a2c9c8 |
+| Utilization, final placement | 54% | 53.9% | `make layout-metrics`, 0ce06d5 |
+| SLVT share | at most 28% of cells | 0% of 58,952 | `make layout-metrics`, 0ce06d5 |
+| Hold-buffer area | under 8% of cell area | 3.44% | `make layout-metrics`, 0ce06d5 |
+| Scan chains | at most 24, within 2% | 24 of 209 and 210 flops, 0.48% | `make layout-metrics`, 0ce06d5 |
+| Scan shift, final netlist | every chain | 24 chains at three skews | `make check-scan`, 0ce06d5 |
+| MBIST and TAP, final netlist | all pass, one defect flags only its macro | 11 of 11 runs | `make check-mbist`, 0ce06d5 |
+| Four-state reset, RTL and netlist | no unknown control output | 0 unknown of 7,576 samples | `make check-resets`, 0ce06d5 |
+| Static IR drop, 1.25 x higher case | at most 3% per rail | 0.86% VDD, 0.74% VSS at capture (64.9 mW); tracking 1.37%; sign-off at the workload VDD 1.16%, VSS 1.02% | `make ir-drop` and second complete run, 0ce06d5 |
+| Power at the workload, TT | none | 48.0 mW | second complete run, 0ce06d5 |
+| Router and deck DRC, LVS | clean | clean | second complete run, 0ce06d5 |
+| Bench coverage | 90% lines and branches | 98.2% lines, 95.6% branches | second complete run, 0ce06d5 |
+| Mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 17 of 20 | second complete run, 0ce06d5 |
+| Gate simulation | pass from random starts and all ones | 24 of 24 | second complete run, 0ce06d5 |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pins | all 14 written | `flow/views.sh`, `runs/handoff_views.rst` |
+
+The SDC sets no slew limit on clock paths, so the clock-slew measurement
+that such a limit would call for does not apply. Sign-off's clocks check
+holds clock-pin slew to 60 ps at TT, and it passed.
 
 The three control mutants that live are listed with their reasons in the
 specification (section Mutants left alive). The assertion on LATENCY and
 APPLY_DELAY in `mq_core_regs` can fire in a simulation that starts from a
-random state before the reset reaches the core; the bench starts from the
+random state before the reset reaches the core. The bench starts from the
 default state, so sign-off does not see it.
 
 ## What you need
