@@ -727,6 +727,15 @@ residual. The output stage rounds to 1.0 = 2^16 and turns the result by k
 quarter turns. It takes 11 cycles and gives one result per cycle, within
 2.2 LSB of 2^-16.
 
+A register that could only ever load a constant is not built, because
+synthesis would tie it off and the netlist would then differ from the RTL
+in the state it starts from. The start vector is therefore a constant,
+the first stage stores only its two turn directions (its x and y take one
+of four values), and the angle registers leave out their least significant
+bit, which is the parity of the table angles applied so far. In the same
+way the reciprocal stores only the 15 fraction bits of r0, since every
+seed lies between 2^15 and 2^16.
+
 Rotation and correction
 -----------------------
 

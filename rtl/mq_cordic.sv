@@ -20,14 +20,41 @@ module mq_cordic (
   // Product of 1/sqrt(1 + 4**-i) over 18 iterations at 2**18
   localparam logic signed [19:0] GAIN = 20'sd159188;
 
+  // Least significant bit of the angle after the first 2 * stages iterations
+  function automatic logic angle_parity(int stages);
+    logic parity;
+    parity = 1'b0;
+    for (int i = 0; i < 2 * stages; i++) begin
+      parity = parity ^ ATAN[22 * i];
+    end
+    return parity;
+  endfunction
+
+  // First-stage x and y for each pair of turns (bit set for a positive residual)
+  function automatic logic [19:0] start_x(logic [1:0] turn);
+    logic signed [19:0] half;
+    half = GAIN >>> 1;
+    return (turn[0] == turn[1]) ? GAIN - half : GAIN + half;
+  endfunction
+
+  function automatic logic [19:0] start_y(logic [1:0] turn);
+    logic signed [19:0] first;
+    logic signed [19:0] half;
+    first = turn[0] ? GAIN : -GAIN;
+    half = GAIN >>> 1;
+    return turn[1] ? first + half : first - half;
+  endfunction
+
   logic [10:0]               stage_valid;
   logic [19:0]               offset_angle;
   logic [1:0]                quadrant_in;
   logic [18:0]               residual;
   logic [1:0]                quadrant [10];
+  logic [1:0]                first_turn;
   logic [19:0]               x [10];
   logic [19:0]               y [10];
-  logic [23:0]               z [10];
+  logic [23:0]               z [9];
+  logic [19:0]               residual_stored;
   logic signed [19:0]        round_x;
   logic signed [19:0]        round_y;
   logic signed [17:0]        out_x;
@@ -55,11 +82,14 @@ module mq_cordic (
   always_ff @(posedge clk) begin
     if (start) begin
       quadrant[0] <= quadrant_in;
-      x[0] <= GAIN;
-      y[0] <= '0;
-      z[0] <= {{1{residual[18]}}, residual, 4'd0};
+      residual_stored <= {residual[18], residual};
     end
   end
+
+  // Start every rotation from the gain on the x axis
+  assign x[0] = GAIN;
+  assign y[0] = '0;
+  assign z[0] = {residual_stored, 4'd0};
 
   // Rotate, two iterations a stage
   for (genvar s = 0; s < 9; s++) begin : g_stage
@@ -88,10 +118,40 @@ module mq_cordic (
     always_ff @(posedge clk) begin
       if (stage_valid[s]) begin
         quadrant[s + 1] <= quadrant[s];
-        x[s + 1] <= step_x[2];
-        y[s + 1] <= step_y[2];
-        z[s + 1] <= step_z[2];
       end
+    end
+
+    // Keep only the two turns of the first stage, because its x and y take one of four fixed values
+    if (s == 0) begin : g_first
+      always_ff @(posedge clk) begin
+        if (stage_valid[s]) begin
+          first_turn <= {$signed(step_z[1]) >= 0, $signed(step_z[0]) >= 0};
+        end
+      end
+
+      assign x[1] = start_x(first_turn);
+      assign y[1] = start_y(first_turn);
+    end
+    else begin : g_later
+      always_ff @(posedge clk) begin
+        if (stage_valid[s]) begin
+          x[s + 1] <= step_x[2];
+          y[s + 1] <= step_y[2];
+        end
+      end
+    end
+
+    // Drop the angle's least significant bit, which is the known parity of the arctangents applied so far
+    if (s < 8) begin : g_angle
+      logic [22:0] angle_upper;
+
+      always_ff @(posedge clk) begin
+        if (stage_valid[s]) begin
+          angle_upper <= step_z[2][23:1];
+        end
+      end
+
+      assign z[s + 1] = {angle_upper, angle_parity(s + 1)};
     end
   end
 

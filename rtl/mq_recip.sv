@@ -31,8 +31,11 @@ module mq_recip (
   logic [4:0]         zeros;
   logic [31:0]        normal;
   logic [16:0]        divisor;
+  logic [14:0]        seed_fraction;
+  logic [14:0]        fraction_stage3;
+  logic [14:0]        fraction_stage4;
+  logic [14:0]        fraction_stage5;
   logic [16:0]        seed;
-  logic [16:0]        seed_stage3;
   logic [16:0]        seed_stage4;
   logic [16:0]        seed_stage5;
   logic [25:0]        estimate_low;
@@ -77,19 +80,22 @@ module mq_recip (
   end
 
   // Stage 2: look up the seed
+  // Every seed lies between 0.5 and 1, so only its fraction bits are stored and bit 15 is restored as a constant.
   always_ff @(posedge clk) begin
     if (stage_valid[0]) begin
-      seed <= SEED[17 * normal[30:24] +: 17];
+      seed_fraction <= SEED[17 * normal[30:24] +: 15];
       divisor <= normal[31:15];
     end
   end
+
+  assign seed = {2'b01, seed_fraction};
 
   // Stages 3 and 4: error 1 - m*r0, scaled by 2**24
   always_ff @(posedge clk) begin
     if (stage_valid[1]) begin
       estimate_low <= divisor * seed[8:0];
       estimate_high <= divisor * seed[16:9];
-      seed_stage3 <= seed;
+      fraction_stage3 <= seed_fraction;
     end
   end
 
@@ -106,7 +112,7 @@ module mq_recip (
   always_ff @(posedge clk) begin
     if (stage_valid[2]) begin
       error <= error_next;
-      seed_stage4 <= seed_stage3;
+      fraction_stage4 <= fraction_stage3;
     end
   end
 
@@ -115,9 +121,12 @@ module mq_recip (
     if (stage_valid[3]) begin
       correction_low <= $signed({1'b0, seed_stage4}) * $signed({1'b0, error[8:0]});
       correction_high <= $signed({1'b0, seed_stage4}) * $signed(error[17:9]);
-      seed_stage5 <= seed_stage4;
+      fraction_stage5 <= fraction_stage4;
     end
   end
+
+  assign seed_stage4 = {2'b01, fraction_stage4};
+  assign seed_stage5 = {2'b01, fraction_stage5};
 
   assign corrected = $signed({1'b0, seed_stage5, 24'd8388608})
                      + 42'($signed({correction_high, 9'd0}))
