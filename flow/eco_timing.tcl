@@ -48,6 +48,11 @@ if {[llength $bare]} {
 proc write_endpoints {side limit file} {
   set worst [dict create]
   foreach end [sta::find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max $limit] {
+    # Leave out a latch's setup check, whose slack reads zero once it borrows although its open phase has room left.
+    # The borrowed time moves to the paths behind the latch, which are listed themselves.
+    if {$side eq "max" && [$end is_latch_check]} {
+      continue
+    }
     set pin [get_full_name [$end pin]]
     set slack [sta::time_sta_ui [$end slack]]
     if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
