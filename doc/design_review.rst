@@ -120,8 +120,8 @@ passed. The outcomes are from the bench at 4 lanes and the first placement
      - IR run of the project's script at 1.25 times the higher of tracking
        and capture, and the sign-off IR check at the workload
      - passed: sign-off 1.16% on VDD and 1.02% on VSS at the workload,
-       the project's script at most 1.37% in either case (first complete
-       run, ``runs/signoff_first_complete.rst``)
+       the project's script at most 2.32% in either case (third complete
+       run, ``runs/signoff_third_complete.rst``)
    * - R9
      - The 10 µm pin channels between facing SRAMs are narrower than the
        14 µm of rows that a macro otherwise keeps beside it, and soft
@@ -171,8 +171,8 @@ passed. The outcomes are from the bench at 4 lanes and the first placement
        both corners, with no false path.
      - ``signoff --early`` (sdc, constrained) and placement timing at SS
        and FF
-     - constrained and
-       met when placed; routed timing open
+     - passed: constrained, and met at SS and FF on the routed layout
+       (third complete run)
    * - C4
      - In shift the chains cross ``clk`` and ``hclk`` with no phase
        relation between them, so the lockup paths could go untimed.
@@ -182,9 +182,9 @@ passed. The outcomes are from the bench at 4 lanes and the first placement
        asynchronous only in the other modes.
      - shift timing across the lockup latches after scan stitching, with
        500 ps of clock uncertainty between ``clk`` and ``hclk``
-     - passed: shift hold +3.8 ps at FF, setup +320 ps at SS, with
+     - passed: shift hold +5.3 ps at FF, setup +422 ps at SS, with
        lockup latches also where a chain starts or ends off ``clk``
-       (first complete run)
+       (third complete run)
    * - C5
      - The carrier phase is in the tap correction and is also sent to
        carrier recovery, with no rule on which of the two applies it, so

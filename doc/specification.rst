@@ -892,15 +892,16 @@ utilization of standard cells, taps and macros over the core area on the
 final placement. The floorplan script sizes the core from the synthesized
 netlist (cell area, the growth of the scan flops, a 10% allowance for the
 clock tree and repair, and the macros). At 4 lanes it gives a core of
-120.7 µm by 181.4 µm, which matches the plan's 120 µm by 180 µm, so the
-numbers below stand. The die outline is frozen with the RTL.
+120.1 µm by 181.4 µm, which matches the plan's 120 µm by 180 µm, so the
+numbers below stand. The die outline is frozen with the RTL, and it
+shrank by 0.648 µm in width with the RTL change that followed the freeze.
 
 ===================  ===========================================
 Outline              Size
 ===================  ===========================================
-Die                  125.064 µm by 185.760 µm, long edge west
-Core                 120.744 µm by 181.440 µm, 2.16 µm inside the die
-Final utilization    53.9% (first complete run)
+Die                  124.416 µm by 185.760 µm, long edge west
+Core                 120.096 µm by 181.440 µm, 2.16 µm inside the die
+Final utilization    53.6% (third complete run)
 ===================  ===========================================
 
 Outline

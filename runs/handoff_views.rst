@@ -1,24 +1,28 @@
 Hand-off views
 ==============
 
-``flow/views.sh``, the command of ``make views``, wrote these views from the
-finished layout of commit 7a2c9c8 (the database of the second complete
-sign-off run), with two threads a session. Each corner's Liberty model was
-written in a session with only that corner loaded, from the functional
-constraints read without input drivers. ASAP7 has one set of extraction
-rules, so the three SPEF files differ only in their headers.
+``make views`` (``flow/views.sh``) wrote these views from the finished
+layout of the third complete sign-off run (commit 6bdff1e, built in a
+clean clone), with eight threads a session, in 7 minutes. Each corner's
+Liberty model was written in a session with only that corner loaded, from
+the functional constraints read without input drivers. ASAP7 has one set
+of extraction rules, so the three SPEF files differ only in their
+headers.
 
 ==========================  ============  ===================================
 View                        Bytes         Content
 ==========================  ============  ===================================
-``mesquite.gds``            88,910,800    layout, merged with the cell GDS
-``mesquite.lef``            83,851        abstract
-``mesquite.v``              6,505,876     final netlist
-``mesquite_SS.lib``         402,368       timing model, slow corner
-``mesquite_TT.lib``         401,636       timing model, typical corner
-``mesquite_FF.lib``         401,110       timing model, fast corner
-``mesquite_CORNER.spef``    86,529,030    parasitics, one file a corner
-``mesquite_MODE.sdc``       235,962 to    constraints of func, capture,
-                            919,791       mbist and shift, as timed
+``mesquite.gds``            87,701,146    layout, merged with the cell GDS
+``mesquite.lef``            83,856        abstract
+``mesquite.v``              6,144,020     final netlist
+``mesquite_SS.lib``         402,552       timing model, slow corner
+``mesquite_TT.lib``         402,030       timing model, typical corner
+``mesquite_FF.lib``         401,422       timing model, fast corner
+``mesquite_CORNER.spef``    84,498,069    parasitics, one file a corner
+``mesquite_MODE.sdc``       243,869 to    constraints of func, capture,
+                            931,350       mbist and shift, as timed
 ``mesquite_pins.txt``       30,837        540 ports: edge, layer, position
 ==========================  ============  ===================================
+
+The views of the second complete run (commit 7a2c9c8) were written the
+same way, with two threads a session, and differed only in size.

@@ -2,17 +2,17 @@ name,figure,value
 mesquite,bench_lanes,4
 mesquite,bench_latency_cycles,96
 mesquite,bench_update_cycles,160
-mesquite,cell_area_um2,7456.24
-mesquite,core_area_um2,21907.8
-mesquite,die_area_um2,23231.9
+mesquite,cell_area_um2,7328.21
+mesquite,core_area_um2,21790.2
+mesquite,die_area_um2,23111.5
 mesquite,excepted_endpoints,5962
 mesquite,exceptions,37
-mesquite,hold_slack_ns,0.005385
+mesquite,hold_slack_ns,0.005254
 mesquite,max_delays_ns,9.5
 mesquite,period_ns,1.25
-mesquite,power_mw,48.0331
+mesquite,power_mw,47.9797
 mesquite,setup_slack_ns,0
-mesquite,synth_cells,53558
-mesquite,timed_endpoints,43539
+mesquite,synth_cells,52400
+mesquite,timed_endpoints,43260
 mesquite,update_period_budget,192
-mesquite,wire_length_um,334213
+mesquite,wire_length_um,327800

@@ -10,72 +10,82 @@ in two SRAMs, full scan, an IEEE 1149.1 TAP and memory BIST.
 
 ![Routed layout, signal layers M2 to M7](runs/final_layout.png)
 
-The picture shows the routed block (125.1 µm by 185.8 µm die) from its GDS,
-drawn by `flow/gds_image.py` with M1 and the M8 and M9 straps hidden: the
-window SRAMs in two rows of facing pairs at the north-west, with M6 routes
-over them, and the two log SRAMs at the south-east.
+The picture shows the routed block of the third complete run (124.4 µm by
+185.8 µm die) from its GDS, drawn by `flow/gds_image.py` with M1 and the M8
+and M9 straps hidden: the window SRAMs in two rows of facing pairs at the
+north-west, with M6 routes over them, and the two log SRAMs at the
+south-east.
 
 ## Status
 
-The design is **not signed off**. `make signoff` at commit 0ce06d5 found
-every stage up to date and ran the whole sign-off command on the layout
-built by the flow of commit 7a2c9c8 (`runs/signoff_second_complete.rst`).
-It ended `SIGNOFF OPEN` with 26 checks passed: setup and hold met in every
-mode at SS, TT and FF, clean routing, DRC and LVS, equivalence, crossings,
-gate simulation, power and IR drop. The project's own checks then all
-passed. Two items stay open in `signoff/pending`:
+The design is **not signed off**, and one item is open. `make signoff` ran
+end to end in a fresh clone of commit 4982de9 with an empty build folder,
+brought to commit 6bdff1e (a change to `signoff/pending` only) before the
+sign-off command started (`runs/signoff_third_complete.rst`). It built
+every stage from synthesis to GDS. The command passed 26 checks: setup
+and hold met in every mode at SS, TT and FF, clean routing, DRC and LVS,
+the RTL and synthesis equivalence checks, crossings, gate simulation,
+power and IR drop. Its record check failed only because the clone still
+held the second run's `runs/signoff.csv` (52,400 cells after synthesis
+against 53,558 recorded), which the current commit renews. The project's
+own checks then all passed.
 
-- rtl: synthesis ties off 26 registers that only ever load a constant
-  (the CORDIC gain and the reciprocal seed's leading one), so 269 registers'
-  next states differ from the RTL's from a random state. The fix is to
-  write those constants as constants in the RTL.
+The open item, in `signoff/pending`, is a fault of the command:
+
 - exceptions: the check reports that the shift mode's hold exceptions at
   scan flops' D pins match no path, although 307 pins miss hold by up to
-  582 ps without them (`runs/shift_exceptions.rst`). This is a fault of
-  the check. The project's ECO timing, which rebuilds sign-off's timing
-  view, stands in for it.
+  582 ps without them (`runs/shift_exceptions.rst`). The project's ECO
+  timing, which rebuilds sign-off's timing view with `scan_en` held,
+  stands in for it. It was tried again with signoff 1.6d, with the same
+  result.
 
-`make signoff` has not yet been run from a clean checkout in one go. The
-stages it found up to date were built by `make finish` from the same
-committed files, and the stages repeat exactly at the pinned thread count.
+**RTL freeze.** The RTL was frozen at commit 4c548fc. One change followed
+it, for a reason from a report: commit f728e6e writes the CORDIC and
+reciprocal registers that only ever loaded a constant as constants,
+because the rtl check found 269 registers differing through them
+(`runs/rtl_constants.rst`). The frozen RTL is now that of f728e6e, and a
+later RTL change needs a reason from a report, a review or a failing test.
 
-**RTL freeze.** The RTL is frozen at commit 4c548fc, the last commit that
-changed `rtl/`. A later RTL change needs a reason from a report, a review
-or a failing test. The first such change is the rtl check's constants.
+Known weaknesses, listed and not fixed:
+
+- Synthesis of the current RTL names the CORDIC's `x` and `y` registers by
+  flat bit offset (`u_track.u_cordic.x[40]`). The equivalence checks pair
+  them, but the IR script's workload annotation does not, which makes its
+  tracking case pessimistic (see the run record).
+- The assertion on LATENCY and APPLY_DELAY in `mq_core_regs` can fire in
+  a simulation that starts from a random state before the reset reaches
+  the core. The bench starts from the default state, so sign-off does not
+  see it.
+- The three control mutants that live are listed with their reasons in
+  the specification (section Mutants left alive).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Update period | 160 cycles at 4 lanes (goal: period + 8 x lanes at most 192) | 160 cycles (192) | second complete run, 0ce06d5 |
-| Latency, last read to correction | at most 96 cycles | 96 cycles | second complete run, 0ce06d5 |
-| Cells after synthesis | about 50,000 (bar 150,000) | 53,558 | second complete run, 0ce06d5 |
-| Setup, every mode, SS TT FF | 0 ps or better | +2.0 ps between flops at SS | second complete run, 0ce06d5 |
-| Hold, every mode, SS TT FF | 0 ps or better | +5.4 ps at FF | second complete run, 0ce06d5 |
-| Shift with 500 ps clk to hclk skew | met | met at SS, TT and FF | second complete run, 0ce06d5 |
-| Die outline | 3:2, long edge west, 54% | 125.064 x 185.760 µm die, 120.744 x 181.440 µm core | `make floorplan`, 7a2c9c8 |
-| Utilization, final placement | 54% | 53.9% | `make layout-metrics`, 0ce06d5 |
-| SLVT share | at most 28% of cells | 0% of 58,952 | `make layout-metrics`, 0ce06d5 |
-| Hold-buffer area | under 8% of cell area | 3.44% | `make layout-metrics`, 0ce06d5 |
-| Scan chains | at most 24, within 2% | 24 of 209 and 210 flops, 0.48% | `make layout-metrics`, 0ce06d5 |
-| Scan shift, final netlist | every chain | 24 chains at three skews | `make check-scan`, 0ce06d5 |
-| MBIST and TAP, final netlist | all pass, one defect flags only its macro | 11 of 11 runs | `make check-mbist`, 0ce06d5 |
-| Four-state reset, RTL and netlist | no unknown control output | 0 unknown of 7,576 samples | `make check-resets`, 0ce06d5 |
-| Static IR drop, 1.25 x higher case | at most 3% per rail | 0.86% VDD, 0.74% VSS at capture (64.9 mW); tracking 1.37%; sign-off at the workload VDD 1.16%, VSS 1.02% | `make ir-drop` and second complete run, 0ce06d5 |
-| Power at the workload, TT | none | 48.0 mW | second complete run, 0ce06d5 |
-| Router and deck DRC, LVS | clean | clean | second complete run, 0ce06d5 |
-| Bench coverage | 90% lines and branches | 98.2% lines, 95.6% branches | second complete run, 0ce06d5 |
-| Mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 17 of 20 | second complete run, 0ce06d5 |
-| Gate simulation | pass from random starts and all ones | 24 of 24 | second complete run, 0ce06d5 |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pins | all 14 written | `flow/views.sh`, `runs/handoff_views.rst` |
+| Update period | 160 cycles at 4 lanes (goal: period + 8 x lanes at most 192) | 160 cycles (192) | third complete run, 6bdff1e |
+| Latency, last read to correction | at most 96 cycles | 96 cycles | third complete run, 6bdff1e |
+| Cells after synthesis | about 50,000 (bar 150,000) | 52,400 | third complete run, 6bdff1e |
+| Setup, every mode, SS TT FF | 0 ps or better | +13.6 ps between flops at SS | third complete run, 6bdff1e |
+| Hold, every mode, SS TT FF | 0 ps or better | +5.3 ps at FF | third complete run, 6bdff1e |
+| Shift with 500 ps clk to hclk skew | met | met at SS, TT and FF | third complete run, 6bdff1e |
+| Die outline | 3:2, long edge west, 54% | 124.416 x 185.760 µm die, 120.096 x 181.440 µm core | third complete run, 6bdff1e |
+| Utilization, final placement | 54% | 53.6% | `make layout-metrics`, third complete run, 6bdff1e |
+| SLVT share | at most 28% of cells | 0% of 57,937 | `make layout-metrics`, third complete run, 6bdff1e |
+| Hold-buffer area | under 8% of cell area | 3.62% | `make layout-metrics`, third complete run, 6bdff1e |
+| Scan chains | at most 24, within 2% | 24 of 208 and 209 flops, 0.48% | `make layout-metrics`, third complete run, 6bdff1e |
+| Scan shift, final netlist | every chain | 24 chains, 4,993 flops, at three skews | `make check-scan`, third complete run, 6bdff1e |
+| MBIST and TAP, final netlist | all pass, one defect flags only its macro | 11 of 11 runs | `make check-mbist`, third complete run, 6bdff1e |
+| Four-state reset, RTL and netlist | no unknown control output | 0 unknown of 7,576 samples | `make check-resets`, third complete run, 6bdff1e |
+| Static IR drop, 1.25 x higher case | at most 3% per rail | 0.89% VDD, 0.77% VSS at capture (64.2 mW); tracking 2.30% VDD, 2.32% VSS (pessimistic); sign-off at the workload VDD 1.16%, VSS 1.02% | `make ir-drop` and third complete run, 6bdff1e |
+| Power at the workload, TT | none | 48.0 mW | third complete run, 6bdff1e |
+| Router and deck DRC, LVS | clean | clean | third complete run, 6bdff1e |
+| Bench coverage | 90% lines and branches | 98.2% lines, 95.7% branches | third complete run, 6bdff1e |
+| Mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 17 of 20 | third complete run, 6bdff1e |
+| Gate simulation | pass from random starts and all ones | 24 of 24 | third complete run, 6bdff1e |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pins | all 14 written (`runs/handoff_views.rst`) | `make views`, third complete run, 6bdff1e |
 
 The SDC sets no slew limit on clock paths, so the clock-slew measurement
 that such a limit would call for does not apply. Sign-off's clocks check
-holds clock-pin slew to 60 ps at TT, and it passed.
-
-The three control mutants that live are listed with their reasons in the
-specification (section Mutants left alive). The assertion on LATENCY and
-APPLY_DELAY in `mq_core_regs` can fire in a simulation that starts from a
-random state before the reset reaches the core. The bench starts from the
-default state, so sign-off does not see it.
+holds clock-pin slew to 60 ps at TT, and it passed (26.5 ps).
 
 ## What you need
 
