@@ -18,3 +18,4 @@ eco_without_shift_exceptions,2026-12-25,e9270bd,eco,320.1,0.0,-582.3,0,,,shift h
 signoff_second_complete,2026-12-25,0ce06d5,sign-off,2.0,0.0,5.4,0,0,7456,make signoff: SIGNOFF OPEN with 26 passed; open rtl (26 tied-off constant registers) and exceptions (tool row); own checks pass
 rtl_constants,2026-12-25,f728e6e,synthesis,,,,,,,rtl check against the synthesized netlist of the new RTL: pass 7 of 7 (before: 269 of 5327 registers differed through 26 constant registers; runs/rtl_constants.rst)
 clean_checkout_eco_stop,2026-12-25,f728e6e,eco,0.0,0.0,4.6,0,0,,make signoff from a fresh clone stopped in the ECO: scan_lockup_23_0/D hold +4.6 ps under the 5 ps target with its setup read as 0 by latch borrowing; fixed in 4982de9 (runs/signoff_third_complete.rst)
+signoff_third_complete,2026-12-25,7aaa25f,sign-off,13.6,0.0,5.3,0,0,7328,make signoff in a fresh clone (all stages built at 4982de9/6bdff1e): SIGNOFF OPEN with 27 passed at 7aaa25f; open exceptions (tool row); own checks pass (runs/signoff_third_complete.rst)

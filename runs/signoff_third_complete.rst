@@ -67,9 +67,14 @@ the second complete run::
 
 The RTL change removed 1,158 cells, more than the 2% that the record
 allows. The first clone's run had renewed ``runs/signoff.csv`` with
-``--record``, and commit RECORD_COMMIT carries it. The one item then left
-open is the ``tool:`` row of the exceptions check
-(``runs/shift_exceptions.rst``).
+``--record``, and commit 7aaa25f carries it.
+
+``make signoff SIGNOFF_ARGS="-j 12 --out build/signoff_full5"`` then ran
+again in the fresh clone, brought to 7aaa25f. Every stage was up to date,
+and the command ended ``SIGNOFF OPEN mesquite (not signed off): 27
+passed; open: exceptions``. The one open item is the ``tool:`` row of the
+exceptions check (``runs/shift_exceptions.rst``). The table below is that
+run's, with the record check of the earlier run shown as well.
 
 ============  ======  =========  =============================================
 Check         Status  Items      Figure
@@ -101,7 +106,7 @@ constrained   PASS    33 of 33
 exceptions    OPEN    2 of 3     tool row, see ``runs/shift_exceptions.rst``
 sdc           PASS    40 of 40
 goals         PASS    4 of 4
-record        FAIL    18 of 19   synth_cells against the second run's record
+record        PASS    19 of 19   at 7aaa25f (FAIL 18 of 19 at 6bdff1e, see above)
 ============  ======  =========  =============================================
 
 Worst paths

@@ -22,13 +22,14 @@ The design is **not signed off**, and one item is open. `make signoff` ran
 end to end in a fresh clone of commit 4982de9 with an empty build folder,
 brought to commit 6bdff1e (a change to `signoff/pending` only) before the
 sign-off command started (`runs/signoff_third_complete.rst`). It built
-every stage from synthesis to GDS. The command passed 26 checks: setup
-and hold met in every mode at SS, TT and FF, clean routing, DRC and LVS,
-the RTL and synthesis equivalence checks, crossings, gate simulation,
-power and IR drop. Its record check failed only because the clone still
-held the second run's `runs/signoff.csv` (52,400 cells after synthesis
-against 53,558 recorded), which the current commit renews. The project's
-own checks then all passed.
+every stage from synthesis to GDS. Its record check failed only because
+the clone still held the second run's `runs/signoff.csv` (52,400 cells
+after synthesis against 53,558 recorded). Commit 7aaa25f renews that file,
+and `make signoff` in the same clone at 7aaa25f found every stage up to
+date and ended `SIGNOFF OPEN` with 27 checks passed: setup and hold met in
+every mode at SS, TT and FF, clean routing, DRC and LVS, the RTL and
+synthesis equivalence checks, crossings, gate simulation, power, IR drop
+and the record. The project's own checks then all passed.
 
 The open item, in `signoff/pending`, is a fault of the command:
 
@@ -61,27 +62,27 @@ Known weaknesses, listed and not fixed:
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Update period | 160 cycles at 4 lanes (goal: period + 8 x lanes at most 192) | 160 cycles (192) | third complete run, 6bdff1e |
-| Latency, last read to correction | at most 96 cycles | 96 cycles | third complete run, 6bdff1e |
-| Cells after synthesis | about 50,000 (bar 150,000) | 52,400 | third complete run, 6bdff1e |
-| Setup, every mode, SS TT FF | 0 ps or better | +13.6 ps between flops at SS | third complete run, 6bdff1e |
-| Hold, every mode, SS TT FF | 0 ps or better | +5.3 ps at FF | third complete run, 6bdff1e |
-| Shift with 500 ps clk to hclk skew | met | met at SS, TT and FF | third complete run, 6bdff1e |
-| Die outline | 3:2, long edge west, 54% | 124.416 x 185.760 µm die, 120.096 x 181.440 µm core | third complete run, 6bdff1e |
-| Utilization, final placement | 54% | 53.6% | `make layout-metrics`, third complete run, 6bdff1e |
-| SLVT share | at most 28% of cells | 0% of 57,937 | `make layout-metrics`, third complete run, 6bdff1e |
-| Hold-buffer area | under 8% of cell area | 3.62% | `make layout-metrics`, third complete run, 6bdff1e |
-| Scan chains | at most 24, within 2% | 24 of 208 and 209 flops, 0.48% | `make layout-metrics`, third complete run, 6bdff1e |
-| Scan shift, final netlist | every chain | 24 chains, 4,993 flops, at three skews | `make check-scan`, third complete run, 6bdff1e |
-| MBIST and TAP, final netlist | all pass, one defect flags only its macro | 11 of 11 runs | `make check-mbist`, third complete run, 6bdff1e |
-| Four-state reset, RTL and netlist | no unknown control output | 0 unknown of 7,576 samples | `make check-resets`, third complete run, 6bdff1e |
-| Static IR drop, 1.25 x higher case | at most 3% per rail | 0.89% VDD, 0.77% VSS at capture (64.2 mW); tracking 2.30% VDD, 2.32% VSS (pessimistic); sign-off at the workload VDD 1.16%, VSS 1.02% | `make ir-drop` and third complete run, 6bdff1e |
-| Power at the workload, TT | none | 48.0 mW | third complete run, 6bdff1e |
-| Router and deck DRC, LVS | clean | clean | third complete run, 6bdff1e |
-| Bench coverage | 90% lines and branches | 98.2% lines, 95.7% branches | third complete run, 6bdff1e |
-| Mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 17 of 20 | third complete run, 6bdff1e |
-| Gate simulation | pass from random starts and all ones | 24 of 24 | third complete run, 6bdff1e |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pins | all 14 written (`runs/handoff_views.rst`) | `make views`, third complete run, 6bdff1e |
+| Update period | 160 cycles at 4 lanes (goal: period + 8 x lanes at most 192) | 160 cycles (192) | third complete run, 7aaa25f |
+| Latency, last read to correction | at most 96 cycles | 96 cycles | third complete run, 7aaa25f |
+| Cells after synthesis | about 50,000 (bar 150,000) | 52,400 | third complete run, 7aaa25f |
+| Setup, every mode, SS TT FF | 0 ps or better | +13.6 ps between flops at SS | third complete run, 7aaa25f |
+| Hold, every mode, SS TT FF | 0 ps or better | +5.3 ps at FF | third complete run, 7aaa25f |
+| Shift with 500 ps clk to hclk skew | met | met at SS, TT and FF | third complete run, 7aaa25f |
+| Die outline | 3:2, long edge west, 54% | 124.416 x 185.760 µm die, 120.096 x 181.440 µm core | third complete run, 7aaa25f |
+| Utilization, final placement | 54% | 53.6% | `make layout-metrics`, third complete run, 7aaa25f |
+| SLVT share | at most 28% of cells | 0% of 57,937 | `make layout-metrics`, third complete run, 7aaa25f |
+| Hold-buffer area | under 8% of cell area | 3.62% | `make layout-metrics`, third complete run, 7aaa25f |
+| Scan chains | at most 24, within 2% | 24 of 208 and 209 flops, 0.48% | `make layout-metrics`, third complete run, 7aaa25f |
+| Scan shift, final netlist | every chain | 24 chains, 4,993 flops, at three skews | `make check-scan`, third complete run, 7aaa25f |
+| MBIST and TAP, final netlist | all pass, one defect flags only its macro | 11 of 11 runs | `make check-mbist`, third complete run, 7aaa25f |
+| Four-state reset, RTL and netlist | no unknown control output | 0 unknown of 7,576 samples | `make check-resets`, third complete run, 7aaa25f |
+| Static IR drop, 1.25 x higher case | at most 3% per rail | 0.89% VDD, 0.77% VSS at capture (64.2 mW); tracking 2.30% VDD, 2.32% VSS (pessimistic); sign-off at the workload VDD 1.16%, VSS 1.02% | `make ir-drop` and third complete run, 7aaa25f |
+| Power at the workload, TT | none | 48.0 mW | third complete run, 7aaa25f |
+| Router and deck DRC, LVS | clean | clean | third complete run, 7aaa25f |
+| Bench coverage | 90% lines and branches | 98.2% lines, 95.7% branches | third complete run, 7aaa25f |
+| Mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 17 of 20 | third complete run, 7aaa25f |
+| Gate simulation | pass from random starts and all ones | 24 of 24 | third complete run, 7aaa25f |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pins | all 14 written (`runs/handoff_views.rst`) | `make views`, third complete run, 7aaa25f |
 
 The SDC sets no slew limit on clock paths, so the clock-slew measurement
 that such a limit would call for does not apply. Sign-off's clocks check
