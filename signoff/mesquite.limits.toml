@@ -124,3 +124,16 @@ max = 192
 figure = "bench_lanes"
 min = 4
 max = 8
+
+# outline at RTL freeze: 3:2, long edge west, 54% utilization
+# 124.4 x 185.8 um die from 7,328 um2 of cells and 4,213 um2 of SRAM; about 2% either way
+[[goal]]
+figure = "die_area_um2"
+min = 22650
+max = 23575
+
+[[goal]]
+figure = "die_aspect"
+value = "die_height_um / die_width_um"
+min = 1.48
+max = 1.52
