@@ -20,10 +20,27 @@ set_clock_uncertainty -from [get_clocks hclk] -to [get_clocks clk] -setup 530
 set_clock_uncertainty -from [get_clocks clk] -to [get_clocks hclk] -hold 508
 set_clock_uncertainty -from [get_clocks hclk] -to [get_clocks clk] -hold 508
 
-# Drop the hold checks between clk and hclk at the data pins of scan flops, because with scan_en high every scan flop takes SI and its D pin captures nothing.
-# The pins are found once scan flops exist, so the exceptions apply from the scan stage on.
-set scan_data_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] -filter "direction == input && lib_pin_name == D"]
-if {[llength $scan_data_pins]} {
-  set_false_path -hold -from [get_clocks clk] -through $scan_data_pins -to [get_clocks hclk]
-  set_false_path -hold -from [get_clocks hclk] -through $scan_data_pins -to [get_clocks clk]
+# Drop the hold checks between clk and hclk at the D pins of scan flops.
+# The SDFH cells' Liberty times D against the clock whatever SE is, beside its !SE arcs, so case analysis on scan_en leaves D timed. In shift every scan flop takes SI and D captures nothing.
+# Scan flops exist from the scan stage on, so both lists are empty before it.
+proc scan_data_pins {clock} {
+  set pins {}
+  foreach flop [all_registers -edge_triggered -clock [get_clocks $clock] -cells] {
+    if {[string match SDFH* [get_property $flop ref_name]]} {
+      lappend pins {*}[get_pins -of_objects $flop -filter "lib_pin_name == D"]
+    }
+  }
+  return $pins
+}
+
+set hclk_scan_data [scan_data_pins hclk]
+if {[llength $hclk_scan_data]} {
+  # The hclk scan flops take SI in shift, so nothing that clk launches is captured at their D pins
+  set_false_path -hold -from [get_clocks clk] -to $hclk_scan_data
+}
+
+set clk_scan_data [scan_data_pins clk]
+if {[llength $clk_scan_data]} {
+  # The clk scan flops take SI in shift, so nothing that hclk launches is captured at their D pins
+  set_false_path -hold -from [get_clocks hclk] -to $clk_scan_data
 }
