@@ -6,10 +6,11 @@ import os
 import re
 import subprocess
 import sys
+import time
 from pathlib import Path
 
 BUILD = Path(os.environ.get("IR_DIR", "build/metrics/ir"))
-BENCH = Path("build/metrics/bench")
+BENCH = Path(os.environ.get("IR_BENCH", "build/metrics/bench"))
 # Judge the drop against the nominal 0.7 V, not the 0.63 V of the slow corner, because that corner's 10% supply allowance is what the drop is taken from.
 LIMIT_PCT = min(float(os.environ.get("IR_LIMIT_PCT", "3")), 3.0)
 SUPPLY_V = 0.7
@@ -147,10 +148,16 @@ def main():
         fail(f"no database in ODB ('{database}')")
     BUILD.mkdir(parents=True, exist_ok=True)
 
-    # Get the tracking activity from the workload, unless an estimate is asked for
+    # Get the tracking activity from the workload, from a table written before, or as an estimate when asked
     environment = {}
+    table = os.environ.get("IR_ACTIVITY", "")
     if os.environ.get("WORKLOAD", "run") == "estimate":
         say("tracking case from the default activity, an ESTIMATE")
+    elif table:
+        if not Path(table).is_file():
+            fail(f"no activity table in IR_ACTIVITY ('{table}')")
+        say(f"tracking case from the activity table {table}, without a new workload run")
+        environment["WORKLOAD_ACTIVITY"] = table
     else:
         saif = run_workload(build_bench())
         environment["WORKLOAD_ACTIVITY"] = str(saif_activity(saif, BUILD / "workload_activity.txt"))
@@ -158,15 +165,31 @@ def main():
     # Solve both cases side by side
     say(f"solving the tracking and capture cases on {database}, logs in {BUILD}")
     jobs = {case: run_case(case, environment) for case in ("tracking", "capture")}
-    codes = {case: job.wait() for case, job in jobs.items()}
+
+    # Stop the other case once one fails
+    codes = {}
+    failed = None
+    while len(codes) < len(jobs):
+        for case, job in jobs.items():
+            if case in codes or job.poll() is None:
+                continue
+            codes[case] = job.returncode
+            if job.returncode != 0 and failed is None:
+                failed = case
+                for other in jobs:
+                    if other not in codes:
+                        jobs[other].terminate()
+        time.sleep(1)
+
+    # Collect each case's figures
     results = {}
-    for case in jobs:
+    for case in sorted(jobs, key=lambda case: case != failed):
         lines = (BUILD / f"{case}.log").read_text().splitlines()
         for line in lines:
             if line.startswith("ir_drop: ") and "RESULT" not in line:
                 print(line, flush=True)
         if codes[case] != 0:
-            fail(f"the {case} case did not finish, see {BUILD}/{case}.log")
+            fail(f"the {case} case failed, see {BUILD}/{case}.log")
         for line in lines:
             fields = line.split()
             if len(fields) == 7 and fields[1] == "RESULT" and fields[2] == case:

@@ -25,6 +25,14 @@ proc give_up {reason} {
   exit 1
 }
 
+# Keep the larger of a recorded value and a new one
+proc widen {table_name key value} {
+  upvar $table_name table
+  if {![dict exists $table $key] || [dict get $table $key] < $value} {
+    dict set table $key $value
+  }
+}
+
 # Pick the case and its constraints
 set power_case [setting IR_CASE ""]
 set out [setting IR_DIR build/metrics/ir]
@@ -82,6 +90,15 @@ if {$spef ne ""} {
   estimate_parasitics -placement
 }
 
+# Find the flops
+set flops {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match {SDF*} $master] || [string match {DFF*} $master]} {
+    lappend flops $inst
+  }
+}
+
 # Set the activity of the case
 # Activities count transitions per cycle of the 800 MHz core clock.
 set activity_source ""
@@ -89,6 +106,7 @@ if {$power_case eq "capture"} {
   # Toggle every flop and every logic net in half the capture cycles, the rate of random scan data
   set_power_activity -global -activity 0.5 -duty 0.5
   set activity_source "every flop and net at 0.5 per 800 MHz cycle"
+  puts "ir_drop: capture activity on all [llength $flops] flops and every net"
 } else {
   set activity_file [setting WORKLOAD_ACTIVITY ""]
   if {$activity_file ne ""} {
@@ -96,41 +114,107 @@ if {$power_case eq "capture"} {
       give_up "workload activity $activity_file is missing"
     }
 
-    # Annotate flop outputs from the workload, matched by register name, and propagate through the logic
-    set annotated 0
-    set flops 0
+    # Read the workload's registers with each array's element count and width and each vector's width
     set activity [dict create]
+    set elements [dict create]
+    set element_width [dict create]
+    set vector_width [dict create]
     set channel [open $activity_file]
     foreach line [split [read $channel] \n] {
-      if {[llength $line] == 3 && [string index $line 0] ne "#"} {
-        dict set activity [lindex $line 0] [lrange $line 1 2]
+      if {[llength $line] != 3 || [string index $line 0] eq "#"} {
+        continue
+      }
+      set name [lindex $line 0]
+      dict set activity $name [lrange $line 1 2]
+      if {[regexp {^(.*)\[([0-9]+)\]\[([0-9]+)\]$} $name -> base element bit]} {
+        widen elements $base [expr {$element + 1}]
+        widen element_width $base [expr {$bit + 1}]
+      } elseif {[regexp {^(.*)\[([0-9]+)\]$} $name -> base bit]} {
+        widen vector_width $base [expr {$bit + 1}]
       }
     }
     close $channel
-    foreach inst [$block getInsts] {
-      set master [$inst getMaster]
-      if {![string match {SDF*} [$master getName]] && ![string match {DFF*} [$master getName]]} {
-        continue
-      }
-      incr flops
+
+    # Count the layout's flops of each vector
+    set vector_flops [dict create]
+    foreach inst $flops {
       set register [string map {\\ {}} [regsub {\$.*$} [$inst getName] ""]]
-      if {![dict exists $activity $register]} {
+      if {[regexp {^(.*)\[[0-9]+\]$} $register -> base]} {
+        dict incr vector_flops $base
+      }
+    }
+
+    # Annotate flop outputs from the workload and propagate through the logic
+    # Synthesis names two kinds of array by flat bit offset. An array that stays a variable (u_track.u_cordic.x[40]) holds element 0 in its top bits, as an unpacked [0:N-1] array packs. An array mapped as a memory and widened (u_track.u_kalman.stokes[0][40]) holds element 0 in the bottom bits of word 0.
+    # A vector with more flops than bits is a state register that synthesis recoded one-hot. Every state change toggles two one-hot flops and at least one bit of the workload's binary code, so twice the code's toggle rate bounds the register's, and it is shared evenly.
+    set matched {name 0 offset 0 state 0}
+    set unmatched {}
+    set recoded [dict create]
+    foreach inst $flops {
+      set register [string map {\\ {}} [regsub {\$.*$} [$inst getName] ""]]
+      set values ""
+      if {[regexp {^(.*)\[[0-9]+\]$} $register -> base] && [dict exists $vector_width $base]
+          && [dict get $vector_flops $base] > [dict get $vector_width $base]} {
+        if {![dict exists $recoded $base]} {
+          set states [dict get $vector_flops $base]
+          set bits [dict get $vector_width $base]
+          set toggles 0.0
+          for {set bit 0} {$bit < $bits} {incr bit} {
+            if {![dict exists $activity "$base\[$bit\]"]} {
+              set toggles ""
+              break
+            }
+            set toggles [expr {$toggles + [lindex [dict get $activity "$base\[$bit\]"] 0]}]
+          }
+          dict set recoded $base ""
+          if {$toggles ne "" && $states <= (1 << $bits)} {
+            dict set recoded $base [list [expr {2.0 * $toggles / $states}] [expr {1.0 / $states}]]
+            puts [format "ir_drop: %s has %d one-hot flops for %d bits, each at %.4g per cycle" \
+              $base $states $bits [expr {2.0 * $toggles / $states}]]
+          }
+        }
+        set values [dict get $recoded $base]
+        set how state
+      } elseif {[dict exists $activity $register]} {
+        set values [dict get $activity $register]
+        set how name
+      } else {
+        set source ""
+        if {[regexp {^(.*)\[([0-9]+)\]$} $register -> base offset] && [dict exists $element_width $base]} {
+          set width [dict get $element_width $base]
+          set source "$base\[[expr {[dict get $elements $base] - 1 - $offset / $width}]\]\[[expr {$offset % $width}]\]"
+        } elseif {[regexp {^(.*)\[0\]\[([0-9]+)\]$} $register -> base offset] && [dict exists $element_width $base]} {
+          set width [dict get $element_width $base]
+          set source "$base\[[expr {$offset / $width}]\]\[[expr {$offset % $width}]\]"
+        }
+        if {[dict exists $activity $source]} {
+          set values [dict get $activity $source]
+        }
+        set how offset
+      }
+      if {$values eq ""} {
+        lappend unmatched [expr {$register ne "" ? $register : [$inst getName]}]
         continue
       }
-      lassign [dict get $activity $register] toggles duty
-      foreach output {QN Q} {
-        set iterm [$inst findITerm $output]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-          continue
+
+      lassign $values toggles duty
+      set output ""
+      foreach pin {QN Q} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          set output $pin
+          break
         }
-        set pin [get_pins [$inst getName]/$output]
-        if {$output eq "QN"} {
-          set duty [expr {1.0 - $duty}]
-        }
-        set_power_activity -pins $pin -activity $toggles -duty $duty -clock clk
-        incr annotated
-        break
       }
+      if {$output eq ""} {
+        lappend unmatched "$register (no output net)"
+        continue
+      }
+      if {$output eq "QN"} {
+        set duty [expr {1.0 - $duty}]
+      }
+      set_power_activity -pins [get_pins [$inst getName]/$output] -activity $toggles -duty $duty -clock clk
+      dict incr matched $how
     }
 
     # Annotate the data inputs from the workload as well
@@ -147,11 +231,20 @@ if {$power_case eq "capture"} {
       set_power_activity -input_ports [get_ports $name] -activity $toggles -duty $duty -clock clk
       incr ports
     }
-    puts "ir_drop: workload activity on $annotated of $flops flops and $ports input ports"
-    if {$annotated < 0.5 * $flops} {
-      give_up "the workload activity matches only $annotated of $flops flops"
+
+    # Require every flop to be annotated
+    set annotated [expr {[dict get $matched name] + [dict get $matched offset] + [dict get $matched state]}]
+    puts "ir_drop: workload activity on $annotated of [llength $flops] flops ([dict get $matched name] by name,\
+      [dict get $matched offset] by flat offset, [dict get $matched state] one-hot) and $ports input ports"
+    if {[llength $unmatched]} {
+      set unmatched_file $out/$power_case.unmatched.txt
+      set channel [open $unmatched_file w]
+      puts $channel [join $unmatched \n]
+      close $channel
+      give_up "[llength $unmatched] of [llength $flops] flops have no workload activity,\
+        such as [join [lrange $unmatched 0 2] {, }] (all in $unmatched_file)"
     }
-    set activity_source "workload run, [format %.0f [expr {100.0 * $annotated / $flops}]]% of flops annotated"
+    set activity_source "workload run, all $annotated flops annotated"
   } else {
     set activity_source "ESTIMATE, inputs at OpenSTA's default of 0.1 per cycle, propagated through flops and logic"
   }
