@@ -36,15 +36,15 @@ The query was repeated in OpenROAD on that run's final database, with its
 SS SPEF and Liberty, and ``constraints/shift.sdc`` read without the two
 exceptions (4,993 scan flop D pins, 406 of them clocked by ``hclk``):
 
-=======================================================  ===========  ===========
-Query                                                    clk to hclk  hclk to clk
-=======================================================  ===========  ===========
-``report_checks -path_delay min -through`` D pins        no paths     no paths
-``find_timing_paths -through`` D pins (min and max)      421 ends     0 ends
-``find_timing_paths -path_delay min`` between the clocks 212 ends     99 ends
-of which end at a scan flop D pin                        210          97
-``find_timing_paths -path_delay min -to`` D pins         210 ends     97 ends
-=======================================================  ===========  ===========
+=========================================================  ===========  ===========
+Query                                                      clk to hclk  hclk to clk
+=========================================================  ===========  ===========
+``report_checks -path_delay min -through`` D pins          no paths     no paths
+``find_timing_paths -through`` D pins (min and max)        421 ends     0 ends
+``find_timing_paths -path_delay min`` between the clocks   212 ends     99 ends
+of which end at a scan flop D pin                          210          97
+``find_timing_paths -path_delay min -to`` D pins           210 ends     97 ends
+=========================================================  ===========  ===========
 
 A ``-through`` list that holds only endpoint pins is not a reliable filter
 for OpenSTA's path queries: ``report_checks`` finds nothing, and
@@ -84,12 +84,12 @@ the capturing clock's scan flops (found with ``all_registers
 has its reason in a comment right above it. On the same layout the check
 then read:
 
-====================================  =====================  ==============
+====================================  ======================  ==============
 Line                                  Covers (check's facts)  Verdict
-====================================  =====================  ==============
-``-from clk -to`` hclk scan D pins    211 pins               matched
-``-from hclk -to`` clk scan D pins    97 pins                matched
-====================================  =====================  ==============
+====================================  ======================  ==============
+``-from clk -to`` hclk scan D pins    211 pins                matched
+``-from hclk -to`` clk scan D pins    97 pins                 matched
+====================================  ======================  ==============
 
 The first try failed only because the reason stood above the procedure
 that finds the pins, not right above each command (``2 of 37 exceptions
