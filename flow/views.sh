@@ -10,7 +10,7 @@ modes="func shift capture mbist"
 mkdir -p "$log"
 
 # Remove the views of an earlier run
-views="$design.gds $design.lef $design.v ${design}_pins.txt"
+views="$design.gds $design.lef $design.v ${design}_pins.txt ${design}_scan_chains.txt"
 for corner in $corners; do
   views="$views ${design}_$corner.lib ${design}_$corner.spef"
 done
@@ -43,7 +43,7 @@ session() {
   fi
 }
 
-# Write the abstract and the pin table
+# Write the abstract, the pin table and the chain table
 session abstract VIEW=abstract
 
 # Extract each corner and write its timing model

@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 set design [$block getName]
 puts "views: $view session on $::env(INPUT)"
 
-# Write the abstract and the pin table
+# Write the abstract, the pin table and the chain table
 if {$view eq "abstract"} {
   write_abstract_lef -bloat_occupied_layers $out/$design.lef
   puts "views: written $out/$design.lef"
@@ -63,6 +63,83 @@ if {$view eq "abstract"} {
   }
   close $handle
   puts "views: written $out/${design}_pins.txt with [llength $ordered] ports"
+
+  # Trace every chain of the stitch record through the final database
+  source flow/check_chains.tcl
+  if {[check_chains $::env(CHAINS)]} {
+    error "views: the chains in $::env(INPUT) do not match $::env(CHAINS)"
+  }
+
+  # Find the clock port behind a clock pin, through the tree buffers and clock gates
+  proc clock_port {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          return [$bterm getName]
+        }
+      }
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq ""} {
+        return ""
+      }
+      set input [$driver findITerm CLK]
+      if {$input eq "NULL"} {
+        set input [$driver findITerm A]
+      }
+      if {$input eq "NULL"} {
+        return ""
+      }
+      set net [$input getNet]
+    }
+    return ""
+  }
+
+  # Read the chains and their cells in shift order
+  set handle [open $::env(CHAINS)]
+  set chains {}
+  set cells {}
+  foreach line [split [read $handle] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set fields [split $line " "]
+    if {[lindex $fields 0] eq "chain"} {
+      lassign $fields - chain - flops - lockups - scan_in - scan_out - inverted
+      lappend chains [list $chain $scan_in $scan_out $flops $lockups $inverted]
+    } else {
+      lappend cells [list $chain {*}$fields]
+    }
+  }
+  close $handle
+
+  # Write the chain table, taking each cell's master and clock from the database
+  set handle [open $out/${design}_scan_chains.txt w]
+  puts $handle [format "# %-5s %-13s %-13s %5s %7s %8s" chain scan_in scan_out flops lockups inverted]
+  foreach row $chains {
+    puts $handle [format "# %-5s %-13s %-13s %5d %7d %8d" {*}$row]
+  }
+  puts $handle [format "%-5s %8s %-6s %-5s %6s %-20s %s" chain position kind clock parity master instance]
+  set latches 0
+  foreach cell $cells {
+    lassign $cell chain position kind name clock parity
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    set found [clock_port [$inst findITerm CLK]]
+    if {$found ne $clock} {
+      error "views: $name is clocked by '$found' in the database and by $clock in $::env(CHAINS)"
+    }
+    if {$kind eq "lockup"} {
+      incr latches
+    }
+    puts $handle [format "%-5s %8s %-6s %-5s %6s %-20s %s" $chain $position $kind $clock $parity [[$inst getMaster] getName] $name]
+  }
+  close $handle
+  puts "views: written $out/${design}_scan_chains.txt with [llength $chains] chains, [expr {[llength $cells] - $latches}] flops and $latches lockup latches"
   exit
 }
 
