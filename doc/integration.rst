@@ -67,51 +67,124 @@ dphi per update period (T cycles of ``clk``) that restarts at each applied
 correction.
 The scale is 2π = 65536.
 
+Power
+=====
+
+The block is fed from bumps on M9, one 50 µm grid of 16 µm bumps centred
+on the die, with VDD and VSS on alternate sites. Each bump lands on the M9
+straps of its own supply under its footprint (1.6 µm straps at a 5.4 µm
+pitch). The sites, from the die's lower-left corner, are written by
+``flow/power_sources.tcl`` from the power grid:
+
+======  ===========  ===========  ===========  ===========
+x (µm)  y = 17.9     y = 67.9     y = 117.9    y = 167.9
+======  ===========  ===========  ===========  ===========
+12.2    VDD          VSS          VDD          VSS
+62.2    VSS          VDD          VSS          VDD
+112.2   VDD          VSS          VDD          VSS
+======  ===========  ===========  ===========  ===========
+
+The design case for static drop is 1.25 times the higher of full-rate
+tracking and at-speed capture, with 1.5 mW for each active SRAM. Capture
+is the higher power, 64.2 mW or 92 mA at 0.7 V. The drop that the block
+itself takes from the bumps to its cells is below.
+
+==========================  =========  ===============  ===============
+Case                        Power      VDD drop         VSS drop
+==========================  =========  ===============  ===============
+Capture, every net at 0.5   64.2 mW    6.3 mV, 0.89%    5.4 mV, 0.77%
+Tracking, workload          44.6 mW    15.9 mV, 2.27%   15.9 mV, 2.27%
+==========================  =========  ===============  ===============
+
+The tracking case drops more at lower power, because its activity
+gathers in the lanes' error logic near the north edge. Of the 3% limit on
+each rail, the block uses 2.27%, so the package and bump network may take
+the other 0.73% at the block's sites. These figures come from ``make
+ir-drop`` on the released layout, and they rest on the SRAMs' assumed
+power, so they are estimates.
+
 Test
 ====
 
 The block has 24 scan chains on ``scan_in[23:0]`` and ``scan_out[23:0]``,
 balanced within 2% and ordered by placement. A chain may invert between its
-input and output, because the scan flops have only an inverted output, so
-take each chain's polarity from the scan-inserted netlist.
-
-Before any scan clock runs, load the TAP instruction SCAN, which raises the
-test mode and hands the core reset directly to ``rst_n``. In shift, drive
-``clk`` and ``hclk`` at 100 MHz in phase from one tester source, with at
-most 500 ps of skew between the two pins. Change ``scan_en`` only while
-the clocks are stopped. Capture runs at 800 MHz on ``clk`` and 200 MHz on
-``hclk``.
+input and output, because the scan flops have only an inverted output.
+Take each chain's length and polarity from the scan chain view. In the
+released layout chains 0 to 22 hand scan_in to scan_out unchanged and
+chain 23 inverts it.
 
 The TAP follows IEEE 1149.1 and has no boundary-scan register. IDCODE is
-0x14D5101F. To run the memory BIST, load the instruction MBIST, wait about
-2,600 ``clk`` cycles, and read the 12-bit status through the same
-instruction until done = 1. A fail bit marks one macro (Mesquite-PPT
-interface, section MBIST results).
+0x14D5101F. Its instructions are in the interface document (Mesquite-PPT
+interface, section TAP).
 
-SRAM models
-===========
+Scan test runs as follows.
+
+1. Hold ``scan_en`` low and stop ``clk`` and ``hclk``. Pulse ``trst_n``
+   low, or clock five ``tck`` cycles with ``tap_tms`` high, to reach
+   Test-Logic-Reset.
+2. Load the instruction SCAN (0b0010) and go to Run-Test/Idle. SCAN raises
+   the test mode, which hands the core reset directly to ``rst_n``. Keep
+   SCAN loaded for the whole test.
+3. Raise ``scan_en`` while the clocks are stopped.
+4. Shift with ``clk`` and ``hclk`` at 100 MHz, in phase from one tester
+   source and at most 500 ps apart at the pins. Drive ``scan_in`` within
+   the first 40% of the cycle after each rising edge, and strobe
+   ``scan_out`` 60% into the cycle or later, before the next rising edge.
+   A chain that ends on ``hclk`` changes ``scan_out`` through a lockup
+   latch at the falling edge.
+5. Stop the clocks and lower ``scan_en``.
+6. Capture with one or two pulses of ``clk`` at 800 MHz and of ``hclk``
+   at 200 MHz, then stop the clocks, raise ``scan_en`` and shift out.
+
+MBIST runs in the functional clocking. With ``clk`` running at 800 MHz,
+load the instruction MBIST (0b0011). Each Update-IR that loads it starts a
+run of all ten SRAMs in parallel, which takes 2,563 ``clk`` cycles (3.2 µs).
+Then read the 12-bit status through the same instruction until done = 1.
+A fail bit marks one macro (Mesquite-PPT interface, section MBIST
+results). The results on the final netlist are in ``runs/test_results``.
+
+Timing models
+=============
 
 The window and log SRAMs are the kit's fakeram7_256x32 and fakeram_256x64.
 Their Liberty is typical only, so they carry a 10% derate in every mode,
 and every figure that rests on them is an estimate. They have no GDS and
-stand as black boxes in DRC and LVS, so your chip-level checks must treat
-them the same way.
+stand as black boxes in the block's GDS, DRC and LVS, so your chip-level
+checks must treat them the same way.
+
+The block's Liberty models were read back against flat timing of the final
+layout at SS and FF (``runs/liberty_readback.rst``). Each model times its
+ports from its own clock pin, so add the clock insertion delay that your
+tree gives the block's clock pin. Under the sign-off constraints the models
+are optimistic by up to 26 ps on input hold, 21 ps on input setup and
+25 ps on output hold, because they carry neither the 5% derates nor the
+port driver's slew, and because ``write_timing_model`` takes the late
+clock-to-output for the early one. Keep at least 30 ps of margin at the
+block's ports, or time the block flat.
 
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout.
+``make release`` rebuilds the layout from a clean checkout, signs it off
+and writes every view into ``build/flow/views/``.
 
-===================  ======================================================
-View                 Contents
-===================  ======================================================
-GDS                  final layout, SRAMs as black boxes
-LEF                  abstract with the pin order and the blockages
-Liberty              timing model of the block at SS and FF
-Netlist              scan-inserted final netlist
-SPEF                 parasitics extracted from the final layout
-SDC                  constraints for func, shift, capture and mbist
-Pin order            the west-edge and south-edge order as placed
-Simulation results   scan shift through every chain, MBIST with good and
-                     defective models, TAP
-===================  ======================================================
+==============================  ==============================================
+File                            Contents
+==============================  ==============================================
+``mesquite.gds``                final layout, SRAMs as empty black boxes
+``mesquite.lef``                abstract with the pins and blockages, supplies
+                                as M9 straps
+``mesquite.v``                  scan-inserted final netlist
+``mesquite_CORNER.lib``         timing model at SS, TT and FF, each written in
+                                a session of its own
+``mesquite_CORNER.spef``        parasitics of the final layout, one a corner
+``mesquite_MODE.sdc``           constraints of func, shift, capture and mbist,
+                                as timed
+``mesquite_pins.txt``           every port's edge, layer and position, in the
+                                order placed
+``mesquite_scan_chains.txt``    each chain's flops in order with their
+                                clocks, and the lockup latches
+==============================  ==============================================
+
+The scan, MBIST, TAP and reset simulation results on the final netlist are
+in ``runs/test_results/``.

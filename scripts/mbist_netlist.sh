@@ -4,6 +4,7 @@
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
+command="scripts/mbist_netlist.sh $*"
 target=${1:-}
 good=${GOOD_MODELS:-tb/models}
 defective=${DEFECT_MODELS:-tb/models/defective}
@@ -79,16 +80,25 @@ simulate() {
   elif [ "$defect" != - ] && [ "$marked" -ne 1 ]; then
     verdict="MBIST NETLIST FAIL: $marked instances match +defect=$defect, expected one"
   fi
-  echo "mbist_netlist: $sim models, defect $defect, expect $expect: $verdict ($(( $(date +%s) - begin )) s)"
+  echo "mbist_netlist: $sim models, defect $defect, expect $expect: $verdict ($(( $(date +%s) - begin )) s, $(basename "$log"))"
 }
 export -f simulate
 export work limit
 echo "$runs" | xargs -n 3 -P "$jobs" bash -c 'simulate "$@"' _ | tee "$work/summary.log"
 
+# Tabulate the MBIST runs and the TAP steps
+table=ok
+if [ -n "${RESULTS:-}" ]; then
+  mkdir -p "$RESULTS"
+  python3 scripts/result_tables.py mbist --work "$work" --runs 11 --netlist "$target" --command "$command" \
+    --output "$RESULTS/mbist.rst" --tap-output "$RESULTS/tap.rst" || table=missing
+fi
+
 # Judge all runs
 total=$(grep -c "^mbist_netlist:" "$work/summary.log")
 passed=$(grep -c "MBIST NETLIST PASS" "$work/summary.log")
 echo "mbist_netlist: finished in $(( $(date +%s) - start )) s"
+[ $table = ok ] || fail "$passed of 11 runs passed on $target, and no result tables were written to $RESULTS"
 if [ "$total" -eq 11 ] && [ "$passed" -eq 11 ]; then
   echo "MBIST NETLIST PASS: $passed of 11 runs on $target"
 else

@@ -4,6 +4,7 @@
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
+command="scripts/scan_shift.sh $*"
 netlist=${1:-build/flow/final/final.v}
 chain_list=${2:-build/flow/scan/chains.txt}
 shift 2 2> /dev/null || shift $#
@@ -27,14 +28,14 @@ name=$(basename "$netlist" .v)
 work=build/checks/scan_shift/$name
 mkdir -p "$work"
 
-# Turn the chain list into port, flops and inversion per chain
+# Turn the chain list into name, port, flops, lockups and inversion per chain
 # Each chain's cell lines must agree with its header.
 awk '
   /^chain / {
     if (name != "" && (flop_lines != flops || lockup_lines != lockups)) bad = bad " " name
     name = $2; flops = $4; lockups = $6; flop_lines = 0; lockup_lines = 0
     port = $10; gsub(/.*\[|\]/, "", port)
-    print port, flops, $NF
+    print name, port, flops, lockups, $NF
     next
   }
   /^#/ || NF == 0 { next }
@@ -47,7 +48,7 @@ awk '
 ' "$chain_list" > "$work/chains.expect" || fail "chain list $chain_list is inconsistent"
 chains=$(wc -l < "$work/chains.expect")
 [ "$chains" -gt 0 ] || fail "no chains in $chain_list"
-flops=$(awk '{ total += $2 } END { print total }' "$work/chains.expect")
+flops=$(awk '{ total += $3 } END { print total }' "$work/chains.expect")
 echo "scan_shift: $chains chains, $flops flops in $chain_list"
 
 # Build the netlist with the kit's cells and the macro models
@@ -61,6 +62,7 @@ iverilog -g2012 -o "$work/sim.vvp" -s scan_shift_tb tests/checks/scan_shift_tb.s
 echo "scan_shift: built in $(( $(date +%s) - start )) s"
 
 # Shift at each clk to hclk pin skew, one simulation per skew in parallel
+rm -f "$work"/skew_*
 for skew in $skews; do
   echo "scan_shift: shifting with hclk $skew ns after clk"
   ( timeout "$limit" vvp -n "$work/sim.vvp" +chains="$work/chains.expect" +skew_ns="$skew" > "$work/skew_$skew.log" 2>&1
@@ -90,8 +92,17 @@ for skew in $skews; do
   grep "^SCAN SHIFT" "$work/skew_$skew.log" | tail -1 | grep -q "^SCAN SHIFT PASS" && passed=$(( passed + 1 ))
 done
 
+# Tabulate every chain at every skew
+table=ok
+if [ -n "${RESULTS:-}" ]; then
+  mkdir -p "$RESULTS"
+  python3 scripts/result_tables.py scan --work "$work" --skews "$skews" --netlist "$netlist" \
+    --command "$command" --output "$RESULTS/scan_shift.rst" || table=missing
+fi
+
 # Judge all skews
 echo "scan_shift: finished in $(( $(date +%s) - start )) s"
+[ $table = ok ] || fail "$passed of $runs skews passed on $netlist, and no result table was written to $RESULTS"
 if [ $passed -eq $runs ]; then
   echo "SCAN SHIFT PASS: $chains chains, $flops flops, at $runs skews on $netlist"
 else

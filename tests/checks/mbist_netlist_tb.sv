@@ -10,6 +10,7 @@ module mbist_netlist_tb;
   localparam realtime TAP_RESET_START = 2.0;
   localparam logic [31:0] IDCODE = 32'h14D5101F;
   localparam logic [3:0] IR_CAPTURE = 4'b0001;
+  localparam logic [3:0] IR_SCAN = 4'b0010;
   localparam logic [3:0] IR_MBIST = 4'b0011;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
   localparam logic [32:0] BYPASS_PATTERN = 33'h1_6C3A_95E1;
@@ -55,15 +56,25 @@ module mbist_netlist_tb;
 
   int errors = 0;
 
-  task automatic check(input string what, input logic [63:0] seen, input logic [63:0] expected);
-    if (seen === expected) begin
-      $display("  ok: %s = %0h", what, seen);
+  // Compare a value read with the expected one, both as text
+  task automatic check(input string what, input string seen, input string expected);
+    if (seen == expected) begin
+      $display("  ok: %s: read %s, expected %s", what, seen, expected);
     end
     else begin
       errors++;
-      $display("  ERROR: %s = %0h, expected %0h", what, seen, expected);
+      $display("  ERROR: %s: read %s, expected %s", what, seen, expected);
     end
   endtask
+
+  // Count the clk cycles of the MBIST run
+  // The TAP sees the end of the run only to within one status poll, so
+  // the count is taken from the MBIST's own running flag at mid-cycle.
+  int running_cycles = 0;
+
+  always @(negedge clk)
+    if (dut.mbist_running === 1'b1)
+      running_cycles++;
 
   // Drive one TCK cycle and return TDO at its rising edge
   task automatic tap_cycle(input logic tms, input logic tdi, output logic tdo);
@@ -121,11 +132,16 @@ module mbist_netlist_tb;
     logic [11:0] status;
     logic        running_seen;
     realtime     start_time;
+    realtime     done_time;
     int          polls;
+    string       defect;
 
     expect_fail = '0;
     if (!$value$plusargs("expect_fail=%h", expect_fail))
       $display("no +expect_fail given: expecting every macro to pass");
+    if (!$value$plusargs("defect=%s", defect))
+      defect = "none";
+    $display("defect %s, expecting fail bits %03h", defect, expect_fail);
     wait (rst_n === 1'b1 && hresetn === 1'b1 && trst_n === 1'b1);
     $display("resets released at %0.1f ns", $realtime);
 
@@ -136,17 +152,17 @@ module mbist_netlist_tb;
 
     // Read IDCODE, current after the TAP reset
     tap_shift(1'b0, 32, '0, captured);
-    check("IDCODE", captured[31:0], IDCODE);
+    check("IDCODE", $sformatf("%h", captured[31:0]), $sformatf("%h", IDCODE));
 
     // Check the instruction capture and BYPASS
     tap_shift(1'b1, 4, {60'd0, IR_BYPASS}, captured);
-    check("IR capture", captured[3:0], IR_CAPTURE);
+    check("IR capture", $sformatf("%b", captured[3:0]), $sformatf("%b", IR_CAPTURE));
     tap_shift(1'b0, 33, {31'd0, BYPASS_PATTERN}, captured);
-    check("BYPASS output", captured[32:0], {BYPASS_PATTERN[31:0], 1'b0});
+    check("BYPASS output", $sformatf("%h", captured[32:0]), $sformatf("%h", {BYPASS_PATTERN[31:0], 1'b0}));
 
     // Start MBIST at Update-IR
     tap_shift(1'b1, 4, {60'd0, IR_MBIST}, captured);
-    check("IR capture", captured[3:0], IR_CAPTURE);
+    check("IR capture", $sformatf("%b", captured[3:0]), $sformatf("%b", IR_CAPTURE));
     start_time = $realtime;
     $display("MBIST started at %0.1f ns", start_time);
     for (int i = 0; i < 4; i++)
@@ -161,17 +177,32 @@ module mbist_netlist_tb;
       status = captured[11:0];
       polls++;
       running_seen |= status[10];
+      if (polls == 1)
+        check("MBIST status at first poll", $sformatf("done %b running %b", status[11], status[10]), "done 0 running 1");
       if (polls % 4 == 1 || status[11])
         $display("poll %0d at %0.1f ns: done %b running %b fail %b", polls, $realtime, status[11], status[10], status[9:0]);
     end
 
+    done_time = $realtime;
+
     // Check the result
-    check("MBIST done", status[11], 1'b1);
-    check("MBIST running after done", status[10], 1'b0);
-    check("MBIST seen running", running_seen, 1'b1);
-    check("MBIST fail bits", status[9:0], expect_fail);
+    check("MBIST done", $sformatf("%b", status[11]), "1");
+    check("MBIST running after done", $sformatf("%b", status[10]), "0");
+    check("MBIST seen running", $sformatf("%b", running_seen), "1");
+    check("MBIST fail bits", $sformatf("%h", status[9:0]), $sformatf("%h", expect_fail));
+    $display("MBIST ran %0d clk cycles, %0.3f us at %0.0f MHz", running_cycles, running_cycles * CLK_PERIOD / 1000.0,
+             1000.0 / CLK_PERIOD);
+
+    // Select SCAN, then BYPASS, and follow the test mode
+    tap_shift(1'b1, 4, {60'd0, IR_SCAN}, captured);
+    check("IR capture", $sformatf("%b", captured[3:0]), $sformatf("%b", IR_CAPTURE));
+    check("test_mode with SCAN", $sformatf("%b", dut.test_mode), "1");
+    tap_shift(1'b1, 4, {60'd0, IR_BYPASS}, captured);
+    check("IR capture", $sformatf("%b", captured[3:0]), $sformatf("%b", IR_CAPTURE));
+    check("test_mode with BYPASS", $sformatf("%b", dut.test_mode), "0");
+
     if (errors == 0)
-      $display("MBIST NETLIST PASS: fail bits %03h as expected after %0d polls, %0.1f ns", status[9:0], polls, $realtime - start_time);
+      $display("MBIST NETLIST PASS: fail bits %03h as expected after %0d polls, %0.1f ns", status[9:0], polls, done_time - start_time);
     else
       $display("MBIST NETLIST FAIL: %0d errors, fail bits %03h, expected %03h", errors, status[9:0], expect_fail);
     $finish;

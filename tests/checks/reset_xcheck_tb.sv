@@ -10,6 +10,7 @@ module reset_xcheck_tb;
   localparam realtime TAP_RESET_START = 2.0;
   localparam logic [31:0] IDCODE = 32'h14D5101F;
   localparam int REPORT_LIMIT = 12;
+  localparam int OUTPUTS = 8;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -50,49 +51,58 @@ module reset_xcheck_tb;
   always #(HCLK_PERIOD / 2) hclk = ~hclk;
   always #(TCK_PERIOD / 2) tck = ~tck;
 
-  // Findings
+  // Findings, in total and per output
   int     samples = 0;
   int     unknown = 0;
+  int     output_samples [OUTPUTS];
+  int     output_unknown [OUTPUTS];
+  string  output_name [OUTPUTS];
   int     mismatches = 0;
   logic   core_checked = 1'b0;
   logic   fabric_checked = 1'b0;
   logic   shifting = 1'b0;
   realtime run_ns = 2000.0;
 
-  task automatic sample(input string name, input logic [95:0] value, input int width);
+  // Name the outputs in the order of their indices below
+  initial
+    output_name = '{"cor_valid", "ph_valid", "cor_data", "ph_data", "ahb_hreadyout", "ahb_hresp", "ahb_hrdata", "tap_tdo"};
+
+  task automatic sample(input int index, input logic [95:0] value, input int width);
     logic [95:0] mask;
     mask = (96'd1 << width) - 96'd1;
     samples++;
+    output_samples[index]++;
     if ($isunknown(value & mask)) begin
       unknown++;
+      output_unknown[index]++;
       if (unknown <= REPORT_LIMIT)
-        $display("  unknown: %s = %h at %0.3f ns", name, value & mask, $realtime);
+        $display("  unknown: %s = %h at %0.3f ns", output_name[index], value & mask, $realtime);
     end
   endtask
 
   // Sample the core outputs mid-cycle
   always @(negedge clk) begin
     if (core_checked) begin
-      sample("cor_valid", {95'd0, cor_valid}, 1);
-      sample("ph_valid", {95'd0, ph_valid}, 1);
-      sample("cor_data", cor_data, 96);
-      sample("ph_data", {64'd0, ph_data}, 32);
+      sample(0, {95'd0, cor_valid}, 1);
+      sample(1, {95'd0, ph_valid}, 1);
+      sample(2, cor_data, 96);
+      sample(3, {64'd0, ph_data}, 32);
     end
   end
 
   // Sample the fabric outputs mid-cycle
   always @(negedge hclk) begin
     if (fabric_checked) begin
-      sample("ahb_hreadyout", {95'd0, ahb_hreadyout}, 1);
-      sample("ahb_hresp", {95'd0, ahb_hresp}, 1);
-      sample("ahb_hrdata", {64'd0, ahb_hrdata}, 32);
+      sample(4, {95'd0, ahb_hreadyout}, 1);
+      sample(5, {95'd0, ahb_hresp}, 1);
+      sample(6, {64'd0, ahb_hrdata}, 32);
     end
   end
 
   // Sample TDO where the TAP shifts
   always @(posedge tck) begin
     if (shifting)
-      sample("tap_tdo", {95'd0, tap_tdo}, 1);
+      sample(7, {95'd0, tap_tdo}, 1);
   end
 
   // Drive one TCK cycle and return TDO at its rising edge
@@ -210,6 +220,9 @@ module reset_xcheck_tb;
       #(run_ns / 4);
       $display("%0.1f ns: %0d samples, %0d unknown", $realtime, samples, unknown);
     end
+    for (int i = 0; i < OUTPUTS; i++)
+      $display("output %s: %0d samples, %0d unknown", output_name[i], output_samples[i], output_unknown[i]);
+    $display("checked %0d outputs: %0d samples, %0d unknown, %0d value mismatches", OUTPUTS, samples, unknown, mismatches);
     if (unknown == 0 && mismatches == 0 && samples > 0)
       $display("RESET XCHECK PASS: %0d output samples after reset, 0 unknown", samples);
     else

@@ -62,8 +62,10 @@ module scan_shift_tb;
 
   // Expected chains
   int   chains = 0;
+  int   chain_name [PORTS];
   int   port [PORTS];
   int   length [PORTS];
+  int   lockups [PORTS];
   int   inverted [PORTS];
   int   errors = 0;
 
@@ -95,8 +97,10 @@ module scan_shift_tb;
   initial begin
     string       chain_file;
     int          file;
+    int          name;
     int          index;
     int          flops;
+    int          latches;
     int          parity;
     int          longest;
     int          cycles;
@@ -108,7 +112,7 @@ module scan_shift_tb;
     int          found_delay;
     int          found_invert;
 
-    // Read the expected chains: port, flops, inversion
+    // Read the expected chains: name, port, flops, lockup latches, inversion
     if (!$value$plusargs("chains=%s", chain_file)) begin
       $display("SCAN SHIFT FAIL: no +chains file");
       $finish;
@@ -119,9 +123,11 @@ module scan_shift_tb;
       $finish;
     end
     longest = 0;
-    while ($fscanf(file, "%d %d %d\n", index, flops, parity) == 3) begin
+    while ($fscanf(file, "%d %d %d %d %d\n", name, index, flops, latches, parity) == 5) begin
+      chain_name[chains] = name;
       port[chains] = index;
       length[chains] = flops;
+      lockups[chains] = latches;
       inverted[chains] = parity;
       if (flops > longest)
         longest = flops;
@@ -143,7 +149,8 @@ module scan_shift_tb;
     if ($value$plusargs("seed=%d", seed))
       $display("seed %0d", seed);
     random_state = seed;
-    $display("%0d chains, longest %0d flops, %0d shift cycles, hclk %0.3f ns after clk", chains, longest, cycles, skew_ns);
+    $display("%0d chains, longest %0d flops, %0d shift cycles of %0.1f ns, hclk %0.3f ns after clk",
+             chains, longest, cycles, SHIFT_PERIOD, skew_ns);
 
     // Reset the TAP and load SCAN before any scan clock runs
     #2.0;
@@ -198,10 +205,13 @@ module scan_shift_tb;
           unknown++;
       end
       if (mismatches(c, length[c], inverted[c], cycles) == 0) begin
-        $display("chain at scan_out[%0d]: %0d flops, inverted %0d, ok", port[c], length[c], inverted[c]);
+        $display("chain %0d at scan_out[%0d]: %0d flops, %0d lockups, inverted %0d: pass",
+                 chain_name[c], port[c], length[c], lockups[c], inverted[c]);
       end
       else begin
         errors++;
+        $display("chain %0d at scan_out[%0d]: %0d flops, %0d lockups, inverted %0d: fail",
+                 chain_name[c], port[c], length[c], lockups[c], inverted[c]);
         found_delay = -1;
         found_invert = 0;
         for (int d = 0; d < cycles - 32 && found_delay < 0; d++) begin
@@ -213,11 +223,11 @@ module scan_shift_tb;
           end
         end
         if (found_delay < 0)
-          $display("  ERROR: chain at scan_out[%0d]: expected %0d flops, inverted %0d; no delay matches, %0d unknown samples",
-                   port[c], length[c], inverted[c], unknown);
+          $display("  ERROR: chain %0d at scan_out[%0d]: expected %0d flops, inverted %0d; no delay matches, %0d unknown samples",
+                   chain_name[c], port[c], length[c], inverted[c], unknown);
         else
-          $display("  ERROR: chain at scan_out[%0d]: expected %0d flops, inverted %0d; measured %0d, inverted %0d",
-                   port[c], length[c], inverted[c], found_delay, found_invert);
+          $display("  ERROR: chain %0d at scan_out[%0d]: expected %0d flops, inverted %0d; measured %0d, inverted %0d",
+                   chain_name[c], port[c], length[c], inverted[c], found_delay, found_invert);
       end
     end
 
