@@ -1079,6 +1079,12 @@ such exception carries its reason in the constraints. ``rst_n`` and
 flops. In shift, ``clk`` and ``hclk`` are related with 500 ps of skew, and
 in the other modes they are asynchronous.
 
+The SDFH scan flop's Liberty times D against its clock whatever SE is, so
+holding ``scan_en`` high leaves the D pins timed in shift. Their hold
+checks between ``clk`` and ``hclk`` are false there, since every scan
+flop then takes SI. The shift constraints set them false for hold only,
+from the launching clock to the D pins of the other clock's scan flops. Without them 307 D pins miss hold by up to 611 ps.
+
 The SRAMs' Liberty is typical only, so the macros carry a 10% derate in
 every mode, and every figure that rests on them is an estimate. They have
 no GDS and stand as black boxes in DRC and LVS.
