@@ -5,7 +5,8 @@ mesquite,bench_update_cycles,160
 mesquite,cell_area_um2,7328.21
 mesquite,core_area_um2,21790.2
 mesquite,die_area_um2,23111.5
-mesquite,excepted_endpoints,5962
+mesquite,die_aspect,1.49306
+mesquite,excepted_endpoints,6270
 mesquite,exceptions,37
 mesquite,hold_slack_ns,0.005254
 mesquite,max_delays_ns,9.5
