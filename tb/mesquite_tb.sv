@@ -189,6 +189,11 @@ module mesquite_tb;
   logic [31:0]  default_noise_q = '0;
   logic [31:0]  default_noise_r = '0;
 
+  // Hold the design's assertions off until power_on turns them on
+  // From a random start the core registers hold arbitrary values until the reset has passed the two-flop synchronizer, and the core's assertions are qualified by that synchronized reset.
+  initial
+    $assertoff;
+
   // Generate the clocks with unrelated phases
   initial begin
     #0.37;
@@ -392,6 +397,10 @@ module mesquite_tb;
     hresetn = 1'b0;
     trst_n = 1'b0;
     #(60.0);
+
+    // Judge assertions once the reset has reached every register
+    // By now rst_n and hresetn have been low for 60 ns, which is over 40 cycles of clk and 12 of hclk.
+    $asserton;
     trst_n = 1'b1;
     rst_n = 1'b1;
     @(posedge hclk);
