@@ -150,3 +150,58 @@ reason = "scan_out is read by the tester only while the chains shift; in the oth
 # Bump feed points, written by flow/power_sources.tcl: one 50.0 um grid, VDD and VSS on alternate sites, 16.0 um bumps
 sources.VDD = [["M9", 17.660, 9.880], ["M9", 17.660, 17.880], ["M9", 17.660, 25.880], ["M9", 12.260, 9.880], ["M9", 12.260, 17.880], ["M9", 12.260, 25.880], ["M9", 6.860, 9.880], ["M9", 6.860, 17.880], ["M9", 6.860, 25.880], ["M9", 17.660, 109.880], ["M9", 17.660, 117.880], ["M9", 17.660, 125.880], ["M9", 12.260, 109.880], ["M9", 12.260, 117.880], ["M9", 12.260, 125.880], ["M9", 6.860, 109.880], ["M9", 6.860, 117.880], ["M9", 6.860, 125.880], ["M9", 66.260, 59.880], ["M9", 66.260, 67.880], ["M9", 66.260, 75.880], ["M9", 60.860, 59.880], ["M9", 60.860, 67.880], ["M9", 60.860, 75.880], ["M9", 55.460, 59.880], ["M9", 55.460, 67.880], ["M9", 55.460, 75.880], ["M9", 66.260, 159.880], ["M9", 66.260, 167.880], ["M9", 66.260, 175.880], ["M9", 60.860, 159.880], ["M9", 60.860, 167.880], ["M9", 60.860, 175.880], ["M9", 55.460, 159.880], ["M9", 55.460, 167.880], ["M9", 55.460, 175.880], ["M9", 120.260, 9.880], ["M9", 120.260, 17.880], ["M9", 120.260, 25.880], ["M9", 114.860, 9.880], ["M9", 114.860, 17.880], ["M9", 114.860, 25.880], ["M9", 109.460, 9.880], ["M9", 109.460, 17.880], ["M9", 109.460, 25.880], ["M9", 120.260, 109.880], ["M9", 120.260, 117.880], ["M9", 120.260, 125.880], ["M9", 114.860, 109.880], ["M9", 114.860, 117.880], ["M9", 114.860, 125.880], ["M9", 109.460, 109.880], ["M9", 109.460, 117.880], ["M9", 109.460, 125.880]]
 sources.VSS = [["M9", 20.360, 59.880], ["M9", 20.360, 67.880], ["M9", 20.360, 75.880], ["M9", 14.960, 59.880], ["M9", 14.960, 67.880], ["M9", 14.960, 75.880], ["M9", 9.560, 59.880], ["M9", 9.560, 67.880], ["M9", 9.560, 75.880], ["M9", 20.360, 159.880], ["M9", 20.360, 167.880], ["M9", 20.360, 175.880], ["M9", 14.960, 159.880], ["M9", 14.960, 167.880], ["M9", 14.960, 175.880], ["M9", 9.560, 159.880], ["M9", 9.560, 167.880], ["M9", 9.560, 175.880], ["M9", 68.960, 9.880], ["M9", 68.960, 17.880], ["M9", 68.960, 25.880], ["M9", 63.560, 9.880], ["M9", 63.560, 17.880], ["M9", 63.560, 25.880], ["M9", 58.160, 9.880], ["M9", 58.160, 17.880], ["M9", 58.160, 25.880], ["M9", 68.960, 109.880], ["M9", 68.960, 117.880], ["M9", 68.960, 125.880], ["M9", 63.560, 109.880], ["M9", 63.560, 117.880], ["M9", 63.560, 125.880], ["M9", 58.160, 109.880], ["M9", 58.160, 117.880], ["M9", 58.160, 125.880], ["M9", 117.560, 59.880], ["M9", 117.560, 67.880], ["M9", 117.560, 75.880], ["M9", 112.160, 59.880], ["M9", 112.160, 67.880], ["M9", 112.160, 75.880], ["M9", 106.760, 59.880], ["M9", 106.760, 67.880], ["M9", 106.760, 75.880], ["M9", 117.560, 159.880], ["M9", 117.560, 167.880], ["M9", 117.560, 175.880], ["M9", 112.160, 159.880], ["M9", 112.160, 167.880], ["M9", 112.160, 175.880], ["M9", 106.760, 159.880], ["M9", 106.760, 167.880], ["M9", 106.760, 175.880]]
+
+# Own checks on damaged inputs
+[[fault]]
+name = "reset_correction_port"
+patch = "tests/faults/reset_correction_port.patch"
+command = "scripts/reset_xcheck.sh"
+says = "unknown: cor_data"
+
+[[fault]]
+name = "scan_sample_break"
+build = "tests/faults/tie_pin.sh tests/checks/scan_sample.v build/faults/scan_sample_break/scan_sample.v f2 SI"
+command = "scripts/scan_shift.sh $(tests/faults/pick.sh build/faults/scan_sample_break/scan_sample.v tests/checks/scan_sample.v) tests/checks/scan_sample_chains.txt rtl/mq_tap.sv"
+says = "at scan_out[0]: expected 4 flops"
+
+[[fault]]
+name = "metrics_utilization"
+build = "env INPUT=build/flow/final/final.odb OUTPUT=build/faults/metrics_utilization/final.odb openroad -no_init -no_splash -exit -threads 1 tests/faults/utilization.tcl"
+command = "env ODB=$(tests/faults/pick.sh build/faults/metrics_utilization/final.odb build/flow/final/final.odb) openroad -no_init -no_splash -exit -threads 3 scripts/layout_metrics.tcl"
+says = "FAIL utilization"
+needs = ["build/flow/final/final.odb"]
+
+[[fault]]
+name = "metrics_slvt_share"
+build = "env INPUT=build/flow/final/final.odb OUTPUT=build/faults/metrics_slvt_share/final.odb openroad -no_init -no_splash -exit -threads 1 tests/faults/slvt_share.tcl"
+command = "env ODB=$(tests/faults/pick.sh build/faults/metrics_slvt_share/final.odb build/flow/final/final.odb) openroad -no_init -no_splash -exit -threads 3 scripts/layout_metrics.tcl"
+says = "FAIL SLVT cells"
+needs = ["build/flow/final/final.odb"]
+
+[[fault]]
+name = "metrics_hold_area"
+build = "env INPUT=build/flow/final/final.odb OUTPUT=build/faults/metrics_hold_area/final.odb openroad -no_init -no_splash -exit -threads 1 tests/faults/hold_area.tcl"
+command = "env ODB=$(tests/faults/pick.sh build/faults/metrics_hold_area/final.odb build/flow/final/final.odb) openroad -no_init -no_splash -exit -threads 3 scripts/layout_metrics.tcl"
+says = "FAIL hold buffers"
+needs = ["build/flow/final/final.odb"]
+
+[[fault]]
+name = "metrics_chain_count"
+build = "python3 tests/faults/chain_list.py split build/flow/scan/chains.txt build/faults/metrics_chain_count/chains.txt"
+command = "env ODB=build/flow/final/final.odb CHAINS=$(tests/faults/pick.sh build/faults/metrics_chain_count/chains.txt build/flow/scan/chains.txt) openroad -no_init -no_splash -exit -threads 3 scripts/layout_metrics.tcl"
+says = "FAIL scan chains 25"
+needs = ["build/flow/final/final.odb", "build/flow/scan/chains.txt"]
+
+[[fault]]
+name = "metrics_chain_balance"
+build = "python3 tests/faults/chain_list.py move build/flow/scan/chains.txt build/faults/metrics_chain_balance/chains.txt"
+command = "env ODB=build/flow/final/final.odb CHAINS=$(tests/faults/pick.sh build/faults/metrics_chain_balance/chains.txt build/flow/scan/chains.txt) openroad -no_init -no_splash -exit -threads 3 scripts/layout_metrics.tcl"
+says = "FAIL scan chain lengths"
+needs = ["build/flow/final/final.odb", "build/flow/scan/chains.txt"]
+
+[[fault]]
+name = "floorplan_window_orient"
+build = "env INPUT=build/flow/place/placed.odb OUTPUT=build/faults/floorplan_window_orient/placed.odb openroad -no_init -no_splash -exit -threads 1 tests/faults/floorplan_orient.tcl"
+command = "env PLACED=$(tests/faults/pick.sh build/faults/floorplan_window_orient/placed.odb build/flow/place/placed.odb) openroad -no_init -no_splash -exit -threads 3 scripts/check_floorplan.tcl"
+says = "FAIL  window RAM 0 R0 (wanted MY)"
+needs = ["build/flow/place/placed.odb"]
