@@ -22,7 +22,7 @@ SETTINGS := $(call STAGE_SETTINGS,floorplan pdn placement scan cts route finish)
 SDC := $(wildcard constraints/*.sdc)
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: all rtl synth synth-lanes8 floorplan pdn place reports scan cts shift-hold cts-timing global-route route route-timing eco finish picture power-sources views early check-floorplan signoff checks check-resets check-mbist check-scan check-scan-sample layout-metrics ir-drop ci clean
+.PHONY: all rtl synth synth-lanes8 floorplan pdn place reports scan cts shift-hold cts-timing global-route route route-timing eco finish picture power-sources views early check-floorplan signoff checks check-resets check-mbist check-scan check-scan-sample check-random-start layout-metrics ir-drop ci clean
 
 all: reports
 
@@ -109,11 +109,28 @@ finish: eco
 picture: finish
 	python3 flow/gds_image.py $(BUILD)/final/final.gds $(BUILD)/final/layout.png 480
 
-# Write the hand-off views from the final layout, with a timing model and SPEF at each corner
+# Write the hand-off views from the final layout, with a timing model and SPEF at each corner and the scan chain order
 views: finish
-	flow/stage.sh $(BUILD)/views $(BUILD)/views/views.txt $(BUILD)/final/final.odb $(BUILD)/final/final.gds $(BUILD)/final/final.v $(SETTINGS) $(SDC) flow/views.tcl flow/views.sh -- \
-	  env STAGE_DIR=$(BUILD)/views INPUT=$(BUILD)/final/final.odb GDS=$(BUILD)/final/final.gds NETLIST=$(BUILD)/final/final.v TOP=$(TOP) OPENROAD="$(OPENROAD)" flow/views.sh
+	flow/stage.sh $(BUILD)/views $(BUILD)/views/views.txt $(BUILD)/final/final.odb $(BUILD)/final/final.gds $(BUILD)/final/final.v $(BUILD)/scan/chains.txt $(SETTINGS) $(SDC) flow/views.tcl flow/views.sh flow/check_chains.tcl -- \
+	  env STAGE_DIR=$(BUILD)/views INPUT=$(BUILD)/final/final.odb GDS=$(BUILD)/final/final.gds NETLIST=$(BUILD)/final/final.v CHAINS=$(BUILD)/scan/chains.txt TOP=$(TOP) OPENROAD="$(OPENROAD)" flow/views.sh
 	@cat $(BUILD)/views/views.txt
+
+.PHONY: readback release
+
+# Time the SS and FF models alone against flat timing of the final layout
+readback: views
+	env VIEWS=$(BUILD)/views INPUT=$(BUILD)/final/final.odb OUT=$(BUILD)/readback OPENROAD="$(OPENROAD)" scripts/liberty_readback.sh
+
+# Rebuild to GDS, sign off with the project's checks, write and read back the views, draw the layout, then judge the release bars
+# A failed step fails the target, but the later steps still run on the finished layout, so the views are written when the sign-off is open.
+release:
+	$(MAKE) finish
+	status=0; \
+	$(MAKE) signoff || status=1; \
+	if $(MAKE) views; then $(MAKE) readback || status=1; else status=1; fi; \
+	$(MAKE) picture || status=1; \
+	signoff run signoff/mesquite.toml --release --out build/signoff/release || status=1; \
+	exit $$status
 
 # List the bump feed points for signoff/mesquite.toml from the power grid
 power-sources: pdn
@@ -132,36 +149,40 @@ early: place
 signoff: finish
 	signoff run signoff/mesquite.toml $(SIGNOFF_ARGS); status=$$?; $(MAKE) -k checks || status=1; exit $$status
 
-checks: check-resets check-mbist check-scan layout-metrics ir-drop
+checks: check-resets check-mbist check-scan check-random-start layout-metrics ir-drop
 
-# Simulate the resets in four states on the RTL and on the synthesized netlist
+# Simulate the resets in four states on the RTL, the synthesized netlist and the final netlist, and tabulate the runs
 check-resets:
-	scripts/reset_xcheck.sh
-	scripts/reset_xcheck.sh $(BUILD)/synth/synth.v
+	RESULTS=runs/test_results scripts/reset_xcheck.sh rtl $(BUILD)/synth/synth.v $(BUILD)/final/final.v
 
-# Run MBIST and the TAP on the final netlist, with good macro models and with each defective one
+# Run MBIST and the TAP on the final netlist, with good macro models and with each defective one, and tabulate both
 check-mbist:
-	scripts/mbist_netlist.sh $(BUILD)/final/final.v
+	RESULTS=runs/test_results scripts/mbist_netlist.sh $(BUILD)/final/final.v
 
-# Shift through every chain of the final netlist
+# Shift through every chain of the final netlist, and tabulate the chains
 check-scan:
-	scripts/scan_shift.sh $(BUILD)/final/final.v $(BUILD)/scan/chains.txt
+	RESULTS=runs/test_results scripts/scan_shift.sh $(BUILD)/final/final.v $(BUILD)/scan/chains.txt
 
 # Show the shift check on the hand-made sample netlist
 check-scan-sample:
 	scripts/scan_shift.sh tests/checks/scan_sample.v tests/checks/scan_sample_chains.txt rtl/mq_tap.sv
 
+# Run the RTL bench from three random starts, and show the core's APPLY_DELAY assertion failing on an illegal setting
+check-random-start:
+	scripts/rtl_random_start.sh
+
 # Measure utilization, SLVT share, hold-buffer area and chain balance on the final database
 layout-metrics:
-	ODB=$(BUILD)/final/final.odb openroad -no_init -no_splash -exit -threads 3 scripts/layout_metrics.tcl
+	ODB=$(BUILD)/final/final.odb CHAINS=$(BUILD)/scan/chains.txt openroad -no_init -no_splash -exit -threads 3 scripts/layout_metrics.tcl
 
 # Solve the static drop at the design power case from the bump sites
 ir-drop:
 	ODB=$(BUILD)/final/final.odb python3 scripts/ir_drop.py
 
-# Run the landing checks: sources, bench, coverage, mutants and goals, the flow through placement, constraints and taps, floorplan
+# Run the landing checks: sources, bench, coverage and mutants, the flow through placement, constraints and taps, floorplan
+# The goals, which include the die outline, are judged by the complete run, since only its layout checks measure the die.
 ci:
-	signoff run signoff/mesquite.toml --only lock,design,bench,coverage,mutants,goals
+	signoff run signoff/mesquite.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) place
 	signoff run signoff/mesquite.toml --early $(BUILD)/place/placed.odb
 	$(MAKE) check-floorplan
