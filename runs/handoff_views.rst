@@ -8,12 +8,13 @@ and the chain record of the scan stage. Every OpenROAD session reads the
 same ``final/final.odb``, so the views describe one layout. ``make release``
 writes them again from the layout that it signs off.
 
-The views listed here come from the final database of a complete build of
-commit 04a7acb (``final.odb``, ``final.gds``, ``final.v`` and
-``scan/chains.txt`` of that build). ``flow/views.sh`` was run on it
-directly, with four threads a session, in 9 minutes 51 seconds: 12 s for the
-abstract and the tables, 106 to 127 s for each corner's model, and 51 to
-66 s for each mode's SDC. The release run renews these figures.
+The views listed here come from the release 1.0 run (``make release`` in
+a fresh clone of commit 539098b, ``runs/release_1_0.rst``), with eight
+threads a session, in 413 s: 75 to 80 s for each corner's model and 41 to
+44 s for each mode's SDC. A direct run of ``flow/views.sh`` with four
+threads a session on the third complete run's layout, which is byte for
+byte the same, took 9 minutes 51 seconds and wrote files of the same
+sizes.
 
 Views
 -----

@@ -19,3 +19,9 @@ signoff_second_complete,2026-12-25,0ce06d5,sign-off,2.0,0.0,5.4,0,0,7456,make si
 rtl_constants,2026-12-25,f728e6e,synthesis,,,,,,,rtl check against the synthesized netlist of the new RTL: pass 7 of 7 (before: 269 of 5327 registers differed through 26 constant registers; runs/rtl_constants.rst)
 clean_checkout_eco_stop,2026-12-25,f728e6e,eco,0.0,0.0,4.6,0,0,,make signoff from a fresh clone stopped in the ECO: scan_lockup_23_0/D hold +4.6 ps under the 5 ps target with its setup read as 0 by latch borrowing; fixed in 4982de9 (runs/signoff_third_complete.rst)
 signoff_third_complete,2026-12-25,7aaa25f,sign-off,13.6,0.0,5.3,0,0,7328,make signoff in a fresh clone (all stages built at 4982de9/6bdff1e): SIGNOFF OPEN with 27 passed at 7aaa25f; open exceptions (tool row); own checks pass (runs/signoff_third_complete.rst)
+shift_without_exceptions,2026-12-25,7aaa25f,sign-off timing,421.9,,-611.2,,,,signoff --only timing on the third run's layout with the shift constraints less their two hold exceptions: shift hold -611.2 ps SS / -583.5 TT / -576.4 FF at 307 of 10551 endpoints (runs/shift_exceptions.rst)
+shift_endpoint_exceptions,2026-12-25,b6c35f8,sign-off timing,13.6,0.0,5.3,,,,same layout with the exceptions written -to the capturing clock's scan flop D pins: exceptions 3 of 3 (211 and 97 pins covered) and slack 84 of 84 (runs/shift_exceptions.rst)
+ir_annotation,2026-12-25,f6473c3,IR drop,,,,,,,own IR script on the third run's layout: 5078 of 5078 flops annotated (was 4661); tracking 35.7 mW x 1.25 at 2.27% VDD and VSS (was 2.30%/2.32%); capture 0.89%/0.77% (runs/ir_annotation.rst)
+flow_unchanged_layout,2026-12-25,b6c35f8,finish,13.6,0.0,5.3,0,0,7328,rebuild of the third run's clone from placement with the endpoint shift exceptions (before their reason comments): placed/scan/hold/routed/eco/final databases byte for byte the same
+signoff_record_unchanged,2026-12-25,7a770b4,sign-off,13.6,0.0,5.3,0,0,7328,signoff --record on that layout: SIGNOFF PASS with 27 passed (faults not yet listed); renewed runs/signoff.csv with die_aspect 1.4931 and 6270 excepted endpoints
+release_1_0,2026-12-25,539098b,release,13.6,0.0,5.3,0,0,7328,make release in a fresh clone with an empty build folder (154 min): SIGNOFF PASS with 30 passed, own checks pass, 15 views, read-back, --release SIGNOFF PASS; layout byte for byte the third run's (runs/release_1_0.rst)

@@ -10,79 +10,111 @@ in two SRAMs, full scan, an IEEE 1149.1 TAP and memory BIST.
 
 ![Routed layout, signal layers M2 to M7](runs/final_layout.png)
 
-The picture shows the routed block of the third complete run (124.4 µm by
+The picture shows the routed block of the release 1.0 run (124.4 µm by
 185.8 µm die) from its GDS, drawn by `flow/gds_image.py` with M1 and the M8
 and M9 straps hidden: the window SRAMs in two rows of facing pairs at the
 north-west, with M6 routes over them, and the two log SRAMs at the
 south-east.
 
-## Status
+## Release 1.0
 
-The design is **not signed off**, and one item is open. `make signoff` ran
-end to end in a fresh clone of commit 4982de9 with an empty build folder,
-brought to commit 6bdff1e (a change to `signoff/pending` only) before the
-sign-off command started (`runs/signoff_third_complete.rst`). It built
-every stage from synthesis to GDS. Its record check failed only because
-the clone still held the second run's `runs/signoff.csv` (52,400 cells
-after synthesis against 53,558 recorded). Commit 7aaa25f renews that file,
-and `make signoff` in the same clone at 7aaa25f found every stage up to
-date and ended `SIGNOFF OPEN` with 27 checks passed: setup and hold met in
-every mode at SS, TT and FF, clean routing, DRC and LVS, the RTL and
-synthesis equivalence checks, crossings, gate simulation, power, IR drop
-and the record. The project's own checks then all passed.
+The block is signed off. Release 1.0 is commit 539098b, and every figure
+below comes from its run. `make release` ran once in a fresh clone
+of that commit with an empty build folder (`runs/release_1_0.rst`): it
+built every stage from synthesis to GDS, ran the sign-off command and the
+project's own checks, wrote the hand-off views, read the Liberty models
+back against flat timing, drew the picture, and ran the release bars.
 
-The open item, in `signoff/pending`, is a fault of the command:
+| Run | Verdict |
+|---|---|
+| `make signoff` (sign-off command) | `SIGNOFF PASS mesquite: 30 passed; not applicable: frozen, antenna, rebuilt, levels` |
+| `make checks` (project's own checks) | all pass: reset, MBIST and TAP, scan shift, random starts, layout metrics, IR drop |
+| `signoff run signoff/mesquite.toml --release` | `SIGNOFF PASS mesquite: 30 passed; not applicable: frozen, antenna, rebuilt, levels` |
 
-- exceptions: the check reports that the shift mode's hold exceptions at
-  scan flops' D pins match no path, although 307 pins miss hold by up to
-  582 ps without them (`runs/shift_exceptions.rst`). The project's ECO
-  timing, which rebuilds sign-off's timing view with `scan_en` held,
-  stands in for it. It was tried again with signoff 1.6d, with the same
-  result.
+Closed in this release:
 
-**RTL freeze.** The RTL was frozen at commit 4c548fc. One change followed
-it, for a reason from a report: commit f728e6e writes the CORDIC and
-reciprocal registers that only ever loaded a constant as constants,
-because the rtl check found 269 registers differing through them
-(`runs/rtl_constants.rst`). The frozen RTL is now that of f728e6e, and a
-later RTL change needs a reason from a report, a review or a failing test.
+- The shift mode's two hold exceptions are written to the D pins of the
+  capturing clock's scan flops, and sign-off's exceptions check matches
+  them (211 and 97 pins) and passes. The pending list is empty. The
+  record of what the check saw before, and of sign-off's timing without
+  the exceptions (307 D pins miss hold by up to 611 ps), is in
+  `runs/shift_exceptions.rst`.
+- The die outline is a locked goal (22,650 to 23,575 µm², aspect 1.48 to
+  1.52) and the complete run measures it: 23,112 µm², aspect 1.4931.
+- The IR script annotates all 5,078 flops with the workload's activity and
+  fails when any is left out (`runs/ir_annotation.rst`).
+- The bench judges the design's assertions only after the power-on reset
+  has reached every register, and `make check-random-start` runs the RTL
+  bench from random starts and shows the core's APPLY_DELAY assertion
+  failing on an illegal setting.
+- Each of the project's own checks was seen to fail on a damaged input.
+  Eight of them are `[[fault]]` entries that every complete run plants
+  again, and the MBIST and netlist scan cases were run by hand
+  (`runs/own_check_faults.rst`).
+- The scan, MBIST, TAP and reset results on the final netlist are tables
+  in `runs/test_results/`, written by `make checks`.
+
+**RTL freeze.** The RTL was frozen at commit 4c548fc and changed once
+after it, for a reason from a report (commit f728e6e,
+`runs/rtl_constants.rst`). Release 1.0 has the RTL of f728e6e. The worst
+setup path between flops (+13.6 ps at SS, the Kalman step counter
+selecting the reciprocal's operand) could be shortened by decoding that
+select a cycle early. Neither change of this release altered the layout
+(its databases are byte for byte those of the third complete run), so
+that RTL change was not made.
 
 Known weaknesses, listed and not fixed:
 
-- Synthesis of the current RTL names the CORDIC's `x` and `y` registers by
-  flat bit offset (`u_track.u_cordic.x[40]`). The equivalence checks pair
-  them, but the IR script's workload annotation does not, which makes its
-  tracking case pessimistic (see the run record).
-- The assertion on LATENCY and APPLY_DELAY in `mq_core_regs` can fire in
-  a simulation that starts from a random state before the reset reaches
-  the core. The bench starts from the default state, so sign-off does not
-  see it.
 - The three control mutants that live are listed with their reasons in
   the specification (section Mutants left alive).
+- The four-state reset check did not catch a removed reset on the AHB
+  word select, because Icarus takes a `case` statement's default branch
+  for an unknown select, so the read data stays known
+  (`runs/own_check_faults.rst`).
+- The block's Liberty models are optimistic by up to 26 ps at the ports
+  under the sign-off constraints, because they carry neither the derates
+  nor the port drivers' slew (`runs/liberty_readback.rst`). The
+  integration notes ask for 30 ps of margin at the ports.
+- The SRAMs have typical-only Liberty and no layout, so every figure that
+  rests on them is an estimate and they stand as empty black boxes in the
+  GDS.
+- The IR script gives the one-hot state registers that synthesis made an
+  upper bound of their activity, shared evenly.
 
-| Target | Specification | Measured | Run, commit |
+## Targets
+
+Measured in the release 1.0 run at commit 539098b.
+
+| Target | Specification | Measured | Judged by |
 |---|---|---|---|
-| Update period | 160 cycles at 4 lanes (goal: period + 8 x lanes at most 192) | 160 cycles (192) | third complete run, 7aaa25f |
-| Latency, last read to correction | at most 96 cycles | 96 cycles | third complete run, 7aaa25f |
-| Cells after synthesis | about 50,000 (bar 150,000) | 52,400 | third complete run, 7aaa25f |
-| Setup, every mode, SS TT FF | 0 ps or better | +13.6 ps between flops at SS | third complete run, 7aaa25f |
-| Hold, every mode, SS TT FF | 0 ps or better | +5.3 ps at FF | third complete run, 7aaa25f |
-| Shift with 500 ps clk to hclk skew | met | met at SS, TT and FF | third complete run, 7aaa25f |
-| Die outline | 3:2, long edge west, 54% | 124.416 x 185.760 µm die, 120.096 x 181.440 µm core | third complete run, 7aaa25f |
-| Utilization, final placement | 54% | 53.6% | `make layout-metrics`, third complete run, 7aaa25f |
-| SLVT share | at most 28% of cells | 0% of 57,937 | `make layout-metrics`, third complete run, 7aaa25f |
-| Hold-buffer area | under 8% of cell area | 3.62% | `make layout-metrics`, third complete run, 7aaa25f |
-| Scan chains | at most 24, within 2% | 24 of 208 and 209 flops, 0.48% | `make layout-metrics`, third complete run, 7aaa25f |
-| Scan shift, final netlist | every chain | 24 chains, 4,993 flops, at three skews | `make check-scan`, third complete run, 7aaa25f |
-| MBIST and TAP, final netlist | all pass, one defect flags only its macro | 11 of 11 runs | `make check-mbist`, third complete run, 7aaa25f |
-| Four-state reset, RTL and netlist | no unknown control output | 0 unknown of 7,576 samples | `make check-resets`, third complete run, 7aaa25f |
-| Static IR drop, 1.25 x higher case | at most 3% per rail | 0.89% VDD, 0.77% VSS at capture (64.2 mW); tracking 2.30% VDD, 2.32% VSS (pessimistic); sign-off at the workload VDD 1.16%, VSS 1.02% | `make ir-drop` and third complete run, 7aaa25f |
-| Power at the workload, TT | none | 48.0 mW | third complete run, 7aaa25f |
-| Router and deck DRC, LVS | clean | clean | third complete run, 7aaa25f |
-| Bench coverage | 90% lines and branches | 98.2% lines, 95.7% branches | third complete run, 7aaa25f |
-| Mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 17 of 20 | third complete run, 7aaa25f |
-| Gate simulation | pass from random starts and all ones | 24 of 24 | third complete run, 7aaa25f |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pins | all 14 written (`runs/handoff_views.rst`) | `make views`, third complete run, 7aaa25f |
+| Update period | 160 cycles at 4 lanes (goal: period + 8 x lanes at most 192) | 160 cycles (192) | sign-off bench and goals, release run |
+| Latency, last read to correction | at most 96 cycles | 96 cycles | sign-off bench and goals, release run |
+| Cells after synthesis | about 50,000 (bar 150,000) | 52,400 | sign-off size, release run |
+| Setup, every mode, SS TT FF | 0 ps or better | +13.6 ps between flops at SS | sign-off slack, release run |
+| Hold, every mode, SS TT FF | 0 ps or better | +5.3 ps at FF | sign-off slack, release run |
+| Shift with 500 ps clk to hclk skew | met | met at SS, TT and FF | sign-off slack, release run |
+| Die outline | 22,650 to 23,575 µm², aspect 1.48 to 1.52, long edge west | 124.416 x 185.760 µm, 23,112 µm², aspect 1.4931 | sign-off goals, release run |
+| Utilization, final placement | 54% | 53.6% | `make layout-metrics`, release run |
+| SLVT share | at most 28% of cells | 0% of 57,937 | `make layout-metrics`, release run |
+| Hold-buffer area | under 8% of cell area | 3.62% | `make layout-metrics`, release run |
+| Scan chains | at most 24, within 2% | 24 of 208 and 209 flops, 0.48% | `make layout-metrics`, release run |
+| Scan shift, final netlist | every chain | 24 chains, 4,993 flops, at three skews | `make check-scan`, release run |
+| MBIST and TAP, final netlist | all pass, one defect flags only its macro | 11 of 11 runs, 2,563 cycles a run | `make check-mbist`, release run |
+| Four-state reset | no unknown control output | 0 unknown of 7,576 samples on the RTL and both netlists | `make check-resets`, release run |
+| RTL bench from random starts | every run passes | 36 of 36 | `make check-random-start`, release run |
+| Static IR drop, 1.25 x higher case | at most 3% per rail | tracking 2.27% VDD, 2.27% VSS (44.6 mW); capture 0.89%, 0.77% (64.2 mW) | `make ir-drop`, release run |
+| Static IR drop at the workload | at most 3% per rail | VDD 1.16%, VSS 1.02% | sign-off ir, release run |
+| Power at the workload, TT | none | 48.0 mW | sign-off power, release run |
+| Router and deck DRC, LVS | clean | clean | sign-off routing, drc, lvs, release run |
+| Bench coverage | 90% lines and branches | 98.2% lines, 95.7% branches | sign-off coverage, CI and release run |
+| Mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 17 of 20 | sign-off mutants, CI and release run |
+| Gate simulation | pass from random starts and all ones | 24 of 24 | sign-off gatesim, release run |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pins, chains | all 15 written (`runs/handoff_views.rst`) | `make views`, release run |
+
+`make ci` judges lock, design, bench, coverage and mutants, the flow
+through placement, `signoff --early` and the floorplan. The goals, and
+with them the die outline, are judged only by a complete run, because
+only its layout checks measure the die.
 
 The SDC sets no slew limit on clock paths, so the clock-slew measurement
 that such a limit would call for does not apply. Sign-off's clocks check
@@ -92,19 +124,22 @@ holds clock-pin slew to 60 ps at TT, and it passed (26.5 ps).
 
 - The `signoff` command installed on the machine (the project's sign-off).
 - Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog,
-  KLayout, Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts
-  at `$FLOW_HOME/platforms/asap7`.
+  KLayout, Python 3 with NumPy, and the
+  ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 
 ## How you build and test it
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench, coverage, mutants and goals checks, the flow through placement, `signoff --early` on the placed database, and the floorplan check |
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, the flow through placement, `signoff --early` on the placed database, and the floorplan check |
 | `make reports` | Synthesis, floorplan, power grid, placement and timing reports at SS and FF in every mode |
 | `make finish` | Scan stitch, clock trees, global and detailed route, the timing ECO, fill, final netlist and GDS |
-| `make views` | The hand-off views in `build/flow/views/`: GDS, LEF, netlist, SPEF and a Liberty model per corner, the SDC of every mode, the pin order |
-| `make picture` | The routed layout picture, from the GDS |
 | `make signoff` | Rebuilds to GDS, runs the whole sign-off command, then the project's own checks (`make checks`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make checks` | The project's own checks: four-state reset, MBIST and TAP and scan shift on the final netlist, the RTL bench from random starts, layout metrics and IR drop; writes `runs/test_results/` |
+| `make views` | The hand-off views in `build/flow/views/`: GDS, LEF, netlist, SPEF and a Liberty model per corner, the SDC of every mode, the pin order and the scan chain order |
+| `make readback` | Times the SS and FF Liberty models against flat timing of the final layout |
+| `make release` | `make signoff`, `make views`, `make readback`, `make picture`, then the release bars into `build/signoff/release` |
+| `make picture` | The routed layout picture, from the GDS |
 | `make synth-lanes8` | The eight-lane synthesis count kept for the size record |
 | `python3 model/gen_cases.py` | Regenerates the bench cases in `tests/cases/` |
 | `python3 model/check_model.py` | Checks the reference model and the case files |
@@ -118,5 +153,7 @@ Stages rerun when the content of their inputs changes. The build folder is
   filter, the formats, the floorplan and the clocking.
 - `doc/interface.rst`: ports, registers, TAP and what happens when requests meet.
 - `doc/design_review.rst`: the review of the plan and its outcomes.
-- `doc/integration.rst`: notes for chip integration.
-- `runs/`: the run table (`runs.csv`) and a record of each run that decided something.
+- `doc/integration.rst`: notes for chip integration, with the power
+  connection, the test procedure, the models' limits and the views.
+- `runs/`: the run table (`runs.csv`), a record of each run that decided
+  something, and the test results on the final netlist (`test_results/`).
