@@ -24,4 +24,4 @@ shift_endpoint_exceptions,2026-12-25,b6c35f8,sign-off timing,13.6,0.0,5.3,,,,sam
 ir_annotation,2026-12-25,f6473c3,IR drop,,,,,,,own IR script on the third run's layout: 5078 of 5078 flops annotated (was 4661); tracking 35.7 mW x 1.25 at 2.27% VDD and VSS (was 2.30%/2.32%); capture 0.89%/0.77% (runs/ir_annotation.rst)
 flow_unchanged_layout,2026-12-25,b6c35f8,finish,13.6,0.0,5.3,0,0,7328,rebuild of the third run's clone from placement with the endpoint shift exceptions (before their reason comments): placed/scan/hold/routed/eco/final databases byte for byte the same
 signoff_record_unchanged,2026-12-25,7a770b4,sign-off,13.6,0.0,5.3,0,0,7328,signoff --record on that layout: SIGNOFF PASS with 27 passed (faults not yet listed); renewed runs/signoff.csv with die_aspect 1.4931 and 6270 excepted endpoints
-release_1_0,2026-12-25,539098b,release,13.6,0.0,5.3,0,0,7328,make release in a fresh clone with an empty build folder (154 min): SIGNOFF PASS with 30 passed, own checks pass, 15 views, read-back, --release SIGNOFF PASS; layout byte for byte the third run's (runs/release_1_0.rst)
+release_1_0,2026-12-25,539098b,release,13.6,0.0,5.3,0,0,7328,"make release in a fresh clone with an empty build folder (154 min): SIGNOFF PASS with 30 passed, own checks pass, 15 views, read-back, --release SIGNOFF PASS; layout byte for byte the third run's (runs/release_1_0.rst)"
