@@ -59,9 +59,10 @@ after it, for a reason from a report (commit f728e6e,
 `runs/rtl_constants.rst`). Release 1.0 has the RTL of f728e6e. The worst
 setup path between flops (+13.6 ps at SS, the Kalman step counter
 selecting the reciprocal's operand) could be shortened by decoding that
-select a cycle early. Neither change of this release altered the layout
-(its databases are byte for byte those of the third complete run), so
-that RTL change was not made.
+select a cycle early. No change of this release altered the layout (its
+databases are byte for byte those of the third complete run), and the
+path meets timing with the uncertainty and OCV in, so that RTL change was
+not made.
 
 Known weaknesses, listed and not fixed:
 
