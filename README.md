@@ -81,6 +81,9 @@ Known weaknesses, listed and not fixed:
   GDS.
 - The IR script gives the one-hot state registers that synthesis made an
   upper bound of their activity, shared evenly.
+- Sign-off's DRC check ran the kit's deck on 50 of the die's 247 windows,
+  as it does by default, so the other windows were not run through the
+  deck.
 
 ## Targets
 
