@@ -28,13 +28,15 @@ def fail(text):
 
 
 def build_bench():
-    design = json.loads(Path("design.json").read_text())
-    sources = design["files"] + sorted(str(p) for p in Path("tb/models").glob("*.sv")) + design["bench"]["files"]
+    design_list = Path(os.environ.get("DESIGN", "design.json"))
+    design = json.loads(design_list.read_text())
+    models = Path(design["bench"]["files"][0]).parent / "models"
+    sources = design["files"] + sorted(str(p) for p in models.glob("*.sv")) + design["bench"]["files"]
     binary = BENCH / "obj" / "bench"
     top = BENCH / "metrics_top.sv"
 
     # Reuse the bench while no source is newer
-    newest = max(Path(f).stat().st_mtime for f in sources + ["design.json"])
+    newest = max(Path(f).stat().st_mtime for f in sources + [str(design_list)])
     if binary.exists() and binary.stat().st_mtime > newest and top.exists():
         say(f"bench up to date in {binary}")
         return binary

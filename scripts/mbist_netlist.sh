@@ -6,8 +6,8 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 command="scripts/mbist_netlist.sh $*"
 target=${1:-}
-good=${GOOD_MODELS:-tb/models}
-defective=${DEFECT_MODELS:-tb/models/defective}
+design_list=${DESIGN:-design.json}
+checks=${WORK_DIR:-build/checks}
 jobs=${JOBS:-3}
 limit=${TIME_LIMIT:-600}
 
@@ -21,20 +21,49 @@ for tool in iverilog vvp python3 timeout; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
 [ -n "$target" ] || fail "usage: scripts/mbist_netlist.sh NETLIST.v (or rtl)"
+
+# Check the expected identity of the revision
+# It has no default, because a check run against the other revision's value must fail rather than pass on a guess.
+[ -n "${IDCODE:-}" ] || fail "IDCODE is not set: give the revision's expected TAP IDCODE, such as IDCODE=0x24D5101F"
+[[ $IDCODE =~ ^0x[0-9A-Fa-f]{8}$ ]] || fail "IDCODE=$IDCODE is not 0x followed by 8 hex digits"
+if [ -n "${RESULTS:-}" ]; then
+  [ -n "${REVISION:-}" ] || fail "REVISION is not set: name the revision for the tables in $RESULTS, such as REVISION=1.1"
+  [[ $REVISION =~ ^[0-9]+\.[0-9]+$ ]] || fail "REVISION=$REVISION is not a revision number such as 1.1"
+fi
+echo "mbist_netlist: expecting IDCODE $IDCODE, design list $design_list"
+
+# Read the RTL and the models from the design list
+# The models come from the bench's models folder, so that a patched copy brings its own.
+[ -f "$design_list" ] || fail "no design list at $design_list"
+read_design() {
+  python3 -c '
+import json, os, sys
+design = json.load(open(sys.argv[1]))
+if sys.argv[2] == "rtl":
+    print(" ".join(design["files"]))
+else:
+    print(os.path.join(os.path.dirname(design["bench"]["files"][0]), "models"))
+' "$design_list" "$1"
+}
+model_dir=$(read_design models) || fail "cannot read the bench folder from $design_list"
+good=${GOOD_MODELS:-$model_dir}
+defective=${DEFECT_MODELS:-$model_dir/defective}
 for file in $good/fakeram7_256x32.sv $good/fakeram_256x64.sv $defective/fakeram7_256x32.sv $defective/fakeram_256x64.sv; do
   [ -f "$file" ] || fail "missing $file"
 done
 if [ "$target" = rtl ]; then
   name=rtl
-  design="tb/models/ICGx1_ASAP7_75t_R.sv $(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')" || fail "cannot read design.json"
+  rtl=$(read_design rtl) || fail "cannot read the RTL files from $design_list"
+  [ -n "$rtl" ] || fail "$design_list lists no RTL"
+  design="$model_dir/ICGx1_ASAP7_75t_R.sv $rtl"
 else
   [ -f "$target" ] || fail "no netlist at $target"
   name=netlist_$(basename "$target" .v)
-  cells="build/checks/cells/asap7_cells.v"
+  cells="$checks/cells/asap7_cells.v"
   python3 scripts/asap7_models.py "$cells" || fail "no cell models"
   design="$cells $target"
 fi
-work=build/checks/mbist_netlist/$name
+work=$checks/mbist_netlist/$name
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -64,7 +93,7 @@ runs="$runs log u_ram_low. 100 log u_ram_high. 200"
 simulate() {
   local sim=$1 defect=$2 expect=$3
   local log="$work/$sim.${defect//[^a-z0-9_]/}.log"
-  local plusargs="+expect_fail=$expect"
+  local plusargs="+expect_fail=$expect +idcode=${IDCODE#0x}"
   [ "$defect" != - ] && plusargs="$plusargs +defect=$defect"
   local begin=$(date +%s)
   timeout "$limit" vvp -n "$work/$sim.vvp" $plusargs > "$log" 2>&1
@@ -83,7 +112,7 @@ simulate() {
   echo "mbist_netlist: $sim models, defect $defect, expect $expect: $verdict ($(( $(date +%s) - begin )) s, $(basename "$log"))"
 }
 export -f simulate
-export work limit
+export work limit IDCODE
 echo "$runs" | xargs -n 3 -P "$jobs" bash -c 'simulate "$@"' _ | tee "$work/summary.log"
 
 # Tabulate the MBIST runs and the TAP steps
@@ -91,6 +120,7 @@ table=ok
 if [ -n "${RESULTS:-}" ]; then
   mkdir -p "$RESULTS"
   python3 scripts/result_tables.py mbist --work "$work" --runs 11 --netlist "$target" --command "$command" \
+    --revision "$REVISION" --idcode "$IDCODE" --design-list "$design_list" --models "$good $defective" \
     --output "$RESULTS/mbist.rst" --tap-output "$RESULTS/tap.rst" || table=missing
 fi
 

@@ -3,6 +3,7 @@
 
 import argparse
 import hashlib
+import json
 import re
 import subprocess
 import sys
@@ -42,7 +43,7 @@ def count(number):
     return f"{number:,}"
 
 
-def revision():
+def commit():
     # Leave the result tables out of the change test, because each check
     # rewrites its own table and would otherwise mark the tables after it.
     try:
@@ -55,9 +56,20 @@ def revision():
     return f"commit {head} with uncommitted changes" if changes else f"commit {head}"
 
 
-def design(target):
+def design(target, design_list=None):
     if target == "rtl":
-        return "the RTL listed in design.json"
+        need(design_list, "no design list given for the RTL")
+        path = Path(design_list)
+        need(path.is_file(), f"no design list at {design_list}")
+        try:
+            files = json.loads(path.read_text())["files"]
+        except (ValueError, KeyError) as error:
+            raise Missing(f"cannot read the RTL files from {design_list}: {error}")
+        digest = hashlib.sha256()
+        for name in files:
+            need(Path(name).is_file(), f"no RTL file {name}")
+            digest.update(Path(name).read_bytes())
+        return f"the RTL listed in ``{design_list}`` ({len(files)} files, SHA-256 {digest.hexdigest()[:12]} over their contents)"
     path = Path(target)
     if path.is_dir():
         return f"the RTL copy in ``{target}``"
@@ -105,7 +117,19 @@ def write(documents):
 
 
 def written_by(command, target_text):
-    return f"``{command}`` wrote this table at {revision()}, on {target_text}."
+    return f"``{command}`` wrote this table at {commit()}, on {target_text}."
+
+
+# Expected identity of the revision, as the check was given it
+def identity(arguments):
+    need(re.fullmatch(r"\d+\.\d+", arguments.revision), f"revision {arguments.revision!r} is not a number such as 1.1")
+    need(re.fullmatch(r"0x[0-9A-Fa-f]{8}", arguments.idcode), f"IDCODE {arguments.idcode!r} is not 0x and 8 hex digits")
+    idcode = arguments.idcode[2:].lower()
+    version = getattr(arguments, "id_version", None)
+    if version is not None:
+        need(re.fullmatch(r"0x[0-9A-Fa-f]{2}", version), f"ID version {version!r} is not 0x and 2 hex digits")
+        version = version[2:].lower()
+    return idcode, version
 
 
 # Scan shift
@@ -120,6 +144,8 @@ def scan(arguments):
     verdicts = {}
     errors = []
     shift = None
+    idcode, _ = identity(arguments)
+    idcode_reads = set()
 
     # Read each skew's log
     for skew in skews:
@@ -132,6 +158,9 @@ def scan(arguments):
         header = only(lines, header_pattern, log, "chain count and shift cycles")
         need(abs(float(header[5]) - float(skew)) < 5e-4, f"{log}: skew {header[5]} ns, expected {skew}")
         shift = (int(header[3]), header[4])
+        read = only(lines, r"^IDCODE read (\w{8}), expected ([0-9a-f]{8})$", log, "IDCODE read")
+        need(read[2] == idcode, f"{log}: the bench expected IDCODE {read[2]}, the check was given {idcode}")
+        idcode_reads.add(read[1])
         found = matches(lines, chain_pattern)
         need(len(found) == int(header[1]), f"{log}: {len(found)} chain results for {header[1]} chains")
         seen = {}
@@ -165,8 +194,10 @@ def scan(arguments):
 
     inverted = [str(name) for name in sorted(chains) if chains[name][3]]
     paragraphs = [
-        written_by(arguments.command, design(arguments.netlist)),
-        f"Each simulation loads SCAN through the TAP and shifts {count(shift[0])} cycles of {shift[1]} ns through "
+        written_by(arguments.command, design(arguments.netlist)) +
+        f" The simulations checked revision {arguments.revision} against IDCODE {idcode} and read "
+        f"{joined(sorted(idcode_reads))}.",
+        f"Each simulation reads IDCODE and loads SCAN through the TAP, and shifts {count(shift[0])} cycles of {shift[1]} ns through "
         f"every chain at once. A skew column gives the delay of hclk after clk at the pins, and a negative skew "
         f"delays clk. SDFH has only QN, so every flop inverts the data it shifts, and the chain list gives "
         f"each chain's polarity at scan_out. A pass means that scan_out matched scan_in with that polarity "
@@ -191,6 +222,7 @@ def mbist(arguments):
     need(len(found) == arguments.runs, f"{summary}: {len(found)} runs, expected {arguments.runs}")
     check_pattern = r"^  (ok|ERROR): (.+?): read (.*), expected (.*)$"
     runs = []
+    idcode, _ = identity(arguments)
 
     # Read each run's log
     for line in found:
@@ -206,6 +238,8 @@ def mbist(arguments):
         need(int(cycles[1]) > 0, f"{log}: MBIST never ran")
         faults = [fault[1] for fault in matches(log_lines, r"^defective macro \S+: (.*)$")]
         need(defect == "none" or faults, f"{log}: no defective macro reported")
+        expected_idcode = {check[2] for check in checks if check[0] == "IDCODE"}
+        need(expected_idcode == {idcode}, f"{log}: the bench expected IDCODE {sorted(expected_idcode)}, the check was given {idcode}")
         runs.append({"models": line[1], "defect": defect.rstrip("."), "expect": line[3], "read": fail_bits[0][1],
                      "cycles": int(cycles[1]), "time": cycles[2], "clock": cycles[3], "verdict": line[5].lower(),
                      "reason": line[4], "checks": checks, "faults": faults})
@@ -218,8 +252,10 @@ def mbist(arguments):
              run["time"], run["verdict"]] for run in runs]
     clocks = {run["clock"] for run in runs}
     need(len(clocks) == 1, f"runs at different clocks: {sorted(clocks)}")
+    checked = (f" The runs checked revision {arguments.revision} against IDCODE {idcode}, with the macro models "
+               f"in {joined([f'``{folder}``' for folder in arguments.models.split()])}.")
     paragraphs = [
-        written_by(arguments.command, design(arguments.netlist)),
+        written_by(arguments.command, design(arguments.netlist, arguments.design_list)) + checked,
         f"Each run starts MBIST by loading the MBIST instruction through the TAP, polls the 12-bit status "
         f"through the TAP until done, and compares the ten fail bits (bits 0 to 7 for the window macros "
         f"g_ram[0] to g_ram[7], bit 8 for u_ram_low and bit 9 for u_ram_high). The clk cycles are those in which "
@@ -271,7 +307,7 @@ def mbist(arguments):
 
     same = sum(1 for run in runs if run is not good[0] and tap_reads(run) == tap_reads(good[0]))
     paragraphs = [
-        written_by(arguments.command, design(arguments.netlist)),
+        written_by(arguments.command, design(arguments.netlist, arguments.design_list)) + checked,
         f"Apart from test_mode, the values are read through the TAP ports in the good-model run of the MBIST check. "
         f"The instruction register is loaded four times (BYPASS, MBIST, SCAN and BYPASS), and BYPASS "
         f"returns the bits shifted in one TCK later, behind the 0 it captured. The test_mode rows read the "
@@ -291,6 +327,7 @@ def reset(arguments):
     targets = []
     failures = []
     timing = None
+    idcode, version = identity(arguments)
     for pair in arguments.runs:
         need("=" in pair, f"run {pair} is not TARGET=FOLDER")
         target, folder = pair.rsplit("=", 1)
@@ -316,17 +353,22 @@ def reset(arguments):
         timing = timing or (releases, length)
         need((releases, length) == timing, f"{log}: resets or run length differ from the first run")
         need(matches(lines, r"^RESET XCHECK (PASS|FAIL)"), f"{log}: no verdict from the bench")
+        expected = only(lines, r"^expecting IDCODE ([0-9a-f]{8}) and ID version ([0-9a-f]{2})$", log, "expected IDCODE and ID")
+        need((expected[1], expected[2]) == (idcode, version),
+             f"{log}: the bench expected IDCODE {expected[1]} and ID version {expected[2]}, the check was given {idcode} and {version}")
         need(re.match(r"^RESET XCHECK (PASS|FAIL)", verdict), f"{verdict_file}: no verdict")
         passed = verdict.startswith("RESET XCHECK PASS")
         label = "RTL" if target == "rtl" else target
         rows.append([label, str(len(names)), count(int(total[2])), count(int(total[3])), total[4], "pass" if passed else "fail"])
-        targets.append(design(target))
+        targets.append(design(target, arguments.design_list))
         if not passed:
             failures.append(f"{label}: {verdict}")
 
     releases, length = timing
     paragraphs = [
-        written_by(arguments.command, joined(targets)),
+        written_by(arguments.command, joined(targets)) +
+        f" The runs checked revision {arguments.revision} against IDCODE {idcode} and ID version {version}, "
+        f"which makes bits 31 to 8 of the ID register 4d51{version}, with the macro models in ``{arguments.models}``.",
         f"Each run starts every register and macro word unknown, releases rst_n at {releases[0]} ns, hresetn at "
         f"{releases[1]} ns and trst_n at {releases[2]} ns, and runs to {length} ns while it reads every register "
         f"over AHB and IDCODE and BYPASS through the TAP. It samples {joined(outputs)}. The core and AHB "
@@ -349,6 +391,8 @@ def main():
     scan_parser.add_argument("--netlist", required=True)
     scan_parser.add_argument("--command", required=True)
     scan_parser.add_argument("--output", required=True)
+    scan_parser.add_argument("--revision", required=True)
+    scan_parser.add_argument("--idcode", required=True)
     mbist_parser = commands.add_parser("mbist")
     mbist_parser.add_argument("--work", required=True)
     mbist_parser.add_argument("--runs", type=int, required=True)
@@ -356,9 +400,18 @@ def main():
     mbist_parser.add_argument("--command", required=True)
     mbist_parser.add_argument("--output", required=True)
     mbist_parser.add_argument("--tap-output", required=True)
+    mbist_parser.add_argument("--revision", required=True)
+    mbist_parser.add_argument("--idcode", required=True)
+    mbist_parser.add_argument("--design-list", required=True)
+    mbist_parser.add_argument("--models", required=True)
     reset_parser = commands.add_parser("reset")
     reset_parser.add_argument("--command", required=True)
     reset_parser.add_argument("--output", required=True)
+    reset_parser.add_argument("--revision", required=True)
+    reset_parser.add_argument("--idcode", required=True)
+    reset_parser.add_argument("--id-version", required=True)
+    reset_parser.add_argument("--design-list", required=True)
+    reset_parser.add_argument("--models", required=True)
     reset_parser.add_argument("runs", nargs="*")
     arguments = parser.parse_args()
     try:

@@ -7,7 +7,8 @@ cd "$root"
 seeds=${SEEDS:-"4 8 16"}
 jobs=${JOBS:-4}
 limit=${TIME_LIMIT:-600}
-work=build/checks/rtl_random_start
+design_list=${DESIGN:-design.json}
+work=${WORK_DIR:-build/checks}/rtl_random_start
 
 fail() {
   echo "RANDOM START FAIL: $*"
@@ -19,34 +20,46 @@ for tool in verilator make python3 timeout sed grep awk xargs; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
 
-# Read the design, the bench and its runs from design.json
+# Read the design, the bench, its test cases and its runs from the design list
+# The models come from the bench's models folder, so that a patched copy brings its own.
+[ -f "$design_list" ] || fail "no design list at $design_list"
+echo "rtl_random_start: design list $design_list"
 read_design() {
   python3 -c '
-import json, sys
-design = json.load(open("design.json"))
+import json, os, sys
+design = json.load(open(sys.argv[1]))
 bench = design["bench"]
-part = sys.argv[1]
+models = os.path.join(os.path.dirname(bench["files"][0]), "models")
+part = sys.argv[2]
 if part == "rtl":
     print(" ".join(design["files"]))
 elif part == "models":
-    print(" ".join(f"tb/models/{name}.sv" for name in design["macros"]))
+    print(" ".join(os.path.join(models, f"{name}.sv") for name in ["ICGx1_ASAP7_75t_R"] + design["macros"]))
 elif part == "bench":
     print(bench["top"], " ".join(bench["files"]))
+elif part == "cases":
+    if len(bench["data"]) > 1:
+        sys.exit(f"{len(bench['data'])} data folders, the bench takes one")
+    print(" ".join(bench["data"]))
 elif part == "runs":
     print("\n".join(bench["plusargs"]))
 elif part == "period":
     print(design["clocks"][0]["period_ns"])
-' "$1"
+' "$design_list" "$1"
 }
-rtl=$(read_design rtl) || fail "cannot read the RTL files from design.json"
-models="tb/models/ICGx1_ASAP7_75t_R.sv $(read_design models)" || fail "cannot read the macros from design.json"
-read -r top bench_files <<< "$(read_design bench)" || fail "cannot read the bench from design.json"
-runs=$(read_design runs) || fail "cannot read the bench runs from design.json"
-period=$(read_design period) || fail "cannot read the clk period from design.json"
-[ -n "$top" ] && [ -n "$bench_files" ] && [ -n "$runs" ] || fail "design.json names no bench or no runs"
+rtl=$(read_design rtl) || fail "cannot read the RTL files from $design_list"
+models=$(read_design models) || fail "cannot read the macros from $design_list"
+read -r top bench_files <<< "$(read_design bench)" || fail "cannot read the bench from $design_list"
+cases=$(read_design cases) || fail "cannot read the bench's test cases from $design_list"
+runs=$(read_design runs) || fail "cannot read the bench runs from $design_list"
+period=$(read_design period) || fail "cannot read the clk period from $design_list"
+[ -n "$top" ] && [ -n "$bench_files" ] && [ -n "$runs" ] || fail "$design_list names no bench or no runs"
 for file in $models $rtl $bench_files; do
   [ -f "$file" ] || fail "missing $file"
 done
+[ -z "$cases" ] || [ -d "$cases" ] || fail "no test case folder at $cases"
+core_regs=$(for file in $rtl; do [ "$(basename "$file")" = mq_core_regs.sv ] && echo "$file"; done)
+[ -n "$core_regs" ] || fail "$design_list lists no mq_core_regs.sv"
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -90,13 +103,13 @@ simulate() {
   local seed=${1%% *} run=${1#* }
   local log="$work/seed$seed.${run//[^a-z0-9_]/}.log"
   local begin=$EPOCHREALTIME
-  timeout "$limit" "$work/rtl/bench" +verilator+rand+reset+2 +verilator+seed+$seed $run +period_ns=$period > "$log" 2>&1
+  timeout "$limit" "$work/rtl/bench" +verilator+rand+reset+2 +verilator+seed+$seed $run +period_ns=$period ${cases:++cases=$cases} > "$log" 2>&1
   local status=$?
   local seconds=$(awk "BEGIN { printf \"%.1f\", $EPOCHREALTIME - $begin }")
   echo "rtl_random_start: seed $seed $run: $(judge $status "$log") ($seconds s)"
 }
 export -f simulate judge
-export work limit period
+export work limit period cases
 
 # Run every bench run from each random start, a few at a time
 echo "rtl_random_start: $(echo "$runs" | wc -l) runs from random starts, seeds $seeds"
@@ -120,13 +133,13 @@ for file in $rtl; do
 done
 sed -i 's/config_data <= {trigger, noise_r, noise_q, apply_delay, control};/config_data <= {trigger, noise_r, noise_q, 1'"'"'b1, apply_delay[6:0], control};/' "$illegal/mq_ahb_regs.sv"
 grep -q "1'b1, apply_delay\[6:0\], control" "$illegal/mq_ahb_regs.sv" || fail "the crossing register line in mq_ahb_regs.sv was not found"
-bound_line=$(grep -n "assert (apply_delay <= MAX_APPLY_DELAY)" rtl/mq_core_regs.sv | head -1 | cut -d: -f1)
-[ -n "$bound_line" ] || fail "no APPLY_DELAY assertion in rtl/mq_core_regs.sv"
+bound_line=$(grep -n "assert (apply_delay <= MAX_APPLY_DELAY)" "$core_regs" | head -1 | cut -d: -f1)
+[ -n "$bound_line" ] || fail "no APPLY_DELAY assertion in $core_regs"
 
 # Load a configuration through the damaged crossing and expect the core's assertion
 build illegal_delay $models $(for file in $rtl; do echo "$illegal/$(basename $file)"; done) || fail "Verilator build of the damaged RTL"
 log=$work/illegal_delay.log
-timeout "$limit" "$work/illegal_delay/bench" +verilator+rand+reset+2 +verilator+seed+1 +test=configuration +period_ns=$period > "$log" 2>&1
+timeout "$limit" "$work/illegal_delay/bench" +verilator+rand+reset+2 +verilator+seed+1 +test=configuration +period_ns=$period ${cases:++cases=$cases} > "$log" 2>&1
 status=$?
 caught=$(grep -m1 "mq_core_regs.sv:$bound_line: Assertion failed" "$log")
 if [ -n "$caught" ] && [ "$status" -ne 0 ] && [ "$status" -ne 124 ]; then
@@ -139,8 +152,8 @@ fi
 
 # Judge all runs
 if [ "$total" -eq "$expected" ] && [ "$passed" -eq "$expected" ] && [ "$illegal_caught" -eq 1 ]; then
-  echo "RANDOM START PASS: $passed of $expected runs from random starts, and the illegal APPLY_DELAY fails mq_core_regs.sv:$bound_line"
+  echo "RANDOM START PASS: $passed of $expected runs from random starts on $design_list, and the illegal APPLY_DELAY fails mq_core_regs.sv:$bound_line"
 else
-  echo "RANDOM START FAIL: $passed of $expected runs from random starts passed, illegal APPLY_DELAY $([ $illegal_caught -eq 1 ] && echo caught || echo "not caught")"
+  echo "RANDOM START FAIL: $passed of $expected runs from random starts passed on $design_list, illegal APPLY_DELAY $([ $illegal_caught -eq 1 ] && echo caught || echo "not caught")"
   exit 1
 fi

@@ -11,6 +11,7 @@ shift 2 2> /dev/null || shift $#
 extra="$*"
 skews=${SKEWS:-"0 0.4 -0.4"}
 limit=${TIME_LIMIT:-900}
+checks=${WORK_DIR:-build/checks}
 
 fail() {
   echo "SCAN SHIFT FAIL: $*"
@@ -24,8 +25,18 @@ done
 for file in "$netlist" "$chain_list" $extra; do
   [ -f "$file" ] || fail "missing $file"
 done
+
+# Check the expected IDCODE, read before the chains are loaded
+# It has no default, because a check run against the other revision's value must fail rather than pass on a guess.
+[ -n "${IDCODE:-}" ] || fail "IDCODE is not set: give the revision's expected TAP IDCODE, such as IDCODE=0x24D5101F"
+[[ $IDCODE =~ ^0x[0-9A-Fa-f]{8}$ ]] || fail "IDCODE=$IDCODE is not 0x followed by 8 hex digits"
+if [ -n "${RESULTS:-}" ]; then
+  [ -n "${REVISION:-}" ] || fail "REVISION is not set: name the revision for the table in $RESULTS, such as REVISION=1.1"
+  [[ $REVISION =~ ^[0-9]+\.[0-9]+$ ]] || fail "REVISION=$REVISION is not a revision number such as 1.1"
+fi
+echo "scan_shift: expecting IDCODE $IDCODE"
 name=$(basename "$netlist" .v)
-work=build/checks/scan_shift/$name
+work=$checks/scan_shift/$name
 mkdir -p "$work"
 
 # Turn the chain list into name, port, flops, lockups and inversion per chain
@@ -52,7 +63,7 @@ flops=$(awk '{ total += $3 } END { print total }' "$work/chains.expect")
 echo "scan_shift: $chains chains, $flops flops in $chain_list"
 
 # Build the netlist with the kit's cells and the macro models
-cells="build/checks/cells/asap7_cells.v"
+cells="$checks/cells/asap7_cells.v"
 python3 scripts/asap7_models.py "$cells" || fail "no cell models"
 echo "scan_shift: building $netlist with Icarus"
 start=$(date +%s)
@@ -65,7 +76,7 @@ echo "scan_shift: built in $(( $(date +%s) - start )) s"
 rm -f "$work"/skew_*
 for skew in $skews; do
   echo "scan_shift: shifting with hclk $skew ns after clk"
-  ( timeout "$limit" vvp -n "$work/sim.vvp" +chains="$work/chains.expect" +skew_ns="$skew" > "$work/skew_$skew.log" 2>&1
+  ( timeout "$limit" vvp -n "$work/sim.vvp" +chains="$work/chains.expect" +skew_ns="$skew" +idcode="${IDCODE#0x}" > "$work/skew_$skew.log" 2>&1
     echo $? > "$work/skew_$skew.status" ) &
 done
 
@@ -86,7 +97,7 @@ for skew in $skews; do
   runs=$(( runs + 1 ))
   status=$(cat "$work/skew_$skew.status")
   echo "scan_shift: hclk $skew ns after clk"
-  grep -E "ERROR|^SCAN" "$work/skew_$skew.log" | head -40
+  grep -E "ERROR|^SCAN|^IDCODE" "$work/skew_$skew.log" | head -40
   [ "$status" -eq 124 ] && echo "SCAN SHIFT FAIL: simulation passed the $limit s limit"
   [ "$status" -ne 0 ] && continue
   grep "^SCAN SHIFT" "$work/skew_$skew.log" | tail -1 | grep -q "^SCAN SHIFT PASS" && passed=$(( passed + 1 ))
@@ -97,7 +108,7 @@ table=ok
 if [ -n "${RESULTS:-}" ]; then
   mkdir -p "$RESULTS"
   python3 scripts/result_tables.py scan --work "$work" --skews "$skews" --netlist "$netlist" \
-    --command "$command" --output "$RESULTS/scan_shift.rst" || table=missing
+    --command "$command" --revision "$REVISION" --idcode "$IDCODE" --output "$RESULTS/scan_shift.rst" || table=missing
 fi
 
 # Judge all skews

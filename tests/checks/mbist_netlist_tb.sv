@@ -8,7 +8,6 @@ module mbist_netlist_tb;
   localparam realtime TCK_PERIOD = 20.0;
   localparam realtime DRIVE = 0.5;
   localparam realtime TAP_RESET_START = 2.0;
-  localparam logic [31:0] IDCODE = 32'h14D5101F;
   localparam logic [3:0] IR_CAPTURE = 4'b0001;
   localparam logic [3:0] IR_SCAN = 4'b0010;
   localparam logic [3:0] IR_MBIST = 4'b0011;
@@ -135,7 +134,12 @@ module mbist_netlist_tb;
     realtime     done_time;
     int          polls;
     string       defect;
+    logic [31:0] idcode;
 
+    if (!$value$plusargs("idcode=%h", idcode)) begin
+      $display("MBIST NETLIST FAIL: no +idcode given");
+      $finish;
+    end
     expect_fail = '0;
     if (!$value$plusargs("expect_fail=%h", expect_fail))
       $display("no +expect_fail given: expecting every macro to pass");
@@ -152,7 +156,7 @@ module mbist_netlist_tb;
 
     // Read IDCODE, current after the TAP reset
     tap_shift(1'b0, 32, '0, captured);
-    check("IDCODE", $sformatf("%h", captured[31:0]), $sformatf("%h", IDCODE));
+    check("IDCODE", $sformatf("%h", captured[31:0]), $sformatf("%h", idcode));
 
     // Check the instruction capture and BYPASS
     tap_shift(1'b1, 4, {60'd0, IR_BYPASS}, captured);

@@ -8,7 +8,6 @@ module reset_xcheck_tb;
   localparam realtime TCK_PERIOD = 20.0;
   localparam realtime DRIVE = 0.5;
   localparam realtime TAP_RESET_START = 2.0;
-  localparam logic [31:0] IDCODE = 32'h14D5101F;
   localparam int REPORT_LIMIT = 12;
   localparam int OUTPUTS = 8;
 
@@ -62,6 +61,18 @@ module reset_xcheck_tb;
   logic   fabric_checked = 1'b0;
   logic   shifting = 1'b0;
   realtime run_ns = 2000.0;
+
+  // Expected identity of the revision, from the caller
+  logic [31:0] idcode;
+  logic [7:0]  id_version;
+
+  initial begin
+    if (!$value$plusargs("idcode=%h", idcode) || !$value$plusargs("id_version=%h", id_version)) begin
+      $display("RESET XCHECK FAIL: no +idcode or +id_version given");
+      $finish;
+    end
+    $display("expecting IDCODE %h and ID version %h", idcode, id_version);
+  end
 
   // Name the outputs in the order of their indices below
   initial
@@ -189,7 +200,7 @@ module reset_xcheck_tb;
       mismatches++;
     tap_shift(1'b0, 32, 32'h0, captured);
     $display("TAP IDCODE %h", captured);
-    if (captured !== IDCODE)
+    if (captured !== idcode)
       mismatches++;
     tap_shift(1'b1, 4, 32'hF, captured);
     tap_shift(1'b0, 8, 32'hA5, captured);
@@ -207,7 +218,7 @@ module reset_xcheck_tb;
     for (int offset = 0; offset <= 'h40; offset += 4) begin
       ahb_read(13'(offset), data);
       $display("AHB read 0x%03h = %h", 12'(offset), data);
-      if (offset == 0 && data[31:8] !== 24'h4D5101)
+      if (offset == 0 && data[31:8] !== {16'h4D51, id_version})
         mismatches++;
     end
   end

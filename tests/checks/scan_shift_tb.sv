@@ -108,9 +108,16 @@ module scan_shift_tb;
     int          random_state;
     int          unknown;
     logic [3:0]  captured;
+    logic [31:0] idcode;
+    logic [31:0] idcode_read;
     logic        bit_out;
     int          found_delay;
     int          found_invert;
+
+    if (!$value$plusargs("idcode=%h", idcode)) begin
+      $display("SCAN SHIFT FAIL: no +idcode given");
+      $finish;
+    end
 
     // Read the expected chains: name, port, flops, lockup latches, inversion
     if (!$value$plusargs("chains=%s", chain_file)) begin
@@ -152,7 +159,7 @@ module scan_shift_tb;
     $display("%0d chains, longest %0d flops, %0d shift cycles of %0.1f ns, hclk %0.3f ns after clk",
              chains, longest, cycles, SHIFT_PERIOD, skew_ns);
 
-    // Reset the TAP and load SCAN before any scan clock runs
+    // Reset the TAP and read IDCODE before any scan clock runs
     #2.0;
     trst_n = 1'b0;
     #20.0;
@@ -160,6 +167,22 @@ module scan_shift_tb;
     for (int i = 0; i < 5; i++)
       tap_cycle(1'b1, 1'b0, bit_out);
     tap_cycle(1'b0, 1'b0, bit_out);
+    tap_cycle(1'b1, 1'b0, bit_out);
+    tap_cycle(1'b0, 1'b0, bit_out);
+    tap_cycle(1'b0, 1'b0, bit_out);
+    for (int i = 0; i < 32; i++) begin
+      tap_cycle(i == 31, 1'b0, bit_out);
+      idcode_read[i] = bit_out;
+    end
+    tap_cycle(1'b1, 1'b0, bit_out);
+    tap_cycle(1'b0, 1'b0, bit_out);
+    $display("IDCODE read %h, expected %h", idcode_read, idcode);
+    if (idcode_read !== idcode) begin
+      errors++;
+      $display("  ERROR: IDCODE read %h, expected %h", idcode_read, idcode);
+    end
+
+    // Load SCAN
     tap_cycle(1'b1, 1'b0, bit_out);
     tap_cycle(1'b1, 1'b0, bit_out);
     tap_cycle(1'b0, 1'b0, bit_out);
