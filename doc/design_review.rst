@@ -266,3 +266,71 @@ and the latency bound.
        ends with ERROR.
      - resets and reset_sweep
      - passed
+
+Review of the revision 1.1 change request
+=========================================
+
+The change request for revision 1.1 was read against the requirements and
+the released RTL, interface and sign-off rules before work started. The
+five findings and their fixes are below. Their outcomes stay open until
+the complete run of revision 1.1 has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - Item
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - E1
+     - The ID value has no register. It reaches ``ahb_hrdata`` through the
+       read mux, so copying only the cones of the changed registers leaves
+       the ECO netlist reading version 0x01, and equivalence fails on
+       ``ahb_hrdata[9:8]``.
+     - serious
+     - The cones of every register and output port whose function changed
+       are copied.
+     - equivalence and gate-level simulation of the ECO netlist, and a
+       bench read of ID
+     - open, filled in by the complete run
+   * - E2
+     - The request had APPLY_DELAY read 40 after each reset. That
+       contradicts the interface, where a core reset alone keeps the
+       software configuration that the fabric resends, and the released
+       resets run relies on that rule.
+     - serious
+     - APPLY_DELAY is 40 after a fabric reset. A core or TAP reset alone
+       keeps the written value.
+     - resets, revision 1.1
+     - open, filled in by the complete run
+   * - E3
+     - ENTRIES saturates only after 65,536 updates (13 ms simulated), far
+       beyond the time and run limits of the top bench, and the bench
+       must not reach inside the design.
+     - serious
+     - A proof on ``mq_log`` runs in CI and in ``make checks``. The
+       saturation mutant that the top bench cannot catch is named with its
+       covering test (Mesquite-PPT specification, section Log count
+       proof).
+     - the ``mq_log`` proof (``tests/formal``)
+     - open, filled in by the complete run
+   * - E4
+     - The project's own checks hold the 1.0 ID and IDCODE and write fixed
+       result files, so revision 1.1 would fail them or overwrite the 1.0
+       tables. The RTL-side scripts read the 1.0 file list.
+     - serious
+     - The expected values come from ``make``, the 1.1 tables go to a
+       folder of their own (``runs/test_results/rev1_1``), and the
+       RTL-side scripts run on the patched copy.
+     - ``make checks`` on both final netlists in one complete run
+     - open, filled in by the complete run
+   * - E5
+     - CI for the ECO ran only the lock, design and bench steps, while the
+       requirements put coverage and mutants in CI from RTL freeze on.
+     - serious
+     - The ECO's CI line adds coverage and mutants.
+     - CI
+     - open, filled in by the complete run

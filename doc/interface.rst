@@ -11,6 +11,11 @@ reaches scan and the memory test through the TAP. The schedule behind the
 port timing is in the specification (Mesquite-PPT specification, sections
 Update frame and Capture span and lag).
 
+This document describes revision 1.1. Software tells it from revision 1.0
+by the version field of the ID register (0x02 against 0x01), and the tester
+by the version field of the TAP IDCODE (0x2 against 0x1). The changes are
+listed in section Differences from revision 1.0.
+
 Ports
 =====
 
@@ -307,9 +312,11 @@ correction. With D = APPLY_DELAY and t the cycle in which ``cor_valid`` = 1,
 the equalizer applies the new W to every beat that it drives in cycle
 t + D or later. The first such beat has write cycle t + D + 1, the effect
 point. The legal range of D is 0 to T − 1, and a larger written value is
-stored as T − 1. The capture span, the lag of each window and the restart
-after a gap are fixed by the effect point (Mesquite-PPT specification,
-section Capture span and lag).
+stored as T − 1. The reset value (40) is the delay of the production
+equalizer, so with that equalizer the first frames after a fabric reset
+are right without a write to APPLY_DELAY. The capture span, the lag of
+each window and the restart after a gap are fixed by the effect point
+(Mesquite-PPT specification, section Capture span and lag).
 
 Tracking starts when a configuration with ENABLE = 1 loads, with window 0
 taken from the first 32 beats after the load, and it stops when one with
@@ -365,8 +372,8 @@ Offsets are byte addresses with ``ahb_haddr[12]`` = 0.
    * - 0x000
      - ID
      - RO
-     - [31:24] 0x4D, [23:16] 0x51, [15:8] version 0x01, [7:0] ``LANES``
-     - 0x4D510108 at 8 lanes, 0x4D510104 at 4
+     - [31:24] 0x4D, [23:16] 0x51, [15:8] version 0x02, [7:0] ``LANES``
+     - 0x4D510208 at 8 lanes, 0x4D510204 at 4
    * - 0x004
      - CONTROL
      - RW
@@ -376,7 +383,7 @@ Offsets are byte addresses with ``ahb_haddr[12]`` = 0.
      - APPLY_DELAY
      - RW
      - [7:0] D, stored as the smaller of the written value and T − 1
-     - 16
+     - 40
    * - 0x00C
      - NOISE_Q
      - RW
@@ -501,7 +508,8 @@ After either reset ends, and once both ends of the handshake are out of
 reset, the fabric starts a transfer of its current registers by itself. The
 core loads configuration only from transfers, and its own copy resets to
 the defaults with ENABLE = 0. A core reset alone therefore keeps the
-software configuration, and a fabric reset alone brings back the defaults.
+software configuration, including a written APPLY_DELAY, and a fabric
+reset alone brings back the defaults (APPLY_DELAY = 40).
 
 Log
 ===
@@ -533,9 +541,10 @@ FROZEN and arms the trigger. A load with LOG_ARM = 0 disarms it and leaves
 TRIGGERED and FROZEN as they are. Note that every load with LOG_ARM = 1
 re-arms, so write nothing to the RW registers until you have read a frozen
 log. With the reset THRESHOLD of 0xFFFF the trigger cannot fire.
-ENTRIES counts log writes since the core reset, modulo 65536. The log
-SRAMs are not cleared by a reset and their contents are undefined after
-MBIST.
+ENTRIES counts log writes since the core reset and stops at 65535, so a
+full log never reads as a part-filled one. The write address comes from
+the update count n, not from ENTRIES. The log SRAMs are not cleared by a
+reset and their contents are undefined after MBIST.
 
 TAP
 ===
@@ -548,14 +557,14 @@ register.
 ==========  ===========  ==================================================
 IR          Instruction  Data register
 ==========  ===========  ==================================================
-0001        IDCODE       32 bits, 0x14D5101F, selected after a TAP reset
+0001        IDCODE       32 bits, 0x24D5101F, selected after a TAP reset
 0010        SCAN         BYPASS, and the test mode is raised while current
 0011        MBIST        12-bit MBIST status, and a run starts at Update-IR
 1111        BYPASS       1 bit, captures 0
 other       BYPASS       1 bit, captures 0
 ==========  ===========  ==================================================
 
-The IDCODE splits into version 0x1 [31:28], part 0x4D51 [27:12],
+The IDCODE splits into version 0x2 [31:28], part 0x4D51 [27:12],
 manufacturer 0x00F [11:1] and the fixed 1 in bit 0.
 
 SCAN raises the test mode while it is the current instruction. The test
@@ -641,3 +650,36 @@ Where requests meet
    * - Effect point in the first write cycle after a configuration load
      - Window 0 starts at the effect point and is tagged with the
        correction that takes effect there (restart rule).
+
+Differences from revision 1.0
+=============================
+
+Revision 1.1 changes the four values below. The ports, the register map,
+the reset rules, the SRAMs and the port budgets are those of revision 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 24 30
+
+   * - Item
+     - Revision 1.0
+     - Revision 1.1
+     - Reason
+   * - ID version [15:8]
+     - 0x01 (ID 0x4D510108 at 8 lanes, 0x4D510104 at 4)
+     - 0x02 (ID 0x4D510208 at 8 lanes, 0x4D510204 at 4)
+     - Software must tell revision 1.1 from 1.0.
+   * - TAP IDCODE version [31:28]
+     - 0x1 (0x14D5101F)
+     - 0x2 (0x24D5101F)
+     - The tester must tell revision 1.1 from 1.0.
+   * - APPLY_DELAY reset value
+     - 16
+     - 40, in the fabric register and in the core's own copy
+     - The production equalizer applies a new tap set 40 cycles after it
+       takes it.
+   * - LOG_STATUS.ENTRIES
+     - counts modulo 65536
+     - stops at 65535
+     - The count wrapped after 65,536 updates (about 13 ms at 4 lanes and 800 MHz), so
+       a full log could read as a part-filled one.

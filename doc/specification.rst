@@ -15,6 +15,13 @@ one flat block (``mesquite``) in ASAP7, closed at 800 MHz at SS
 The ports, registers and bit layouts are in the interface document
 (Mesquite-PPT interface).
 
+This specification describes revision 1.1, which is built as a functional
+ECO on the final database of release 1.0 (section Revision 1.1 build). It
+changes the ID and IDCODE versions, the reset value of APPLY_DELAY and the
+count of LOG_STATUS.ENTRIES, with the values and reasons given in the
+interface document (Mesquite-PPT interface, section Differences from
+revision 1.0).
+
 Units
 =====
 
@@ -1092,6 +1099,50 @@ no GDS and stand as black boxes in DRC and LVS.
 Long paths are fixed in the RTL until the placed slack at SS, with scan
 flops and clock gates in, is within 5% of the period.
 
+Revision 1.1 build
+==================
+
+Revision 1.1 is a functional ECO on the final database of release 1.0. The
+released RTL, constraints, flow scripts and settings stay as they are, so
+the 1.0 database still rebuilds from them. The change is kept as patches
+(``eco/eco1/*.patch``), which are applied to a copy of the sources in the
+build folder. The patched copy is synthesized with the released synthesis
+settings.
+
+Both revisions are also taken through synthesis without technology mapping
+and compared register by register and output by output, which lists the
+endpoints whose function changed.
+
+==================================  =========  ==========  =========
+Endpoint                            Domain     Bits        Count
+==================================  =========  ==========  =========
+APPLY_DELAY, fabric register        ``hclk``   3 to 5      3
+APPLY_DELAY, core copy              ``clk``    3 to 5      3
+LOG_STATUS.ENTRIES count            ``clk``    15 to 0     16
+IDCODE capture                      ``tck``    28, 29      2
+``ahb_hrdata``                      ``hclk``   8, 9        2
+Total                                                      26
+==================================  =========  ==========  =========
+
+Note that the ID value has no register. It reaches ``ahb_hrdata`` through
+the read mux, so the output port must be an endpoint of its own. Copying
+only the cones of the changed registers would leave the ID at version 0x01.
+
+The layout is then changed in these steps:
+
+1. The fan-in cones of the 26 endpoints are copied from the patched mapped
+   netlist into the 1.0 final database, with registers matched by name.
+   This adds 243 gates.
+2. The released gates that then drive nothing are swept (90 gates).
+3. The new cells are placed with every other cell locked.
+4. The changed nets are routed incrementally.
+5. Every mode is timed at SS and FF, and hold is repaired only where it
+   misses.
+6. The released fill is put back where it still fits.
+7. The final netlist and GDS are written.
+
+The scan chains are those of release 1.0.
+
 Verification
 ============
 
@@ -1182,8 +1233,9 @@ that each case fixes with some margin over the model's own result.
 
 Every stream has 3,392 lines. The large_rotation and transient cases raise
 NOISE_Q to 0x4000FFFF so that the filter follows a fast channel, and the
-other cases use the reset values. The table gives the model's own worst
-error.
+other cases use the reset values. Every case writes its own APPLY_DELAY
+before tracking starts, so the D of a case is the same in both revisions.
+The table gives the model's own worst error.
 
 ===============  ======  ============  =========  ==========  ==========
 Case             D       Updates       Tolerance  Model, l8   Model, l4
@@ -1233,6 +1285,20 @@ You run the testbench of each unit group with its own script.
        a reset, 200 updates at 0.02 rad per update on each axis, and the
        output timing. With ``--inject`` the script corrupts one expected
        word, and the run must then fail.
+
+Log count proof
+---------------
+
+ENTRIES saturates only after 65,536 log writes, about 13 ms at 4 lanes and
+800 MHz, which is far beyond the time and run limits of the top testbench,
+and the testbench must not reach inside the design. The saturation is
+therefore checked on ``mq_log`` alone by a SymbiYosys proof
+(``tests/formal/run.sh``), which runs in CI and in ``make checks``. Its
+assertions state that a reset clears the count, that an accepted write
+below 65535 adds one, that the count holds at 65535 and between writes,
+and that it never wraps to 0. A cover shows an accepted write at 65535.
+A mutant that removes the saturation changes nothing that the top
+testbench can see, and this proof is the test that covers it.
 
 Mutants left alive
 ------------------

@@ -1,4 +1,4 @@
-// Posterior log ENTRIES properties
+// Log ENTRIES properties
 
 module log_entries_props (
   input  logic         clk,
