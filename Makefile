@@ -246,15 +246,15 @@ eco1-cones: finish eco1-synth eco1-changed
 	  sh -c 'python3 eco/cone_diff.py plan $(BUILD)/synth/synth.v $(ECO1)/synth/synth.v $(ECO1)/changed/changed.txt $(ECO1)/cones/plan.txt --prefix $(ECO1_PREFIX) && \
 	    env STAGE_DIR=$(ECO1)/cones PREFIX=$(ECO1_PREFIX) PLAN=$(ECO1)/cones/plan.txt INPUT=$(BUILD)/final/final.odb $(OPENROAD) eco/cones.tcl'
 
-# Place the new cells among locked ones
+# Place the new cells among locked ones and route the changed nets globally on the released guides
 eco1-place: eco1-cones
-	flow/stage.sh $(ECO1)/place $(ECO1)/place/placed.odb $(ECO1)/cones/cones.odb $(SETTINGS) eco/place.tcl -- \
-	  env STAGE_DIR=$(ECO1)/place PREFIX=$(ECO1_PREFIX) INPUT=$(ECO1)/cones/cones.odb $(OPENROAD) eco/place.tcl
+	flow/stage.sh $(ECO1)/place $(ECO1)/place/placed.odb $(ECO1)/cones/cones.odb $(ECO1)/cones/touched.txt $(SETTINGS) eco/place.tcl -- \
+	  env STAGE_DIR=$(ECO1)/place PREFIX=$(ECO1_PREFIX) TOUCHED=$(ECO1)/cones/touched.txt INPUT=$(ECO1)/cones/cones.odb $(OPENROAD) eco/place.tcl
 
-# Route the changed nets on the released wires
+# Route in detail with the released route stage, which lays the nets that have guides and no wires
 eco1-route: eco1-place
-	flow/stage.sh $(ECO1)/route $(ECO1)/route/routed.odb $(ECO1)/place/placed.odb $(ECO1)/cones/touched.txt $(SETTINGS) eco/route.tcl -- \
-	  env STAGE_DIR=$(ECO1)/route TOUCHED=$(ECO1)/cones/touched.txt INPUT=$(ECO1)/place/placed.odb $(OPENROAD) eco/route.tcl
+	flow/stage.sh $(ECO1)/route $(ECO1)/route/routed.odb $(ECO1)/place/placed.odb $(SETTINGS_ROUTE) flow/route.tcl -- \
+	  env STAGE_DIR=$(ECO1)/route INPUT=$(ECO1)/place/placed.odb $(OPENROAD) flow/route.tcl
 
 # Time every mode at both corners and repair hold where it misses, as the release's timing ECO does
 eco1-repair: eco1-route

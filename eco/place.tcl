@@ -1,4 +1,4 @@
-# Mesquite functional ECO: placement
+# Mesquite functional ECO: placement and global route
 
 source flow/common.tcl
 set out $::env(STAGE_DIR)
@@ -19,6 +19,18 @@ foreach inst [$block getInsts] {
 close $handle
 remove_fillers
 puts "place: $fill_count fill cells listed and removed"
+
+# Read the nets that the cone copy changed
+set handle [open $::env(TOUCHED)]
+set touched {}
+foreach name [split [string trim [read $handle]] \n] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "place: net $name is not in the database"
+  }
+  lappend touched $net
+}
+close $handle
 
 # Lock every placed cell, so that legalization moves only the new ones
 set locked {}
@@ -83,10 +95,19 @@ for {set round 0} {$round < 30} {incr round} {
     }
   }
 }
+
+# Start the incremental global route on the released guides, so that it follows the placement below
+# The router takes only placed cells and routes again only the nets of cells that move, so the new cells wait at the core's corner.
+foreach inst $new_cells {
+  $inst setLocation [$core xMin] [$core yMin]
+  $inst setPlacementStatus PLACED
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
+global_route -start_incremental
 foreach inst $new_cells {
   lassign [dict get $position $inst] x y
   $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
 }
 
 # Legalize the new cells, then unlock the rest
@@ -96,6 +117,25 @@ foreach inst $locked {
 }
 check_placement -verbose
 global_connect
+
+# Destroy the old wires of the changed nets, then route them globally
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $out/congestion.rpt
+set unguided {}
+foreach net $touched {
+  if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided]} {
+  error "place: [llength $unguided] changed nets have no global route, such as [lrange $unguided 0 9]"
+}
+puts "place: [llength $touched] changed nets routed globally"
 
 # Report how far legalization took each new cell
 set worst 0
