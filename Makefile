@@ -123,15 +123,16 @@ views: finish
 readback: views
 	env VIEWS=$(BUILD)/views INPUT=$(BUILD)/final/final.odb OUT=$(BUILD)/readback OPENROAD="$(OPENROAD)" scripts/liberty_readback.sh
 
-# Rebuild to GDS, sign off with the project's checks, write and read back the views, draw the layout, then judge the release bars
-# A failed step fails the target, but the later steps still run on the finished layout, so the views are written when the sign-off is open.
+# Rebuild both revisions to GDS, sign both off with the project's checks, then write and read back the views of revision 1.1, draw its layout and judge its release bars
+# A failed step fails the target, but the later steps still run on the finished layouts, so the views are written when a sign-off is open.
+# make views still writes the release 1.0 views from its own final database.
 release:
-	$(MAKE) finish
+	$(MAKE) finish eco1
 	status=0; \
 	$(MAKE) signoff || status=1; \
-	if $(MAKE) views; then $(MAKE) readback || status=1; else status=1; fi; \
-	$(MAKE) picture || status=1; \
-	signoff run signoff/mesquite.toml --release --out build/signoff/release || status=1; \
+	if $(MAKE) views-eco1; then $(MAKE) readback-eco1 || status=1; else status=1; fi; \
+	$(MAKE) picture-eco1 || status=1; \
+	signoff run signoff/mesquite_eco1.toml --release --out build/signoff/release_eco1 || status=1; \
 	exit $$status
 
 # List the bump feed points for signoff/mesquite.toml from the power grid
@@ -271,6 +272,14 @@ eco1: eco1-repair
 # Sign off revision 1.1 alone, then its own checks
 signoff-eco1: eco1
 	signoff run signoff/mesquite_eco1.toml $(SIGNOFF_ECO1_ARGS); status=$$?; $(MAKE) -k checks-1.1 || status=1; exit $$status
+
+# Time the revision 1.1 models alone against flat timing of its final layout
+readback-eco1: views-eco1
+	env VIEWS=$(ECO1)/views INPUT=$(ECO1)/final/final.odb OUT=$(ECO1)/readback OPENROAD="$(OPENROAD)" scripts/liberty_readback.sh
+
+# Draw the revision 1.1 layout from its GDS
+picture-eco1: eco1
+	python3 flow/gds_image.py $(ECO1)/final/final.gds $(ECO1)/final/layout.png 480
 
 # Write the hand-off views of revision 1.1 from the ECO's final database
 views-eco1: eco1

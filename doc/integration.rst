@@ -114,8 +114,8 @@ released layout chains 0 to 22 hand scan_in to scan_out unchanged and
 chain 23 inverts it.
 
 The TAP follows IEEE 1149.1 and has no boundary-scan register. IDCODE is
-0x14D5101F. Its instructions are in the interface document (Mesquite-PPT
-interface, section TAP).
+0x24D5101F in revision 1.1 and 0x14D5101F in release 1.0. Its instructions
+are in the interface document (Mesquite-PPT interface, section TAP).
 
 Scan test runs as follows.
 
@@ -165,8 +165,15 @@ block's ports, or time the block flat.
 Hand-off views
 ==============
 
-``make release`` rebuilds the layout from a clean checkout, signs it off
-and writes every view into ``build/flow/views/``.
+Revision 1.1 is the current hand-off. It is the release 1.0 layout with a
+functional ECO (Mesquite-PPT specification, section Revision 1.1 build),
+so its outline, pins, pin order, clock tree and every released cell's
+place are those of release 1.0, and a floorplan built for 1.0 takes it
+unchanged. ``make release`` rebuilds both layouts from a clean checkout,
+signs both off and writes the revision 1.1 views into
+``build/eco1/views/``. ``make views`` writes the release 1.0 views into
+``build/flow/views/`` from the 1.0 final database. Both sets have the
+files below.
 
 ==============================  ==============================================
 File                            Contents
@@ -186,5 +193,7 @@ File                            Contents
                                 clocks, and the lockup latches
 ==============================  ==============================================
 
-The scan, MBIST, TAP and reset simulation results on the final netlist are
-in ``runs/test_results/``.
+The scan, MBIST, TAP and reset simulation results on the final netlists
+are in ``runs/test_results/rev1_1/`` for revision 1.1 and in
+``runs/test_results/`` for release 1.0. The scan chains of both revisions
+are the same.
