@@ -220,6 +220,8 @@ ir-drop-1.1: eco1-source
 
 # Revision 1.1: a functional ECO on the release 1.0 database
 # The patched copy is synthesized with the released settings, its changed cones are copied into the 1.0 final database, and the new cells are placed among locked ones and routed.
+# The mode nets that synthesis keeps by name, for the test modes' case analysis
+MODE_NETS := $(shell sed -n 's/^set mode_nets {\(.*\)}$$/\1/p' flow/settings/synthesis.tcl)
 ECO1_INPUTS = $$(find $(ECO1)/src/rtl $(ECO1)/src/flow -type f | sort)
 
 .PHONY: checks-1.0 checks-1.1 check-resets-1.1 check-mbist-1.1 check-scan-1.1 check-random-start-1.1 check-log-proof layout-metrics-1.1 ir-drop-1.1 eco1 eco1-source eco1-synth eco1-changed eco1-cones eco1-place eco1-route eco1-repair views-eco1 signoff-eco1
@@ -244,7 +246,7 @@ eco1-changed: eco1-source
 # Copy the changed cones from the patched netlist into the 1.0 final database and sweep the dead gates
 eco1-cones: finish eco1-synth eco1-changed
 	flow/stage.sh $(ECO1)/cones $(ECO1)/cones/cones.odb $(BUILD)/final/final.odb $(BUILD)/synth/synth.v $(ECO1)/synth/synth.v $(ECO1)/changed/changed.txt $(SETTINGS) eco/cone_diff.py eco/cones.tcl -- \
-	  sh -c 'python3 eco/cone_diff.py plan $(BUILD)/synth/synth.v $(ECO1)/synth/synth.v $(ECO1)/changed/changed.txt $(ECO1)/cones/plan.txt --prefix $(ECO1_PREFIX) && \
+	  sh -c 'python3 eco/cone_diff.py plan $(BUILD)/synth/synth.v $(ECO1)/synth/synth.v $(ECO1)/changed/changed.txt $(ECO1)/cones/plan.txt --prefix $(ECO1_PREFIX) --keep $(MODE_NETS) && \
 	    env STAGE_DIR=$(ECO1)/cones PREFIX=$(ECO1_PREFIX) PLAN=$(ECO1)/cones/plan.txt INPUT=$(BUILD)/final/final.odb $(OPENROAD) eco/cones.tcl'
 
 # Place the new cells among locked ones and route the changed nets globally on the released guides

@@ -145,15 +145,18 @@ def register_base(name):
 class Cones:
     """Structural signatures of every net, from the boundaries: registers, macros, ports and ties"""
 
-    def __init__(self, netlist, names=None):
+    def __init__(self, netlist, names=None, kept=()):
         self.netlist = netlist
         self.names = names if names is not None else {}
+        self.kept = set(kept)
         self.memo = {}
 
     def boundary(self, net):
         netlist = self.netlist
         if net.startswith("constant:"):
             return f"tie:{net[9:]}"
+        if net in self.kept:
+            return f"net:{net}"
         if net in netlist.ports and netlist.ports[net] == "input":
             return f"port:{net}"
         if net not in netlist.driver:
@@ -350,7 +353,11 @@ def plan(args):
     new = Netlist(args.patched)
     old_registers, new_registers, new_names = match_registers(old, new)
     released_names = {released: base for base, released in new_names.items()}
-    new_cones = Cones(new, new_names)
+    # Stop each cone at the nets that synthesis keeps by name, since the test modes hold them by case analysis
+    for net in args.keep:
+        if net not in new.driver or net not in old.driver:
+            fail(f"kept net {net} is not in both netlists")
+    new_cones = Cones(new, new_names, args.keep)
 
     # Take every input of each changed register, clocks aside, and each changed output port
     ends = []
@@ -396,7 +403,7 @@ def plan(args):
             if cell not in old.cells:
                 fail(f"macro {cell} is not in {args.released}")
             return f"pin {cell} {pin}"
-        if kind in ("port", "tie"):
+        if kind in ("port", "tie", "net"):
             return f"{kind} {rest}"
         fail(f"{net} has no driver")
 
@@ -432,6 +439,7 @@ def main():
     command.add_argument("changed")
     command.add_argument("plan")
     command.add_argument("--prefix", default="eco")
+    command.add_argument("--keep", nargs="*", default=[], help="nets that synthesis keeps by name")
     command.set_defaults(run=plan)
     args = parser.parse_args()
     args.run(args)

@@ -113,6 +113,13 @@ proc plan_net {reference} {
       }
       return [$iterm getNet]
     }
+    net {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "cones: no net $name in the database"
+      }
+      return $net
+    }
     port {
       set bterm [find_object BTerm $name]
       if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
