@@ -1131,11 +1131,17 @@ only the cones of the changed registers would leave the ID at version 0x01.
 The layout is then changed in these steps:
 
 1. The fan-in cones of the 26 endpoints are copied from the patched mapped
-   netlist into the 1.0 final database, with registers matched by name.
-   This adds 243 gates.
+   netlist into the 1.0 final database. Registers are matched by name,
+   except 17 that the patched synthesis named after the other register of
+   a merged pair (``phase_word`` for ``phi``), which are matched by the
+   cones of their inputs and by the registers and ports that they feed.
+   Each cone stops at registers, macros, ports and the mode nets that
+   synthesis keeps by name (``test_mode``, ``mbist_running``), so that the
+   test modes' case analysis reaches the copies too. This adds 242 gates.
 2. The released gates that then drive nothing are swept (90 gates).
-3. The new cells are placed with every other cell locked.
-4. The changed nets are routed incrementally.
+3. The new cells are placed with every other cell locked, and the changed
+   nets are routed globally on the released guides.
+4. The changed nets are routed in detail on the released wires.
 5. Every mode is timed at SS and FF, and hold is repaired only where it
    misses.
 6. The released fill is put back where it still fits.
@@ -1292,20 +1298,34 @@ Log count proof
 ENTRIES saturates only after 65,536 log writes, about 13 ms at 4 lanes and
 800 MHz, which is far beyond the time and run limits of the top testbench,
 and the testbench must not reach inside the design. The saturation is
-therefore checked on ``mq_log`` alone by a SymbiYosys proof
+therefore proven on ``mq_log`` alone by a SymbiYosys proof
 (``tests/formal/run.sh``), which runs in CI and in ``make checks``. Its
 assertions state that a reset clears the count, that an accepted write
 below 65535 adds one, that the count holds at 65535 and between writes,
 and that it never wraps to 0. A cover shows an accepted write at 65535.
+The proof runs by k-induction (yices) and by PDR (ABC) from any state, with
+the RAM wrappers and the clock gate as black boxes and the module's own
+assertion removed, since it is not inductive alone. It passes on the
+revision 1.1 ``mq_log`` and fails on the release 1.0 one, which wraps.
+The ``mq_log`` unit bench (``tests/unit/infra``) also counts ENTRIES to
+65535 and checks that it holds there.
+
 A mutant that removes the saturation changes nothing that the top
-testbench can see, and this proof is the test that covers it.
+testbench can see. The sign-off draw of revision 1.1 puts no mutant on that
+line, so two were simulated by hand: with the limit test stuck true (the
+1.0 wrap) or the limit at 0x7FFF, all twelve runs of the top testbench
+pass, because no run comes near 32,767 log writes. The proof and the
+``mq_log`` unit bench catch both, and they are the tests that cover such a
+mutant, though neither counts in sign-off.
 
 Mutants left alive
 ------------------
 
 Sign-off draws 30 mutants over all modules and 20 in control logic. The
 bench catches all 30 and 17 of the 20 (commit c26f060). The three that live
-change nothing at the ports or registers under legal inputs.
+change nothing at the ports or registers under legal inputs. The draw on
+the revision 1.1 sources has the same three survivors and catches the
+rest (30 of 30 and 17 of 20).
 
 .. list-table::
    :header-rows: 1

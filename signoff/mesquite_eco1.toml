@@ -174,7 +174,7 @@ except = [
 ]
 
 # Size of the patch, set from the cone plan before the first ECO run
-# The plan copies 243 gates and sweeps 90; the timing repair may add delay cells where a new path misses hold, and the router lays the 350 changed nets and may move neighbours.
+# The plan copies 242 gates and sweeps 90; the timing repair may add delay cells where a new path misses hold, and the router lays the 350 changed nets and may move neighbours.
 [[goal]]
 figure = "cells_added"
 max = 300
