@@ -272,8 +272,9 @@ Review of the revision 1.1 change request
 
 The change request for revision 1.1 was read against the requirements and
 the released RTL, interface and sign-off rules before work started. The
-five findings and their fixes are below. Their outcomes stay open until
-the complete run of revision 1.1 has passed.
+five findings and their fixes are below, with the outcome of the record
+run of revision 1.1 (``runs/revision_1_1.rst``) and of the complete run
+named in the README.
 
 .. list-table::
    :header-rows: 1
@@ -295,7 +296,10 @@ the complete run of revision 1.1 has passed.
        are copied.
      - equivalence and gate-level simulation of the ECO netlist, and a
        bench read of ID
-     - open, filled in by the complete run
+     - fixed: the comparison without mapping lists ``ahb_hrdata`` 8 and 9
+       among the 26 changed endpoints, sign-off's equiv passes 6 of 6
+       items and gatesim 24 of 24 runs on the ECO netlist, and every bench
+       run reads ID 0x4D510204
    * - E2
      - The request had APPLY_DELAY read 40 after each reset. That
        contradicts the interface, where a core reset alone keeps the
@@ -305,7 +309,9 @@ the complete run of revision 1.1 has passed.
      - APPLY_DELAY is 40 after a fabric reset. A core or TAP reset alone
        keeps the written value.
      - resets, revision 1.1
-     - open, filled in by the complete run
+     - fixed: the resets run reads 40 after a fabric reset, keeps a
+       written 16 over a core reset alone, and lands update 3 at the
+       effect point of D = 40 after a fabric reset with no write
    * - E3
      - ENTRIES saturates only after 65,536 updates (13 ms simulated), far
        beyond the time and run limits of the top bench, and the bench
@@ -316,7 +322,9 @@ the complete run of revision 1.1 has passed.
        covering test (Mesquite-PPT specification, section Log count
        proof).
      - the ``mq_log`` proof (``tests/formal``)
-     - open, filled in by the complete run
+     - fixed: the proof passes on revision 1.1 and fails on 1.0, and runs
+       in CI and ``make checks``. The draw put no mutant on the line, and
+       two simulated by hand pass every top bench run
    * - E4
      - The project's own checks hold the 1.0 ID and IDCODE and write fixed
        result files, so revision 1.1 would fail them or overwrite the 1.0
@@ -326,11 +334,15 @@ the complete run of revision 1.1 has passed.
        folder of their own (``runs/test_results/rev1_1``), and the
        RTL-side scripts run on the patched copy.
      - ``make checks`` on both final netlists in one complete run
-     - open, filled in by the complete run
+     - fixed: ``make checks`` runs both revisions, with the expected
+       values from ``make`` and the 1.1 tables in
+       ``runs/test_results/rev1_1``. Each check failed when given the
+       other revision's IDCODE
    * - E5
      - CI for the ECO ran only the lock, design and bench steps, while the
        requirements put coverage and mutants in CI from RTL freeze on.
      - serious
      - The ECO's CI line adds coverage and mutants.
      - CI
-     - open, filled in by the complete run
+     - fixed: ``make ci`` runs lock, design, bench, coverage and mutants
+       of ``mesquite_eco1`` (5 passed, under 4 minutes) and the proof
