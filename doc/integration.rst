@@ -100,8 +100,9 @@ The tracking case drops more at lower power, because its activity
 gathers in the lanes' error logic near the north edge. Of the 3% limit on
 each rail, the block uses 2.27%, so the package and bump network may take
 the other 0.73% at the block's sites. These figures come from ``make
-ir-drop`` on the released layout, and they rest on the SRAMs' assumed
-power, so they are estimates.
+ir-drop`` on the release 1.0 layout, and ``make ir-drop-1.1`` gives the
+same on revision 1.1. They rest on the SRAMs' assumed power, so they are
+estimates.
 
 Test
 ====
