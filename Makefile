@@ -279,9 +279,10 @@ signoff-eco1: eco1
 readback-eco1: views-eco1
 	env VIEWS=$(ECO1)/views INPUT=$(ECO1)/final/final.odb OUT=$(ECO1)/readback OPENROAD="$(OPENROAD)" scripts/liberty_readback.sh
 
-# Draw the revision 1.1 layout from its GDS
+# Draw the revision 1.1 layout from its GDS, and the new cells over a faint copy of it
 picture-eco1: eco1
 	python3 flow/gds_image.py $(ECO1)/final/final.gds $(ECO1)/final/layout.png 480
+	python3 eco/eco_image.py $(ECO1)/final/final.gds $(ECO1)/final/final.def $(ECO1_PREFIX) $(ECO1)/final/eco_cells.png 480
 
 # Write the hand-off views of revision 1.1 from the ECO's final database
 views-eco1: eco1
