@@ -81,7 +81,10 @@ Slack
 ``runs/revision_1_1_slack.rst`` gives the worst setup, hold and port
 slack in every mode at SS and FF, from the release 1.0 sign-off report and
 the revision 1.1 one. The worst setup reads 0 ps at SS in both, at the
-lockup latch of chain 23, which borrows.
+lockup latch of chain 23, which borrows. Between flops, the ECO's own
+timing at SS puts the worst setup at +13.6 ps in both revisions
+(``u_track.u_recip.normal[24]``, 13.55 ps before and 13.57 ps after), and
+the worst hold at FF at +5.3 ps in both.
 
 First run
 ---------
