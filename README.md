@@ -16,6 +16,61 @@ and M9 straps hidden: the window SRAMs in two rows of facing pairs at the
 north-west, with M6 routes over them, and the two log SRAMs at the
 south-east.
 
+## Release 1.1
+
+Revision 1.1 is the current hand-off. It changes the ID version to 0x02,
+the TAP IDCODE to 0x24D5101F, the reset value of APPLY_DELAY to 40 and
+makes LOG_STATUS.ENTRIES saturate at 65,535 (Mesquite-PPT interface,
+section Differences from revision 1.0). It is a functional ECO on the
+release 1.0 final database: the released RTL, constraints, flow and
+settings are unchanged and still rebuild release 1.0 byte for byte, the
+change is a patch in `eco/eco1/`, and `make eco1` copies the cones of the
+26 changed endpoints into the 1.0 database (242 gates in, 90 out), places
+them among locked cells and routes them (`runs/revision_1_1.rst`).
+Release 1.1 is commit RELEASE_COMMIT, and the figures below come from its
+complete run.
+
+COMPLETE_RUN_TEXT
+
+| Run | Verdict |
+|---|---|
+| `make signoff`, release 1.0 | `SIGNOFF_1_0` |
+| `make signoff`, revision 1.1 | `SIGNOFF_1_1` |
+| `make checks` (both revisions) | CHECKS_TEXT |
+| `signoff run signoff/mesquite_eco1.toml --release` | `RELEASE_LINE` |
+
+Closed in this release:
+
+- The change request and the five findings of its review (E1 to E5 in
+  `doc/design_review.rst`) are carried out and covered.
+- The ECO's frozen check keeps ports, pins, pin order, outline, clock
+  tree and placement of release 1.0, with the 90 swept gates listed as its
+  exceptions. Its goals were set from the cone plan before the first ECO
+  run: cells added FROZEN_ADDED (at most 300), removed 90 (at most 90),
+  moved 0, nets rerouted FROZEN_REROUTED (at most 600).
+- ENTRIES saturation is proven on `mq_log` (`make check-log-proof`, in
+  CI and `make checks`), because the top bench cannot reach 65,536
+  updates.
+
+Open or weak in revision 1.1:
+
+- A mutant that removes the ENTRIES saturation survives the top bench.
+  The draw put none on that line; two simulated by hand passed all twelve
+  runs, and the proof and the `mq_log` unit bench catch them
+  (specification, section Log count proof).
+- The core's own APPLY_DELAY default cannot be seen at the ports, since
+  the core loads only from the fabric's transfers. Only the unit bench
+  `tests/unit/infra/tb_top.sv`, which reads inside the design, checks it.
+- The registers that the patch changed keep their release 1.0 instance
+  names, which carry the cell type of their 1.0 reset value (for example
+  `u_core_regs.apply_delay[3]$_SDFFE_PP0P_` now resets to 1), because the
+  frozen placement and the scan chain list keep every released name.
+- The weaknesses of release 1.0 below stand for revision 1.1.
+
+### Targets of revision 1.1
+
+TARGETS_1_1
+
 ## Release 1.0
 
 The block is signed off. Release 1.0 is commit 539098b, and every figure
@@ -85,7 +140,7 @@ Known weaknesses, listed and not fixed:
   as it does by default, so the other windows were not run through the
   deck.
 
-## Targets
+### Targets of release 1.0
 
 Measured in the release 1.0 run at commit 539098b.
 
@@ -128,22 +183,26 @@ holds clock-pin slew to 60 ps at TT, and it passed (26.5 ps).
 
 - The `signoff` command installed on the machine (the project's sign-off).
 - Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog,
-  KLayout, Python 3 with NumPy, and the
+  SymbiYosys with Yices, KLayout, Python 3 with NumPy, and the
   ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 
 ## How you build and test it
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, the flow through placement, `signoff --early` on the placed database, and the floorplan check |
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks for release 1.0 and for revision 1.1, the log count proof, the flow through placement, `signoff --early` on the placed database, and the floorplan check |
 | `make reports` | Synthesis, floorplan, power grid, placement and timing reports at SS and FF in every mode |
 | `make finish` | Scan stitch, clock trees, global and detailed route, the timing ECO, fill, final netlist and GDS |
-| `make signoff` | Rebuilds to GDS, runs the whole sign-off command, then the project's own checks (`make checks`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make checks` | The project's own checks: four-state reset, MBIST and TAP and scan shift on the final netlist, the RTL bench from random starts, layout metrics and IR drop; writes `runs/test_results/` |
+| `make signoff` | Rebuilds both revisions to GDS, runs the whole sign-off command on release 1.0 and on revision 1.1, then the project's own checks on both (`make checks`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` (`SIGNOFF_ECO1_ARGS` for revision 1.1 alone) |
+| `make checks` | The project's own checks on both revisions: four-state reset, MBIST and TAP and scan shift on each final netlist, the RTL bench from random starts, layout metrics and IR drop, and the log count proof; writes `runs/test_results/` (1.0) and `runs/test_results/rev1_1/` (1.1) |
 | `make views` | The hand-off views in `build/flow/views/`: GDS, LEF, netlist, SPEF and a Liberty model per corner, the SDC of every mode, the pin order and the scan chain order |
 | `make readback` | Times the SS and FF Liberty models against flat timing of the final layout |
-| `make release` | `make signoff`, `make views`, `make readback`, `make picture`, then the release bars into `build/signoff/release` |
+| `make release` | `make signoff`, then the revision 1.1 views, read-back and picture, then its release bars into `build/signoff/release_eco1` |
 | `make picture` | The routed layout picture, from the GDS |
+| `make eco1` | Revision 1.1: applies `eco/eco1/*.patch` to a copy in `build/eco1/src`, synthesizes it with the released settings, lists the changed registers and outputs, copies their cones into the 1.0 final database, places and routes them, repairs timing where needed, fills and writes the final netlist and GDS into `build/eco1/final` |
+| `make signoff-eco1` | Sign-off of revision 1.1 alone (`signoff/mesquite_eco1.toml`), then its own checks (`make checks-1.1`) |
+| `make views-eco1` | The revision 1.1 hand-off views in `build/eco1/views/` |
+| `make check-log-proof` | The SymbiYosys proof that the revision 1.1 ENTRIES count saturates |
 | `make synth-lanes8` | The eight-lane synthesis count kept for the size record |
 | `python3 model/gen_cases.py` | Regenerates the bench cases in `tests/cases/` |
 | `python3 model/check_model.py` | Checks the reference model and the case files |
@@ -156,7 +215,8 @@ Stages rerun when the content of their inputs changes. The build folder is
 - `doc/specification.rst`: the specification, with the frame schedule, the
   filter, the formats, the floorplan and the clocking.
 - `doc/interface.rst`: ports, registers, TAP and what happens when requests meet.
-- `doc/design_review.rst`: the review of the plan and its outcomes.
+- `doc/design_review.rst`: the review of the plan and of the revision 1.1
+  change request, with their outcomes.
 - `doc/integration.rst`: notes for chip integration, with the power
   connection, the test procedure, the models' limits and the views.
 - `runs/`: the run table (`runs.csv`), a record of each run that decided
