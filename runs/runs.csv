@@ -27,3 +27,4 @@ signoff_record_unchanged,2026-12-25,7a770b4,sign-off,13.6,0.0,5.3,0,0,7328,signo
 release_1_0,2026-12-25,539098b,release,13.6,0.0,5.3,0,0,7328,"make release in a fresh clone with an empty build folder (154 min): SIGNOFF PASS with 30 passed, own checks pass, 15 views, read-back, --release SIGNOFF PASS; layout byte for byte the third run's (runs/release_1_0.rst)"
 eco1_first,2026-12-25,4495131,eco1 sign-off,,,5.3,0,0,7338,"first functional ECO (243 gates copied, 90 swept) and signoff run signoff/mesquite_eco1.toml --record in the working build: SIGNOFF FAIL with 28 passed; crossings failed because the copies took test_mode from a copied inverter that the test modes' case analysis does not reach (runs/revision_1_1.rst)"
 eco1_record,2026-12-25,9fea287,eco1 sign-off,13.6,0.0,5.3,0,0,7338,"ECO with the cones stopped at the kept mode nets (242 gates copied, 90 swept, no delay cell, 521 nets rerouted) and signoff --record in the working build: SIGNOFF PASS mesquite_eco1 with 29 passed; a second clone built the same final database (runs/revision_1_1.rst)"
+release_1_1,2026-12-25,1a3c7d8,release,13.6,0.0,5.3,0,0,7338,"make signoff in a fresh clone (layouts built there from earlier commits of the same inputs, then up to date): SIGNOFF PASS mesquite 29 passed and mesquite_eco1 29 passed (lock not applicable; lock passes in the same clone afterwards), own checks pass on both final netlists (93 min), views-eco1 and read-back, --release SIGNOFF PASS mesquite_eco1 30 passed (runs/release_1_1.rst)"

@@ -27,17 +27,33 @@ settings are unchanged and still rebuild release 1.0 byte for byte, the
 change is a patch in `eco/eco1/`, and `make eco1` copies the cones of the
 26 changed endpoints into the 1.0 database (242 gates in, 90 out), places
 them among locked cells and routes them (`runs/revision_1_1.rst`).
-Release 1.1 is commit RELEASE_COMMIT, and the figures below come from its
+Release 1.1 is commit 1a3c7d8, and the figures below come from its
 complete run.
 
-COMPLETE_RUN_TEXT
+The complete run was `make signoff` in a fresh clone with a build folder
+of its own, which started empty (`runs/release_1_1.rst`). Its release 1.0
+layout and its ECO were built from the same inputs at earlier commits of
+this release, and every stage was up to date at 1a3c7d8: the 1.0 final
+database equals release 1.0's byte for byte, and the ECO's final database
+equals the one of the record run. The run signed off both configurations
+and then ran the project's own checks on both final netlists. The
+revision 1.1 views, their read-back, the picture and the release bars
+followed in the same clone. The ECO's new cells sit in the south-east,
+beside the log SRAMs and the south pins:
+
+![Revision 1.1 ECO cells in red over the routed layout](runs/revision_1_1_cells.png)
 
 | Run | Verdict |
 |---|---|
-| `make signoff`, release 1.0 | `SIGNOFF_1_0` |
-| `make signoff`, revision 1.1 | `SIGNOFF_1_1` |
-| `make checks` (both revisions) | CHECKS_TEXT |
-| `signoff run signoff/mesquite_eco1.toml --release` | `RELEASE_LINE` |
+| `make signoff`, release 1.0 | `SIGNOFF PASS mesquite: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels` |
+| `make signoff`, revision 1.1 | `SIGNOFF PASS mesquite_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults` |
+| `make checks` (both revisions) | all pass on both: reset, MBIST and TAP, scan shift, random starts, layout metrics, IR drop, and the log count proof |
+| `signoff run signoff/mesquite_eco1.toml --release` | `SIGNOFF PASS mesquite_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults` |
+
+Lock reads not applicable in the two `make signoff` runs because the
+clone did not yet stand beside the locked limits. In the same clone a lock
+run of `signoff/mesquite.toml` passed 2 of 2 afterwards, and the release
+bars of `mesquite_eco1` passed lock 2 of 2.
 
 Closed in this release:
 
@@ -46,8 +62,8 @@ Closed in this release:
 - The ECO's frozen check keeps ports, pins, pin order, outline, clock
   tree and placement of release 1.0, with the 90 swept gates listed as its
   exceptions. Its goals were set from the cone plan before the first ECO
-  run: cells added FROZEN_ADDED (at most 300), removed 90 (at most 90),
-  moved 0, nets rerouted FROZEN_REROUTED (at most 600).
+  run: cells added 242 (at most 300), removed 90 (at most 90),
+  moved 0, nets rerouted 521 (at most 600).
 - ENTRIES saturation is proven on `mq_log` (`make check-log-proof`, in
   CI and `make checks`), because the top bench cannot reach 65,536
   updates.
@@ -65,11 +81,52 @@ Open or weak in revision 1.1:
   names, which carry the cell type of their 1.0 reset value (for example
   `u_core_regs.apply_delay[3]$_SDFFE_PP0P_` now resets to 1), because the
   frozen placement and the scan chain list keep every released name.
+- On revision 1.1 the random-start check's illegal APPLY_DELAY (bit 7
+  forced) already fires from the reset value, 40 + 128 = 168 being above
+  159, so it no longer exercises the configuration load as it does on
+  1.0 (`runs/release_1_1.rst`).
+- The `[[fault]]` entries that plant damaged inputs into the own checks
+  belong to the release 1.0 configuration. The revision 1.1 runs of the
+  same scripts were seen to fail by hand when given the other revision's
+  IDCODE or ID, and when a value was missing.
+- The complete run found both layouts up to date in its clone, since they
+  were built there at earlier commits of this release from the same
+  inputs. It did not rebuild them at 1a3c7d8 itself.
 - The weaknesses of release 1.0 below stand for revision 1.1.
 
 ### Targets of revision 1.1
 
-TARGETS_1_1
+Measured in the complete run of release 1.1 at commit 1a3c7d8, on the
+revision 1.1 layout. The changed figures are against release 1.0.
+
+| Target | Specification | Measured | Judged by |
+|---|---|---|---|
+| Update period | 160 cycles at 4 lanes (goal: period + 8 x lanes at most 192) | 160 cycles (192) | sign-off bench and goals |
+| Latency, last read to correction | at most 96 cycles | 96 cycles | sign-off bench and goals |
+| Cells after synthesis | about 50,000 (bar 150,000) | 52,860 (1.0: 52,400) | sign-off size |
+| ECO size | goals set from the cone plan | 242 cells added, 90 removed, 0 resized, 0 moved, 521 nets rerouted | sign-off frozen and goals |
+| Frozen layout | ports, pins, pin order, outline, clock tree, placement of release 1.0 | no change but the 90 listed swept gates | sign-off frozen |
+| Equivalence | ECO netlist against the patched synthesis, and against the patched RTL | 5,078 of 5,078 registers and 165 of 165 outputs; RTL 5,121 of 5,219 proved, the rest on random cycles | sign-off equiv and rtl |
+| Setup, every mode, SS TT FF | 0 ps or better | +13.6 ps between flops at SS (unchanged) | sign-off slack; `runs/revision_1_1_slack.rst` |
+| Hold, every mode, SS TT FF | 0 ps or better | +5.3 ps at FF (unchanged), no delay cell added | sign-off slack |
+| Die outline | 22,650 to 23,575 µm², aspect 1.48 to 1.52 | 23,112 µm², aspect 1.4931 (unchanged) | sign-off goals |
+| Utilization, final placement | 54% | 53.66% | `make layout-metrics-1.1` |
+| SLVT share | at most 28% of cells | 0% of 58,089 | `make layout-metrics-1.1` |
+| Hold-buffer area | under 8% of cell area | 3.62% | `make layout-metrics-1.1` |
+| Scan chains | at most 24, within 2% | 24 of 208 and 209 flops, 0.48% (the release 1.0 chains) | `make layout-metrics-1.1` |
+| Scan shift, final netlist | every chain | 24 chains, 4,993 flops, at three skews | `make check-scan-1.1` |
+| MBIST and TAP, final netlist | all pass, IDCODE 0x24D5101F | 11 of 11 runs | `make check-mbist-1.1` |
+| Four-state reset | no unknown control output | 0 unknown of 7,576 samples on the RTL and both netlists | `make check-resets-1.1` |
+| RTL bench from random starts | every run passes | 36 of 36 | `make check-random-start-1.1` |
+| ENTRIES saturation | never wraps, counts below 65,535 | proven (k-induction and PDR), cover reached | `make check-log-proof` |
+| Static IR drop, 1.25 x higher case | at most 3% per rail | tracking 2.27% VDD, 2.27% VSS (44.6 mW); capture 0.89%, 0.77% (64.2 mW) | `make ir-drop-1.1` |
+| Static IR drop at the workload | at most 3% per rail | VDD 1.16%, VSS 1.02% | sign-off ir |
+| Power at the workload, TT | none | 48.0 mW | sign-off power |
+| Router and deck DRC, LVS | clean | clean | sign-off routing, drc, lvs |
+| Bench coverage | 90% lines and branches | 98.2% lines, 95.7% branches | sign-off coverage, CI |
+| Mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 17 of 20 | sign-off mutants, CI |
+| Gate simulation | pass from random starts and all ones | 24 of 24 | sign-off gatesim |
+| Hand-off views | as release 1.0 | all 15 written in `build/eco1/views/` | `make views-eco1` |
 
 ## Release 1.0
 
@@ -170,8 +227,9 @@ Measured in the release 1.0 run at commit 539098b.
 | Gate simulation | pass from random starts and all ones | 24 of 24 | sign-off gatesim, release run |
 | Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pins, chains | all 15 written (`runs/handoff_views.rst`) | `make views`, release run |
 
-`make ci` judges lock, design, bench, coverage and mutants, the flow
-through placement, `signoff --early` and the floorplan. The goals, and
+`make ci` judges lock, design, bench, coverage and mutants of both
+revisions, the log count proof, the flow through placement, `signoff
+--early` and the floorplan. The goals, and
 with them the die outline, are judged only by a complete run, because
 only its layout checks measure the die.
 
