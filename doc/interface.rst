@@ -11,10 +11,12 @@ reaches scan and the memory test through the TAP. The schedule behind the
 port timing is in the specification (Mesquite-PPT specification, sections
 Update frame and Capture span and lag).
 
-This document describes revision 1.1. Software tells it from revision 1.0
-by the version field of the ID register (0x02 against 0x01), and the tester
-by the version field of the TAP IDCODE (0x2 against 0x1). The changes are
-listed in section Differences from revision 1.0.
+This document describes revision 2.0, the production mask set. It has the
+function of revision 1.1 and differs from it only in its version fields.
+Software tells the revisions apart by the version field of the ID register
+(0x03, 0x02 and 0x01), and the tester by the version field of the TAP
+IDCODE (0x3, 0x2 and 0x1). The changes are listed in section Differences
+between revisions.
 
 Ports
 =====
@@ -372,8 +374,8 @@ Offsets are byte addresses with ``ahb_haddr[12]`` = 0.
    * - 0x000
      - ID
      - RO
-     - [31:24] 0x4D, [23:16] 0x51, [15:8] version 0x02, [7:0] ``LANES``
-     - 0x4D510208 at 8 lanes, 0x4D510204 at 4
+     - [31:24] 0x4D, [23:16] 0x51, [15:8] version 0x03, [7:0] ``LANES``
+     - 0x4D510308 at 8 lanes, 0x4D510304 at 4
    * - 0x004
      - CONTROL
      - RW
@@ -557,7 +559,7 @@ register.
 ==========  ===========  ==================================================
 IR          Instruction  Data register
 ==========  ===========  ==================================================
-0001        IDCODE       32 bits, 0x24D5101F, selected after a TAP reset
+0001        IDCODE       32 bits, 0x34D5101F, selected after a TAP reset
 0010        SCAN         BYPASS, and the test mode is raised while current
 0011        MBIST        12-bit MBIST status, and a run starts at Update-IR
 1111        BYPASS       1 bit, captures 0
@@ -651,35 +653,43 @@ Where requests meet
      - Window 0 starts at the effect point and is tagged with the
        correction that takes effect there (restart rule).
 
-Differences from revision 1.0
+Differences between revisions
 =============================
 
-Revision 1.1 changes the four values below. The ports, the register map,
-the reset rules, the SRAMs and the port budgets are those of revision 1.0.
+Revision 1.1 changed the four values below. Revision 2.0 keeps the function
+of revision 1.1 and raises both version fields, because it is a new mask
+set that the tester and software must tell apart. The ports, the register
+map, the reset rules, the SRAMs and the port budgets are those of revision
+1.0 in every revision.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 24 24 30
+   :widths: 18 20 20 20 22
 
    * - Item
      - Revision 1.0
      - Revision 1.1
+     - Revision 2.0
      - Reason
    * - ID version [15:8]
      - 0x01 (ID 0x4D510108 at 8 lanes, 0x4D510104 at 4)
      - 0x02 (ID 0x4D510208 at 8 lanes, 0x4D510204 at 4)
-     - Software must tell revision 1.1 from 1.0.
+     - 0x03 (ID 0x4D510308 at 8 lanes, 0x4D510304 at 4)
+     - Software must tell each revision from the others.
    * - TAP IDCODE version [31:28]
      - 0x1 (0x14D5101F)
      - 0x2 (0x24D5101F)
-     - The tester must tell revision 1.1 from 1.0.
+     - 0x3 (0x34D5101F)
+     - The tester must tell each mask set from the others.
    * - APPLY_DELAY reset value
      - 16
      - 40, in the fabric register and in the core's own copy
+     - 40, as revision 1.1
      - The production equalizer applies a new tap set 40 cycles after it
        takes it.
    * - LOG_STATUS.ENTRIES
      - counts modulo 65536
      - stops at 65535
-     - The count wrapped after 65,536 updates (about 13 ms at 4 lanes and 800 MHz), so
-       a full log could read as a part-filled one.
+     - stops at 65535, as revision 1.1
+     - The count wrapped after 65,536 updates (about 13 ms at 4 lanes and
+       800 MHz), so a full log could read as a part-filled one.

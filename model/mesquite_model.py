@@ -20,7 +20,7 @@ class Configuration:
     enable: int = 0
     qam16: int = 0
     log_arm: int = 0
-    apply_delay: int = 16
+    apply_delay: int = 40
     q_angle: int = backend.DEFAULT_Q_ANGLE
     q_phase: int = backend.DEFAULT_Q_PHASE
     r_meas: int = backend.DEFAULT_R_MEAS
@@ -294,7 +294,7 @@ class Mesquite:
         if self.frozen:
             return
         self.log[address] = entry
-        self.log_entries = (self.log_entries + 1) % 65536
+        self.log_entries = min(self.log_entries + 1, 0xFFFF)
         update.logged = True
         if self.triggered:
             self.post_remaining -= 1

@@ -37,7 +37,7 @@ module mesquite #(
 );
 
   localparam logic [7:0] MAX_APPLY_DELAY = 8'(256 / LANES + 95);
-  localparam logic [7:0] DEFAULT_APPLY_DELAY = 8'd16;
+  localparam logic [7:0] DEFAULT_APPLY_DELAY = 8'd40;
   localparam logic [15:0] DEFAULT_Q_ANGLE = 16'd1024;
   localparam logic [15:0] DEFAULT_Q_PHASE = 16'd4096;
   localparam logic [15:0] DEFAULT_R_MEAS = 16'd4096;

@@ -91,11 +91,11 @@ module mq_log (
     .bist_wdata (bist_wdata)
   );
 
-  // Count the writes
+  // Count the writes, holding at the top so that a full log never reads as part-filled
   always_ff @(posedge clk) begin
     if (rst)
       entries <= '0;
-    else if (log_accept)
+    else if (log_accept && entries != 16'hFFFF)
       entries <= entries + 16'd1;
   end
 

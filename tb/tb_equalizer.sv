@@ -23,7 +23,7 @@ module tb_equalizer (
   bit     garbage = 1'b0;
   bit     finished = 1'b0;
   int     line = 0;
-  int     apply_delay = 16;
+  int     apply_delay = 40;
   int     hold_from = 0;
   int     hold_to = 0;
   longint cycle = 0;

@@ -3,7 +3,7 @@
 
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
-source=$(realpath -m "${1:-$root/build/eco1/src/rtl/mq_log.sv}")
+source=$(realpath -m "${1:-$root/rtl/mq_log.sv}")
 work=$(realpath -m "${FORMAL_WORK:-$root/build/formal/log_entries}")
 tasks=(prove_smt prove_pdr cover)
 failures=0

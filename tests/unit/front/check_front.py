@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import frontend  # noqa: E402
 
-DEFAULT_DELAY = 16
+DEFAULT_DELAY = 40
 
 
 class Cycle:

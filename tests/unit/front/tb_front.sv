@@ -97,7 +97,7 @@ module tb_front;
     if (rst) begin
       track_enable <= 1'b0;
       qam16 <= 1'b0;
-      apply_delay <= 8'd16;
+      apply_delay <= 8'd40;
       pending <= 1'b0;
       cor_valid <= 1'b0;
     end else begin

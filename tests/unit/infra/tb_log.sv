@@ -102,6 +102,7 @@ module tb_log;
 
   logic [127:0] data;
   int           stalls;
+  int           count;
 
   initial begin
     if ($test$plusargs("bad_threshold")) begin
@@ -197,6 +198,19 @@ module tb_log;
     read_entry(8'd16, data, stalls);
     check("written entry intact", data == posted[16]);
 
+    // Count up to the top and hold there
+    $display("ENTRIES at the top");
+    load(1'b1);
+    count = 16'hFFFF - entries;
+    @(negedge clk);
+    post_valid = 1'b1;
+    post_entry = '0;
+    repeat (count) @(negedge clk);
+    check($sformatf("ENTRIES reaches 65535 after %0d more writes (%0d)", count, entries), entries == 16'hFFFF);
+    repeat (3) @(negedge clk);
+    post_valid = 1'b0;
+    check($sformatf("ENTRIES holds at 65535 (%0d)", entries), entries == 16'hFFFF && !frozen);
+
     if (errors == 0)
       $display("LOG TEST PASS");
     else
@@ -205,7 +219,7 @@ module tb_log;
   end
 
   initial begin
-    #50us;
+    #200us;
     $display("LOG TEST FAIL (watchdog)");
     $finish;
   end
