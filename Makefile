@@ -2,8 +2,6 @@
 
 SHELL := /bin/bash
 BUILD := build/flow
-ECO1 := build/eco1
-ECO1_PREFIX := eco1
 THREADS := 8
 ECO_THREADS := 8
 export YOSYS_MAX_THREADS := $(THREADS)
@@ -20,11 +18,11 @@ SETTINGS_PLACE := $(call STAGE_SETTINGS,floorplan pdn placement)
 SETTINGS_SCAN := $(call STAGE_SETTINGS,floorplan pdn placement scan)
 SETTINGS_CTS := $(call STAGE_SETTINGS,floorplan pdn placement scan cts)
 SETTINGS_ROUTE := $(call STAGE_SETTINGS,floorplan pdn placement scan cts route)
-SETTINGS := $(call STAGE_SETTINGS,floorplan pdn placement scan cts route finish)
+SETTINGS := $(call STAGE_SETTINGS,floorplan pdn placement scan cts route)
 SDC := $(wildcard constraints/*.sdc)
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: all rtl synth synth-lanes8 floorplan pdn place reports scan cts shift-hold cts-timing global-route route route-timing eco finish picture power-sources views early check-floorplan signoff checks check-resets check-mbist check-scan check-scan-sample check-random-start layout-metrics ir-drop ci clean
+.PHONY: all rtl synth synth-lanes8 floorplan pdn place reports scan cts shift-hold cts-timing global-route route route-timing eco finish picture power-sources views early check-floorplan signoff checks check-log-proof check-resets check-mbist check-scan check-scan-sample check-random-start layout-metrics ir-drop ci clean
 
 all: reports
 
@@ -54,7 +52,7 @@ pdn: floorplan
 	  env STAGE_DIR=$(BUILD)/pdn INPUT=$(BUILD)/floorplan/floorplan.odb $(OPENROAD) flow/pdn.tcl
 
 place: pdn
-	flow/stage.sh $(BUILD)/place $(BUILD)/place/placed.odb $(BUILD)/pdn/pdn.odb $(SETTINGS_PLACE) $(SDC) flow/place.tcl flow/scan_swap.tcl -- \
+	flow/stage.sh $(BUILD)/place $(BUILD)/place/placed.odb $(BUILD)/pdn/pdn.odb $(SETTINGS_PLACE) $(SDC) flow/place.tcl flow/scan_swap.tcl flow/spares.tcl -- \
 	  env STAGE_DIR=$(BUILD)/place INPUT=$(BUILD)/pdn/pdn.odb $(OPENROAD) flow/place.tcl
 
 reports: place
@@ -113,26 +111,25 @@ picture: finish
 
 # Write the hand-off views from the final layout, with a timing model and SPEF at each corner and the scan chain order
 views: finish
-	flow/stage.sh $(BUILD)/views $(BUILD)/views/views.txt $(BUILD)/final/final.odb $(BUILD)/final/final.gds $(BUILD)/final/final.v $(BUILD)/scan/chains.txt $(SETTINGS) $(SDC) flow/views.tcl flow/views.sh flow/check_chains.tcl -- \
+	flow/stage.sh $(BUILD)/views $(BUILD)/views/views.txt $(BUILD)/final/final.odb $(BUILD)/final/final.gds $(BUILD)/final/final.v $(BUILD)/scan/chains.txt $(SETTINGS) $(SDC) flow/views.tcl flow/views.sh flow/check_chains.tcl flow/spare_view.tcl -- \
 	  env STAGE_DIR=$(BUILD)/views INPUT=$(BUILD)/final/final.odb GDS=$(BUILD)/final/final.gds NETLIST=$(BUILD)/final/final.v CHAINS=$(BUILD)/scan/chains.txt TOP=$(TOP) OPENROAD="$(OPENROAD)" flow/views.sh
 	@cat $(BUILD)/views/views.txt
 
 .PHONY: readback release
 
-# Time the SS and FF models alone against flat timing of the final layout
+# Time every port of the SS, TT and FF models alone against flat timing of the final layout
 readback: views
 	env VIEWS=$(BUILD)/views INPUT=$(BUILD)/final/final.odb OUT=$(BUILD)/readback OPENROAD="$(OPENROAD)" scripts/liberty_readback.sh
 
-# Rebuild both revisions to GDS, sign both off with the project's checks, then write and read back the views of revision 1.1, draw its layout and judge its release bars
-# A failed step fails the target, but the later steps still run on the finished layouts, so the views are written when a sign-off is open.
-# make views still writes the release 1.0 views from its own final database.
+# Rebuild to GDS, sign off with the project's checks, then write and read back the views, draw the layout and judge the release bars
+# A failed step fails the target, but the later steps still run on the finished layout, so the views are written when a sign-off is open.
 release:
-	$(MAKE) finish eco1
+	$(MAKE) finish
 	status=0; \
 	$(MAKE) signoff || status=1; \
-	if $(MAKE) views-eco1; then $(MAKE) readback-eco1 || status=1; else status=1; fi; \
-	$(MAKE) picture-eco1 || status=1; \
-	signoff run signoff/mesquite_eco1.toml --release --out build/signoff/release_eco1 || status=1; \
+	if $(MAKE) views; then $(MAKE) readback || status=1; else status=1; fi; \
+	$(MAKE) picture || status=1; \
+	signoff run signoff/mesquite.toml --release --out build/signoff/release || status=1; \
 	exit $$status
 
 # List the bump feed points for signoff/mesquite.toml from the power grid
@@ -147,155 +144,55 @@ check-floorplan: place
 early: place
 	signoff run signoff/mesquite.toml --early $(BUILD)/place/placed.odb
 
-# Rebuild both revisions to GDS, run the sign-off command on each, then the project's own checks on both, which run even when a sign-off fails
-# SIGNOFF_ARGS may add --record or --out to the release 1.0 run, SIGNOFF_ECO1_ARGS to the revision 1.1 run.
-SIGNOFF_ECO1_ARGS ?= $(SIGNOFF_ARGS)
-signoff: finish eco1
+# Rebuild to GDS, run the sign-off command, then the project's own checks, which run even when the sign-off fails
+# SIGNOFF_ARGS may add --record or --out.
+signoff: finish
 	status=0; \
 	signoff run signoff/mesquite.toml $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/mesquite_eco1.toml $(SIGNOFF_ECO1_ARGS) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
-checks: checks-1.0 checks-1.1
+# Expected identity of revision 2.0 for the check benches
+REVISION_2_0 := REVISION=2.0 IDCODE=0x34D5101F ID_VERSION=0x03 DESIGN=design.json
 
-# Expected identity of each revision for the check benches
-REV_1_0 := REVISION=1.0 IDCODE=0x14D5101F ID_VERSION=0x01 DESIGN=design.json
-REV_1_1 := REVISION=1.1 IDCODE=0x24D5101F ID_VERSION=0x02 DESIGN=$(ECO1)/design.json WORK_DIR=build/checks/rev1_1
-RESULTS_1_1 := runs/test_results/rev1_1
-
-checks-1.0: check-resets check-mbist check-scan check-random-start layout-metrics ir-drop
-checks-1.1: check-log-proof check-resets-1.1 check-mbist-1.1 check-scan-1.1 check-random-start-1.1 layout-metrics-1.1 ir-drop-1.1
+checks: check-log-proof check-resets check-mbist check-scan check-random-start layout-metrics ir-drop
 
 # Simulate the resets in four states on the RTL, the synthesized netlist and the final netlist, and tabulate the runs
 check-resets:
-	RESULTS=runs/test_results $(REV_1_0) scripts/reset_xcheck.sh rtl $(BUILD)/synth/synth.v $(BUILD)/final/final.v
-
-check-resets-1.1: eco1-source
-	RESULTS=$(RESULTS_1_1) $(REV_1_1) scripts/reset_xcheck.sh rtl $(ECO1)/synth/synth.v $(ECO1)/final/final.v
+	RESULTS=runs/test_results $(REVISION_2_0) scripts/reset_xcheck.sh rtl $(BUILD)/synth/synth.v $(BUILD)/final/final.v
 
 # Run MBIST and the TAP on the final netlist, with good macro models and with each defective one, and tabulate both
 check-mbist:
-	RESULTS=runs/test_results $(REV_1_0) scripts/mbist_netlist.sh $(BUILD)/final/final.v
-
-check-mbist-1.1: eco1-source
-	RESULTS=$(RESULTS_1_1) $(REV_1_1) scripts/mbist_netlist.sh $(ECO1)/final/final.v
+	RESULTS=runs/test_results $(REVISION_2_0) scripts/mbist_netlist.sh $(BUILD)/final/final.v
 
 # Shift through every chain of the final netlist, and tabulate the chains
-# The ECO keeps the released chains, so revision 1.1 is traced against the same list.
 check-scan:
-	RESULTS=runs/test_results $(REV_1_0) scripts/scan_shift.sh $(BUILD)/final/final.v $(BUILD)/scan/chains.txt
-
-check-scan-1.1: eco1-source
-	RESULTS=$(RESULTS_1_1) $(REV_1_1) scripts/scan_shift.sh $(ECO1)/final/final.v $(BUILD)/scan/chains.txt
+	RESULTS=runs/test_results $(REVISION_2_0) scripts/scan_shift.sh $(BUILD)/final/final.v $(BUILD)/scan/chains.txt
 
 # Show the shift check on the hand-made sample netlist
 check-scan-sample:
-	IDCODE=0x14D5101F scripts/scan_shift.sh tests/checks/scan_sample.v tests/checks/scan_sample_chains.txt rtl/mq_tap.sv
+	IDCODE=0x34D5101F scripts/scan_shift.sh tests/checks/scan_sample.v tests/checks/scan_sample_chains.txt rtl/mq_tap.sv
 
 # Run the RTL bench from three random starts, and show the core's APPLY_DELAY assertion failing on an illegal setting
 check-random-start:
-	$(REV_1_0) scripts/rtl_random_start.sh
+	$(REVISION_2_0) scripts/rtl_random_start.sh
 
-check-random-start-1.1: eco1-source
-	$(REV_1_1) scripts/rtl_random_start.sh
+# Prove that the log counter saturates, which the top bench cannot reach in its time
+check-log-proof:
+	tests/formal/run.sh rtl/mq_log.sv
 
-# Prove that the patched log counter saturates, which the top bench cannot reach in its time
-check-log-proof: eco1-source
-	tests/formal/run.sh $(ECO1)/src/rtl/mq_log.sv
-
-# Measure utilization, SLVT share, hold-buffer area and chain balance on the final database
+# Measure utilization, SLVT share, hold-buffer area, chain balance, spares and decap on the final database
 layout-metrics:
 	ODB=$(BUILD)/final/final.odb CHAINS=$(BUILD)/scan/chains.txt openroad -no_init -no_splash -exit -threads 3 scripts/layout_metrics.tcl
-
-layout-metrics-1.1:
-	ODB=$(ECO1)/final/final.odb CHAINS=$(BUILD)/scan/chains.txt openroad -no_init -no_splash -exit -threads 3 scripts/layout_metrics.tcl
 
 # Solve the static drop at the design power case from the bump sites
 ir-drop:
 	ODB=$(BUILD)/final/final.odb python3 scripts/ir_drop.py
 
-ir-drop-1.1: eco1-source
-	ODB=$(ECO1)/final/final.odb DESIGN=$(ECO1)/design.json IR_DIR=$(ECO1)/ir IR_BENCH=$(ECO1)/ir/bench python3 scripts/ir_drop.py
-
-# Revision 1.1: a functional ECO on the release 1.0 database
-# The patched copy is synthesized with the released settings, its changed cones are copied into the 1.0 final database, and the new cells are placed among locked ones and routed.
-# The mode nets that synthesis keeps by name, for the test modes' case analysis
-MODE_NETS := $(shell sed -n 's/^set mode_nets {\(.*\)}$$/\1/p' flow/settings/synthesis.tcl)
-ECO1_INPUTS = $$(find $(ECO1)/src/rtl $(ECO1)/src/flow -type f | sort)
-
-.PHONY: checks-1.0 checks-1.1 check-resets-1.1 check-mbist-1.1 check-scan-1.1 check-random-start-1.1 check-log-proof layout-metrics-1.1 ir-drop-1.1 eco1 eco1-source eco1-synth eco1-changed eco1-cones eco1-place eco1-route eco1-repair views-eco1 signoff-eco1
-
-# Copy the sources and apply the revision's patches
-eco1-source:
-	scripts/eco_source.sh eco1
-
-eco1-synth: eco1-source
-	flow/stage.sh $(ECO1)/synth $(ECO1)/synth/synth.v $(ECO1_INPUTS) -- \
-	  sh -c 'cd $(ECO1)/src && env STAGE_DIR=../synth TOP=$(TOP) yosys -c flow/synth.tcl'
-
-# List the registers and outputs whose function changed, from both revisions taken through synthesis without mapping
-eco1-changed: eco1-source
-	flow/stage.sh $(ECO1)/generic/released $(ECO1)/generic/released/generic.v $(RTL) $(SETTINGS_SYNTH) eco/generic_synth.tcl -- \
-	  env STAGE_DIR=$(ECO1)/generic/released yosys -c eco/generic_synth.tcl
-	flow/stage.sh $(ECO1)/generic/patched $(ECO1)/generic/patched/generic.v $(ECO1_INPUTS) eco/generic_synth.tcl -- \
-	  sh -c 'cd $(ECO1)/src && env STAGE_DIR=../generic/patched yosys -c $(CURDIR)/eco/generic_synth.tcl'
-	flow/stage.sh $(ECO1)/changed $(ECO1)/changed/changed.txt $(ECO1)/generic/released/generic.v $(ECO1)/generic/patched/generic.v eco/cone_diff.py -- \
-	  python3 eco/cone_diff.py compare $(ECO1)/generic/released/generic.v $(ECO1)/generic/patched/generic.v $(ECO1)/changed/changed.txt
-
-# Copy the changed cones from the patched netlist into the 1.0 final database and sweep the dead gates
-eco1-cones: finish eco1-synth eco1-changed
-	flow/stage.sh $(ECO1)/cones $(ECO1)/cones/cones.odb $(BUILD)/final/final.odb $(BUILD)/synth/synth.v $(ECO1)/synth/synth.v $(ECO1)/changed/changed.txt $(SETTINGS) eco/cone_diff.py eco/cones.tcl -- \
-	  sh -c 'python3 eco/cone_diff.py plan $(BUILD)/synth/synth.v $(ECO1)/synth/synth.v $(ECO1)/changed/changed.txt $(ECO1)/cones/plan.txt --prefix $(ECO1_PREFIX) --keep $(MODE_NETS) && \
-	    env STAGE_DIR=$(ECO1)/cones PREFIX=$(ECO1_PREFIX) PLAN=$(ECO1)/cones/plan.txt INPUT=$(BUILD)/final/final.odb $(OPENROAD) eco/cones.tcl'
-
-# Place the new cells among locked ones and route the changed nets globally on the released guides
-eco1-place: eco1-cones
-	flow/stage.sh $(ECO1)/place $(ECO1)/place/placed.odb $(ECO1)/cones/cones.odb $(ECO1)/cones/touched.txt $(SETTINGS) eco/place.tcl -- \
-	  env STAGE_DIR=$(ECO1)/place PREFIX=$(ECO1_PREFIX) TOUCHED=$(ECO1)/cones/touched.txt INPUT=$(ECO1)/cones/cones.odb $(OPENROAD) eco/place.tcl
-
-# Route in detail with the released route stage, which lays the nets that have guides and no wires
-eco1-route: eco1-place
-	flow/stage.sh $(ECO1)/route $(ECO1)/route/routed.odb $(ECO1)/place/placed.odb $(SETTINGS_ROUTE) flow/route.tcl -- \
-	  env STAGE_DIR=$(ECO1)/route INPUT=$(ECO1)/place/placed.odb $(OPENROAD) flow/route.tcl
-
-# Time every mode at both corners and repair hold where it misses, as the release's timing ECO does
-eco1-repair: eco1-route
-	flow/stage.sh $(ECO1)/repair $(ECO1)/repair/eco.odb $(ECO1)/route/routed.odb $(SETTINGS_ROUTE) $(SDC) flow/eco.sh flow/eco.tcl flow/eco_parasitics.tcl flow/eco_timing.tcl -- \
-	  env STAGE_DIR=$(ECO1)/repair INPUT=$(ECO1)/route/routed.odb THREADS=$(ECO_THREADS) flow/eco.sh
-
-# Put back the released fill where it still fits, then fill the rest, write the final database, netlist and GDS
-eco1: eco1-repair
-	flow/stage.sh $(ECO1)/refill $(ECO1)/refill/refill.odb $(ECO1)/repair/eco.odb $(ECO1)/place/fill.txt $(SETTINGS) eco/refill.tcl -- \
-	  env STAGE_DIR=$(ECO1)/refill INPUT=$(ECO1)/repair/eco.odb FILL=$(ECO1)/place/fill.txt $(OPENROAD) eco/refill.tcl
-	flow/stage.sh $(ECO1)/final $(ECO1)/final/final.gds $(ECO1)/refill/refill.odb $(BUILD)/scan/chains.txt $(SETTINGS) flow/finish.tcl flow/check_chains.tcl flow/stream_gds.py -- \
-	  env STAGE_DIR=$(ECO1)/final INPUT=$(ECO1)/refill/refill.odb CHAINS=$(BUILD)/scan/chains.txt $(OPENROAD) flow/finish.tcl
-
-# Sign off revision 1.1 alone, then its own checks
-signoff-eco1: eco1
-	signoff run signoff/mesquite_eco1.toml $(SIGNOFF_ECO1_ARGS); status=$$?; $(MAKE) -k checks-1.1 || status=1; exit $$status
-
-# Time the revision 1.1 models alone against flat timing of its final layout
-readback-eco1: views-eco1
-	env VIEWS=$(ECO1)/views INPUT=$(ECO1)/final/final.odb OUT=$(ECO1)/readback OPENROAD="$(OPENROAD)" scripts/liberty_readback.sh
-
-# Draw the revision 1.1 layout from its GDS, and the new cells over a faint copy of it
-picture-eco1: eco1
-	python3 flow/gds_image.py $(ECO1)/final/final.gds $(ECO1)/final/layout.png 480
-	python3 eco/eco_image.py $(ECO1)/final/final.gds $(ECO1)/final/final.def $(ECO1_PREFIX) $(ECO1)/final/eco_cells.png 480
-
-# Write the hand-off views of revision 1.1 from the ECO's final database
-views-eco1: eco1
-	flow/stage.sh $(ECO1)/views $(ECO1)/views/views.txt $(ECO1)/final/final.odb $(ECO1)/final/final.gds $(ECO1)/final/final.v $(BUILD)/scan/chains.txt $(SETTINGS) $(SDC) flow/views.tcl flow/views.sh flow/check_chains.tcl -- \
-	  env STAGE_DIR=$(ECO1)/views INPUT=$(ECO1)/final/final.odb GDS=$(ECO1)/final/final.gds NETLIST=$(ECO1)/final/final.v CHAINS=$(BUILD)/scan/chains.txt TOP=$(TOP) OPENROAD="$(OPENROAD)" flow/views.sh
-	@cat $(ECO1)/views/views.txt
-
-# Run the landing checks: sources, bench, coverage and mutants of both revisions, the log counter proof, the flow through placement, constraints and taps, floorplan
+# Run the landing checks: sources, bench, coverage and mutants, the log counter proof, the flow through placement, constraints and taps, floorplan
 # The goals, which include the die outline, are judged by the complete run, since only its layout checks measure the die.
 ci:
 	signoff run signoff/mesquite.toml --only lock,design,bench,coverage,mutants
-	$(MAKE) eco1-source
-	signoff run signoff/mesquite_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco1
 	$(MAKE) check-log-proof
 	$(MAKE) place
 	signoff run signoff/mesquite.toml --early $(BUILD)/place/placed.odb

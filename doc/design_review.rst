@@ -346,3 +346,99 @@ named in the README.
      - CI
      - fixed: ``make ci`` runs lock, design, bench, coverage and mutants
        of ``mesquite_eco1`` (5 passed, under 4 minutes) and the proof
+
+Review of the revision 2.0 change request
+=========================================
+
+The change request for revision 2.0 (the block re-implemented as the
+production base layout with spare cells and decap, the revision 1.1
+function in the RTL with both version fields raised, and conservative
+block timing models) was read against the requirements, the released flow,
+the project's checks and the sign-off rules before work started. No
+requirement was eased. The outcomes are from the complete run of revision
+2.0 named in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - Item
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - F1
+     - The spare flops' clock was left open ("tied or on the tree"). A
+       scan twin with a tied clock stops the scan stitch, which traces
+       every scan flop's clock pin to a port, and is an unclocked register
+       in sign-off's setup check. A spare on the tree is stitched into a
+       chain unless it is skipped, and if skipped, the layout metrics fail
+       on scan flops on no chain.
+     - serious
+     - Spare flops are the design's scan twin (SDFHx1), clocked from the
+       tree by the clock of the registers around them (``clk``, or
+       ``hclk`` in the fabric region), with D, SI and SE tied, on no
+       chain. The scan swap and stitch, the chain trace and the layout
+       metrics leave ``spare_*`` out by name, count them and say so.
+     - the place and scan stages, sign-off's constrained and timing
+       checks, ``make checks`` layout metrics
+     - open until the complete run of revision 2.0
+   * - F2
+     - The all-layer ECO scripts sweep every combinational cell with no
+       load once the count of such cells changes, so the next ECO on 2.0
+       either stops on a dont_touch spare (ODB-0362) or deletes every
+       spare. Their fill list holds only plain filler, and
+       ``remove_fillers`` deletes every unlocked spacer, so every decap
+       cell goes and is not put back.
+     - serious
+     - The sweep takes only the cells that the edit made dead, judged per
+       instance, and never a ``spare_*`` cell. Decap is listed with the
+       fill, removed and put back.
+     - the next ECO on the revision 2.0 database; README
+     - open until the complete run of revision 2.0
+   * - F3
+     - Conservative models were to be judged on the read-back's twelve
+       arcs (the worst port of three groups, functional mode, SS and FF).
+       ``ph_data``, the AHB-Lite outputs, ``hresetn``, the TAP and scan
+       ports, TT and every other port were not compared, and
+       ``write_timing_model`` uses the late clock-to-output table for the
+       early one. Dropping the 30 ps margin request on that evidence would
+       remove the integration's guard band. Writing the models with port
+       drivers adds 25 ps to every arc instead.
+     - serious
+     - The read-back compares every port, each on its own, for setup and
+       hold at SS, TT and FF. The specification states how the pessimism
+       enters the models. The 30 ps request stays in the integration notes
+       until that full read-back passes.
+     - the full read-back on the revision 2.0 views
+     - open until the complete run of revision 2.0
+   * - F4
+     - The draft called the all-layer cone-copy flow the way for later
+       changes, while a metal-only base is the reason for a new mask set.
+       Nothing would show that the spare mix, its spacing or pin access in
+       the crowded west band serve a metal-only change, and dont_touch
+       spares refuse reconnection (ODB-0369).
+     - serious
+     - Revision 2.0 claims the spare cells and their placement only. The
+       metal-only path (frozen base layers, spares reconnected by a script
+       that clears their dont_touch) is a job of its own on the 2.0
+       database, and the README lists it as open.
+     - the first metal-only ECO on revision 2.0
+     - open: no metal-only ECO has been run
+   * - F5
+     - The log count proof read the patched copy's ``mq_log``, which
+       leaves the repository with revision 1.1. The checks need the 2.0
+       identity. Spares are legalized again after the place stage, so
+       their spacing must be measured on the final database. Decap placed
+       before the routed database's repair blocks its legalizer
+       (DPL-0037). The 1.1 targets cite make targets that leave the
+       repository.
+     - minor
+     - The proof reads ``rtl/``, the checks take the 2.0 IDCODE and ID,
+       spare spacing and cluster membership are measured on the final
+       database, decap goes in after the last placement change and before
+       the last detailed route, and the 1.1 figures are marked as judged
+       at their release commit.
+     - the revision 2.0 complete run and the README
+     - open until the complete run of revision 2.0

@@ -115,7 +115,8 @@ released layout chains 0 to 22 hand scan_in to scan_out unchanged and
 chain 23 inverts it.
 
 The TAP follows IEEE 1149.1 and has no boundary-scan register. IDCODE is
-0x24D5101F in revision 1.1 and 0x14D5101F in release 1.0. Its instructions
+0x34D5101F in revision 2.0, 0x24D5101F in revision 1.1 and 0x14D5101F in
+release 1.0. Its instructions
 are in the interface document (Mesquite-PPT interface, section TAP).
 
 Scan test runs as follows.
@@ -166,15 +167,10 @@ block's ports, or time the block flat.
 Hand-off views
 ==============
 
-Revision 1.1 is the current hand-off. It is the release 1.0 layout with a
-functional ECO (Mesquite-PPT specification, section Revision 1.1 build),
-so its outline, pins, pin order, clock tree and every released cell's
-place are those of release 1.0, and a floorplan built for 1.0 takes it
-unchanged. ``make release`` rebuilds both layouts from a clean checkout,
-signs both off and writes the revision 1.1 views into
-``build/eco1/views/``. ``make views`` writes the release 1.0 views into
-``build/flow/views/`` from the 1.0 final database. Both sets have the
-files below.
+Revision 2.0 is the current hand-off, a new layout with the outline,
+pins and pin order of release 1.0. ``make release`` rebuilds it from a
+clean checkout, signs it off and writes the views below into
+``build/flow/views/``.
 
 ==============================  ==============================================
 File                            Contents
@@ -192,9 +188,10 @@ File                            Contents
                                 order placed
 ``mesquite_scan_chains.txt``    each chain's flops in order with their
                                 clocks, and the lockup latches
+``mesquite_spares.txt``         every spare cell's master, place, cluster and
+                                clock
 ==============================  ==============================================
 
-The scan, MBIST, TAP and reset simulation results on the final netlists
-are in ``runs/test_results/rev1_1/`` for revision 1.1 and in
-``runs/test_results/`` for release 1.0. The scan chains of both revisions
-are the same.
+The scan, MBIST, TAP and reset simulation results on the final netlist
+are in ``runs/test_results/``. The results of releases 1.0 and 1.1 are
+at their release commits (539098b and 1a3c7d8).

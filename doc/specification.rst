@@ -15,12 +15,14 @@ one flat block (``mesquite``) in ASAP7, closed at 800 MHz at SS
 The ports, registers and bit layouts are in the interface document
 (Mesquite-PPT interface).
 
-This specification describes revision 1.1, which is built as a functional
-ECO on the final database of release 1.0 (section Revision 1.1 build). It
-changes the ID and IDCODE versions, the reset value of APPLY_DELAY and the
-count of LOG_STATUS.ENTRIES, with the values and reasons given in the
-interface document (Mesquite-PPT interface, section Differences from
-revision 1.0).
+This specification describes revision 2.0, the production mask set. It
+has the function of revision 1.1 (a reset value of 40 for APPLY_DELAY and a
+LOG_STATUS.ENTRIES count that stops at 65535) with both version fields
+raised to 3, as the revision 2.0 change request asks after RTL freeze. The
+values and reasons are in the interface document (Mesquite-PPT interface,
+section Differences between revisions). Its layout is the base that later
+metal-only changes start from, so it carries spare cells and decap
+(sections Spare cells and Decap and fill).
 
 Units
 =====
@@ -1099,55 +1101,99 @@ no GDS and stand as black boxes in DRC and LVS.
 Long paths are fixed in the RTL until the placed slack at SS, with scan
 flops and clock gates in, is within 5% of the period.
 
-Revision 1.1 build
-==================
+Spare cells
+===========
 
-Revision 1.1 is a functional ECO on the final database of release 1.0. The
-released RTL, constraints, flow scripts and settings stay as they are, so
-the 1.0 database still rebuilds from them. The change is kept as patches
-(``eco/eco1/*.patch``), which are applied to a copy of the sources in the
-build folder. The patched copy is synthesized with the released synthesis
-settings.
+Spare clusters stand on a regular grid over the standard-cell rows, so that
+a later metal-only change finds gates and flops near any logic it touches.
+``flow/spares.tcl`` adds them in the place stage, after global placement
+and repair and before detailed placement, and the legalizer fits them in
+with the rest. The script finds the rows, the macros and their halos by
+query. It lays a grid of 6 by 9 points (20.0 by 20.2 µm) over the core,
+moves each point that falls in a macro's halo to the nearest rows within
+10 µm, and drops the four points over the log SRAMs at the east edge, which
+have no rows that close. This gives 50 clusters.
 
-Both revisions are also taken through synthesis without technology mapping
-and compared register by register and output by output, which lists the
-endpoints whose function changed.
+Every cluster holds the cells below, about 1.65 µm² in all. The mix serves
+the changes that control logic of this kind usually needs.
 
-==================================  =========  ==========  =========
-Endpoint                            Domain     Bits        Count
-==================================  =========  ==========  =========
-APPLY_DELAY, fabric register        ``hclk``   3 to 5      3
-APPLY_DELAY, core copy              ``clk``    3 to 5      3
-LOG_STATUS.ENTRIES count            ``clk``    15 to 0     16
-IDCODE capture                      ``tck``    28, 29      2
-``ahb_hrdata``                      ``hclk``   8, 9        2
-Total                                                      26
-==================================  =========  ==========  =========
+=============  =====  ==========================================================
+Cell           Count  Use
+=============  =====  ==========================================================
+NAND2x1        1      general logic, a gated enable
+NOR2x1         1      general logic, a combined clear
+INVx1          2      a polarity change, or the select inverter of a multiplexer
+BUFx2          1      a slow or heavily loaded net, or a hold delay
+AOI21x1        1      a qualified enable or set term in one stage
+OAI21x1        1      the same in the other polarity
+AO22x1         1      a 2:1 multiplexer with a spare inverter, since the kit has none
+XOR2x1         1      a counter, compare or parity change
+SDFHx1         2      a new state bit or pipeline stage
+TIELOx1        1      holds every input of the cluster low
+=============  =====  ==========================================================
 
-Note that the ID value has no register. It reaches ``ahb_hrdata`` through
-the read mux, so the output port must be an endpoint of its own. Copying
-only the cones of the changed registers would leave the ID at version 0x01.
+The cells are LVT, as most of the logic. Their names are
+``spare_NN_ROLE``, where NN is the cluster. Gate inputs and the flops' D,
+SI and SE pins are tied to the cluster's own tie cell, and every output is
+open. The gates, the tie cell and the tie net are dont_touch. The flops are
+the design's scan twin, clocked from the tree by the clock of most of the 16
+nearest registers (``clk``, or ``hclk`` where the fabric logic sits), so
+that no register is left unclocked. They are not dont_touch, because the
+tree builder must connect their clock pins, and they are on no scan chain.
+The scan swap and stitch, the chain trace and the layout metrics leave
+``spare_*`` out by name and count them.
 
-The layout is then changed in these steps:
+``make checks`` measures the spares on the final database: each cluster's
+mix, ties and open outputs, the flops' clocks, the spread of each cluster,
+the spare area against the cell area, and the distance from every other
+standard cell to the centre of the nearest cluster, which must be at most
+20 µm. ``make views`` writes the spare cell view (name, master, place,
+cluster and clock). Revision 2.0 claims the spares and their placement
+only. A metal-only change that reconnects them has not been run.
 
-1. The fan-in cones of the 26 endpoints are copied from the patched mapped
-   netlist into the 1.0 final database. Registers are matched by name,
-   except 17 that the patched synthesis named after the other register of
-   a merged pair (``phase_word`` for ``phi``), which are matched by the
-   cones of their inputs and by the registers and ports that they feed.
-   Each cone stops at registers, macros, ports and the mode nets that
-   synthesis keeps by name (``test_mode``, ``mbist_running``), so that the
-   test modes' case analysis reaches the copies too. This adds 242 gates.
-2. The released gates that then drive nothing are swept (90 gates).
-3. The new cells are placed with every other cell locked, and the changed
-   nets are routed globally on the released guides.
-4. The changed nets are routed in detail on the released wires.
-5. Every mode is timed at SS and FF, and hold is repaired only where it
-   misses.
-6. The released fill is put back where it still fits.
-7. The final netlist and GDS are written.
+Decap and fill
+==============
 
-The scan chains are those of release 1.0.
+The timing ECO stage (``flow/eco.tcl``) fills the free sites after its hold
+repair and before its detailed route. DECAP cells of both flavours go in
+first, from the widest, and plain fill takes the gaps narrower than the
+smallest decap (four sites). Decap must follow the last placement change,
+because the legalizer cannot move cells past spacer cells (DPL-0037), and
+must precede the last detailed route, because its M1 shapes can break
+spacing to wires laid without it. The stage therefore routes once more even
+when it has nothing to repair. The finish stage fills any site still free
+and keeps the taps.
+
+The kit's Liberty has no DECAP cells, so it gives neither their capacitance
+nor their leakage, and no estimate is made here. No tool in this flow
+analyses dynamic IR drop, so the benefit of the decap is not measured.
+
+Block timing models
+===================
+
+Each corner has two Liberty models of the block, written from the final
+layout by ``make views``. The late model (``mesquite_CORNER.lib``) holds
+every input's setup and hold constraint and every output's late
+clock-to-output delay. The early model (``mesquite_CORNER_early.lib``)
+differs only in its early clock-to-output delays and is read as the
+minimum library. ``write_timing_model`` gives the arcs, and
+``flow/views.tcl`` then replaces each figure with one measured on the
+final layout under the functional constraints as sign-off reads them. The
+pessimism of sign-off enters the models this way: the 5% derates apply
+to the block's paths, no common-path credit is taken, the inputs count
+from the arrival that the top's driving cell gives the pin, and each
+output's clock-to-output delay is divided by the derate that the top
+applies to the model, so that it is not counted twice.
+
+``make readback`` compares every port, each on its own, for setup and
+hold at SS, TT and FF against flat timing of the final layout. After the
+gap between the budgets' reference pins, no arc may be optimistic by more
+than 2 ps or pessimistic by more than 30 ps. Because the models are
+measured with the same timer and constraints, the read-back shows that
+they carry what was measured and read back as intended. It is not an
+independent check of accuracy. The arcs of the paths that the SDC bounds
+without clock latency (``rst_n``, ``trst_n``, ``hresetn`` into ``clk`` and
+the ``hclk`` scan outputs) suit the functional mode only.
 
 Verification
 ============
@@ -1305,14 +1351,15 @@ below 65535 adds one, that the count holds at 65535 and between writes,
 and that it never wraps to 0. A cover shows an accepted write at 65535.
 The proof runs by k-induction (yices) and by PDR (ABC) from any state, with
 the RAM wrappers and the clock gate as black boxes and the module's own
-assertion removed, since it is not inductive alone. It passes on the
-revision 1.1 ``mq_log`` and fails on the release 1.0 one, which wraps.
+assertion removed, since it is not inductive alone. It reads
+``rtl/mq_log.sv``, passes on revision 2.0 and fails on the release 1.0
+``mq_log``, which wraps.
 The ``mq_log`` unit bench (``tests/unit/infra``) also counts ENTRIES to
 65535 and checks that it holds there.
 
 A mutant that removes the saturation changes nothing that the top
-testbench can see. The sign-off draw of revision 1.1 puts no mutant on that
-line, so two were simulated by hand: with the limit test stuck true (the
+testbench can see. The sign-off draws of revisions 1.1 and 2.0 put no
+mutant on that line, so two were simulated by hand: with the limit test stuck true (the
 1.0 wrap) or the limit at 0x7FFF, all twelve runs of the top testbench
 pass, because no run comes near 32,767 log writes. The proof and the
 ``mq_log`` unit bench catch both, and they are the tests that cover such a
@@ -1325,7 +1372,8 @@ Sign-off draws 30 mutants over all modules and 20 in control logic. The
 bench catches all 30 and 17 of the 20 (commit c26f060). The three that live
 change nothing at the ports or registers under legal inputs. The draw on
 the revision 1.1 sources has the same three survivors and catches the
-rest (30 of 30 and 17 of 20).
+rest (30 of 30 and 17 of 20), and so does the draw on the revision 2.0
+RTL.
 
 .. list-table::
    :header-rows: 1

@@ -34,6 +34,17 @@ proc dead_cells {block} {
   return $dead
 }
 
+# Count the spare cells, which the base names spare_*
+proc spare_count {block} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Trace a net back through buffers to its source
 proc net_source {net} {
   while {1} {
@@ -79,14 +90,26 @@ proc find_object {kind name} {
 set handle [open $::env(PLAN)]
 set plan [split [string trim [read $handle]] \n]
 close $handle
-set dead_before [llength [dead_cells $block]]
+
+# Note by name the cells that drive nothing before the edit
+# Spare gates have open outputs, so the sweep judges each cell against this list rather than by the count.
+set dead_before [dict create]
+set spare_dead 0
+foreach inst [dead_cells $block] {
+  dict set dead_before [$inst getName] 1
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_dead
+  }
+}
+set spares [spare_count $block]
 set floating_before {}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
     lappend floating_before [$net getName]
   }
 }
-puts "cones: [llength $plan] plan lines, $dead_before cells drive nothing and [llength $floating_before] nets connect nothing before the edit"
+puts "cones: [llength $plan] plan lines, [dict size $dead_before] cells drive nothing ($spare_dead of them spares) and [llength $floating_before] nets connect nothing before the edit"
+puts "cones: $spares spare cells in the database"
 
 # Resolve a reference of the plan to a net of the database
 # An input port is taken after its input buffer, and each constant gets a tie cell of its own next to its load.
@@ -223,18 +246,39 @@ foreach line $plan {
 }
 puts "cones: $moved endpoints moved onto the copies, $kept already on their source"
 
-# Sweep the gates that the old cones leave driving nothing, and their nets
+# Sweep the gates that the edit left driving nothing, and their nets
+# A spare that the edit leaves dead is kept. Any other dont_touch cell stops the run, because the database refuses to delete
+# it (ODB-0362) and the plan must then be checked.
 set swept 0
 set swept_names {}
+set spares_left_dead {}
 while {1} {
-  set dead [dead_cells $block]
-  if {[llength $dead] <= $dead_before} {
+  set sweep {}
+  set held {}
+  foreach inst [dead_cells $block] {
+    set name [$inst getName]
+    if {[dict exists $dead_before $name] || $name in $spares_left_dead} {
+      continue
+    }
+    if {[string match spare_* $name]} {
+      puts "cones: keeping the spare $name, which the edit left driving nothing"
+      lappend spares_left_dead $name
+    } elseif {[string match ${prefix}_* $name]} {
+      error "cones: the copied cell $name drives nothing"
+    } elseif {[$inst isDoNotTouch]} {
+      puts "cones: $name [[$inst getMaster] getName] is dont_touch and drives nothing after the edit"
+      lappend held $name
+    } else {
+      lappend sweep $inst
+    }
+  }
+  if {[llength $held]} {
+    error "cones: the edit left [llength $held] dont_touch cells that are not spares driving nothing"
+  }
+  if {[llength $sweep] == 0} {
     break
   }
-  foreach inst $dead {
-    if {[string match ${prefix}_* [$inst getName]]} {
-      error "cones: the copied cell [$inst getName] drives nothing"
-    }
+  foreach inst $sweep {
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
         lappend touched [[$iterm getNet] getName]
@@ -253,6 +297,7 @@ foreach net [$block getNets] {
     incr nets_removed
   }
 }
+puts "cones: [spare_count $block] of $spares spare cells kept, [llength $spares_left_dead] of them left driving nothing by the edit"
 puts "cones: $swept cells swept, $nets_removed nets removed"
 
 # List the swept cells for the frozen check's exceptions, and the nets that the router must lay again

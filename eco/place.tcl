@@ -6,19 +6,23 @@ set prefix $::env(PREFIX)
 read_db $::env(INPUT)
 set block [ord::get_db_block]
 
-# List the fill, then take it out, so that the refill step can put back each cell that the ECO leaves room for
+# List the fill and decap, then take them out, so that the refill step can put back each cell that the ECO leaves room for
+# The list holds what remove_fillers takes, every spacer cell that is not locked, and the listed cells are deleted here
+# rather than by that command, so that the list and the removal cannot differ.
 set handle [open $out/fill.txt w]
-set fill_count 0
+set listed [dict create fill 0 decap 0]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $fill_cells} {
-    lassign [$inst getLocation] x y
-    puts $handle [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient] [$inst getPlacementStatus]]
-    incr fill_count
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE_SPACER" || [$inst getPlacementStatus] eq "LOCKED"} {
+    continue
   }
+  lassign [$inst getLocation] x y
+  puts $handle [list [$inst getName] [$master getName] $x $y [$inst getOrient] [$inst getPlacementStatus]]
+  dict incr listed [expr {[string match DECAP* [$master getName]] ? "decap" : "fill"}]
+  odb::dbInst_destroy $inst
 }
 close $handle
-remove_fillers
-puts "place: $fill_count fill cells listed and removed"
+puts "place: [dict get $listed fill] fill and [dict get $listed decap] decap cells listed and removed"
 
 # Read the nets that the cone copy changed
 set handle [open $::env(TOUCHED)]

@@ -39,6 +39,7 @@ proc check_chains {chain_file} {
   set block [ord::get_db_block]
   set failures 0
   set chains 0
+  set chained [dict create]
   set handle [open $chain_file]
   set lines [split [read $handle] \n]
   close $handle
@@ -51,6 +52,9 @@ proc check_chains {chain_file} {
     set fields [split $line " "]
     if {[lindex $fields 0] ne "chain"} {
       lappend cells $fields
+      if {[lindex $fields 1] eq "flop"} {
+        dict set chained [lindex $fields 2] 1
+      }
       continue
     }
 
@@ -99,6 +103,29 @@ proc check_chains {chain_file} {
     puts "check_chains: FAIL no chains in $chain_file"
     incr failures
   }
+
+  # Count the spare flops, which must stay off the chains with a tied scan input, and every other scan flop, which must be on one
+  set spare_flops 0
+  set unchained 0
+  foreach inst [$block getInsts] {
+    if {![string match {SDF*} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match {spare_*} $name]} {
+      incr spare_flops
+      set driver [lindex [chain_source [[$inst findITerm SI] getNet]] 0]
+      if {[dict exists $chained $name] || ![string match {spare_*_tielo} $driver]} {
+        puts "check_chains: FAIL spare flop $name is on a chain or its scan input is fed by '$driver', not its cluster's tie"
+        incr failures
+      }
+    } elseif {![dict exists $chained $name]} {
+      puts "check_chains: FAIL scan flop $name is on no chain"
+      incr unchained
+      incr failures
+    }
+  }
+  puts "check_chains: $spare_flops spare flops left out by name, $unchained other scan flops on no chain"
   puts "check_chains: $chains chains traced, $failures failures"
   return $failures
 }

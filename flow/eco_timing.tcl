@@ -24,7 +24,7 @@ set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 
 # Check that every loaded net has its wires
-# Unused input ports drive nothing and have no wires, so only drivers with loads count.
+# Unused input ports and the spare cells' open outputs drive nothing and have no wires, so only drivers with loads count.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set text [sta::redirect_string_end]
@@ -35,9 +35,17 @@ set block [ord::get_db_block]
 set bare {}
 foreach name $names {
   set bterm [$block findBTerm $name]
-  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] > 0} {
-    lappend bare $name
+  if {$bterm ne "NULL"} {
+    if {[$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] > 0} {
+      lappend bare $name
+    }
+    continue
   }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 1 && [[sta::sta_to_db_pin $pin] getNet] eq "NULL"} {
+    continue
+  }
+  lappend bare $name
 }
 puts "eco_timing: $count unannotated drivers, [llength $bare] of them with loads, $partial partly annotated"
 if {[llength $bare]} {
@@ -69,6 +77,26 @@ proc write_endpoints {side limit file} {
 set hold_count [write_endpoints min 20 $out/${mode}_${corner}_hold.txt]
 set setup_count [write_endpoints max 400 $out/${mode}_${corner}_setup.txt]
 puts "eco_timing: $mode $corner has $hold_count hold endpoints under 20 ps and $setup_count setup endpoints under 400 ps"
+
+# List the data-path cells of each endpoint close to a setup miss, from the endpoint back to the launching register
+set handle [open $out/${mode}_${corner}_setup_cells.txt w]
+foreach end [sta::find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max 20] {
+  if {[$end is_latch_check]} {
+    continue
+  }
+  set cells {}
+  foreach pin [[$end path] pins] {
+    set name [get_full_name $pin]
+    if {[regexp {/(CLK|QN|Q)$} $name]} {
+      break
+    }
+    if {[regexp {^(.*)/Y$} $name -> cell]} {
+      lappend cells $cell
+    }
+  }
+  puts $handle [format "%s %.2f %s" [get_full_name [$end pin]] [sta::time_sta_ui [$end slack]] $cells]
+}
+close $handle
 
 # Write the worst paths
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $out/${mode}_${corner}_setup.rpt

@@ -4,7 +4,7 @@ source flow/common.tcl
 set out $::env(STAGE_DIR)
 read_db $::env(INPUT)
 
-# Fill every free site, keeping the taps
+# Fill any site that the ECO stage left free, keeping the taps
 filler_placement $fill_cells
 check_placement -verbose
 
@@ -29,11 +29,11 @@ if {[check_chains $::env(CHAINS)]} {
 }
 
 # Write the database, the DEF and the netlist
-# The netlist leaves out taps and fill, which have no function.
+# The netlist leaves out taps, fill and decap, which have no function.
 report_design_area
 write_db $out/final.odb
 write_def $out/final.def
-write_verilog -remove_cells [list $tap_cell {*}$fill_cells] $out/final.v
+write_verilog -remove_cells [list $tap_cell {*}$fill_cells {*}$decap_cells] $out/final.v
 puts "finish: written $out/final.odb, final.def and final.v"
 
 # Stream the GDS from the DEF with the library layouts as cell instances

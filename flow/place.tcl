@@ -51,6 +51,9 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
 
+# Add the spare clusters, which the legalizer then fits among the placed cells
+source flow/spares.tcl
+
 # Legalize
 detailed_placement
 optimize_mirroring

@@ -68,11 +68,17 @@ proc replace_master {inst master} {
 
 # Sort scan flops by clock
 # Flops of the TAP clock stay off the chains, so their scan twins go back to plain flops.
+# Spare flops stay off the chains, with their scan input and enable tied.
 set flops [dict create]
 set returned 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![string match SDF* $master_name]} {
+    continue
+  }
+  if {[string match {spare_*} [$inst getName]]} {
+    incr spare_flops
     continue
   }
   set clock [clock_root [[$inst findITerm CLK] getNet]]
@@ -91,6 +97,7 @@ foreach inst [$block getInsts] {
   dict lappend flops $clock $inst
 }
 puts "scan: returned $returned flops of [join $scan_off_clocks {, }] to plain flops"
+puts "scan: left $spare_flops spare flops off the chains"
 foreach clock [dict keys $flops] {
   puts "scan: [llength [dict get $flops $clock]] scan flops on $clock"
 }

@@ -5,8 +5,13 @@
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
+set spares 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
+  if {[string match {spare_*} [$inst getName]]} {
+    incr spares
+    continue
+  }
   foreach {flop twin} $scan_cell_map {
     if {![regexp "^${flop}_(ASAP7_75t_.)\$" $master_name -> suffix]} {
       continue
@@ -27,4 +32,4 @@ foreach inst [$block getInsts] {
     incr swapped
   }
 }
-puts "place: swapped $swapped flops for scan flops"
+puts "place: swapped $swapped flops for scan flops, left $spares spare cells as they are"

@@ -10,4 +10,3 @@ source flow/settings/placement.tcl
 source flow/settings/scan.tcl
 source flow/settings/cts.tcl
 source flow/settings/route.tcl
-source flow/settings/finish.tcl

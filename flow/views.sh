@@ -10,9 +10,9 @@ modes="func shift capture mbist"
 mkdir -p "$log"
 
 # Remove the views of an earlier run
-views="$design.gds $design.lef $design.v ${design}_pins.txt ${design}_scan_chains.txt"
+views="$design.gds $design.lef $design.v ${design}_pins.txt ${design}_scan_chains.txt ${design}_spares.txt"
 for corner in $corners; do
-  views="$views ${design}_$corner.lib ${design}_$corner.spef"
+  views="$views ${design}_$corner.lib ${design}_${corner}_early.lib ${design}_$corner.spef"
 done
 for mode in $modes; do
   views="$views ${design}_$mode.sdc"
@@ -27,7 +27,7 @@ echo "views: copying $GDS and $NETLIST"
 cp "$GDS" "$out/$design.gds"
 cp "$NETLIST" "$out/$design.v"
 
-# Run the sessions one after another, each within the thread count of OPENROAD
+# Run one session and record its failure
 status=0
 session() {
   local name=$1
@@ -46,10 +46,25 @@ session() {
 # Write the abstract, the pin table and the chain table
 session abstract VIEW=abstract
 
-# Extract each corner and write its timing model
+# Write the spare cell view
+echo "views: spares"
+if ! env STAGE_DIR="$out" TOP="$design" INPUT="$INPUT" $OPENROAD flow/spare_view.tcl > "$log/spares.log" 2>&1; then
+  echo "views: spares FAILED, see $log/spares.log" >&2
+  tail -5 "$log/spares.log" >&2
+  status=1
+fi
+
+# Extract each corner and write its timing models, the corners side by side
 # Each corner has a session of its own, because with several corners loaded the fast model takes the slow clock-to-output.
+# The sessions share the thread count of OPENROAD, so that the run stays within it.
+threads=$(echo "$OPENROAD" | sed -n 's/.*-threads \([0-9]*\).*/\1/p')
+share=$(( ${threads:-3} / 3 ))
+corner_openroad=$(echo "$OPENROAD" | sed "s/-threads [0-9]*/-threads $(( share > 0 ? share : 1 ))/")
 for corner in $corners; do
-  session "model_$corner" VIEW=model CORNER=$corner
+  { OPENROAD=$corner_openroad session "model_$corner" VIEW=model CORNER=$corner; exit $status; } &
+done
+for corner in $corners; do
+  wait -n || status=1
 done
 
 # Write each mode's constraints on the slow corner's wires

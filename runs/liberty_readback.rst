@@ -1,148 +1,153 @@
 Liberty read-back
 =================
 
-The block's Liberty models are written by ``write_timing_model`` on the
-final layout, one corner a session, from the functional constraints read
-without input drivers. ``make readback`` (``scripts/liberty_readback.sh``
-and ``scripts/liberty_readback.tcl``) times the SS and FF models against the
-layout they came from, so that you can see what the model keeps of the
-block's port timing before a top level relies on it.
+Mesquite is handed off with two Liberty models per corner. The late model
+``mesquite_CORNER.lib`` carries the setup and hold constraints of every
+input and the late clock-to-output delay of every output. The early model
+``mesquite_CORNER_early.lib`` is the same model with the early
+clock-to-output delays, and you must read it as the minimum library
+(``read_liberty -min``, the late one with ``-max``). If you read the late
+model alone, output hold is optimistic.
 
-How the figures are taken
--------------------------
+How the models are written
+--------------------------
 
-Each corner has two sessions. The flat session is OpenROAD on the final
-database with the corner's hand-off SPEF and the cell and SRAM Liberty. The
-model session is OpenSTA with the block's Liberty alone, instantiated once
-in a wrapper whose ports come from the hand-off netlist, and with the cell
-Liberty only for the port drivers. Both read ``constraints/func.sdc`` as
-sign-off does, with the clocks, margins, derates, drivers, loads and port
-budgets, and with ``::clock_tree_built`` set.
+``flow/views.tcl`` writes each corner in a session of its own, and the
+three corners run side by side within the thread count of ``OPENROAD``.
+The session reads ``constraints/func.sdc`` as sign-off does, drivers,
+derates and loads included, and lets ``write_timing_model`` write the
+arcs. It then replaces every figure of every arc with one measured on the
+final layout under those constraints:
 
-For three port groups the flat session finds the worst port for setup and
-for hold: an input of ``sym_data``, an output of ``cor_data`` (clock to
-output) and an AHB-Lite input (``ahb_h*``). The model session times the
-same ports, and the script writes model slack, flat slack and their
-difference (flat minus model). A session that can't find a path, a slack
-or the reference pin of a budget stops the script with an error, and the
-table is written only when all twelve pairs are there.
+- An input's setup or hold constraint, per port edge and clock edge, is
+  the worst over its paths of the data delay against the capture clock's
+  latency, plus the register's check. Both count from the arrival that
+  the top's driving cell gives the model pin, as a separate OpenSTA
+  session on the raw model finds it. Derates apply, and no common path
+  credit is taken.
+- An output's clock-to-output delay, early and late, is the derated
+  arrival at the port less the top's clock driver delay, divided by the
+  derate that the top applies to the model (0.95 and 1.05). The load
+  table is shifted so that it gives that delay at the port's load plus the
+  model pin's capacitance.
+- Paths bounded by a ``set_max_delay -ignore_clock_latency`` (``rst_n``,
+  ``trst_n``, ``hresetn`` to ``clk``, and ``scan_out[22]`` and
+  ``scan_out[23]`` launched by ``hclk``) are written without the clock
+  latency that the bound ignores. These arcs suit the functional mode
+  only, so don't use them where clock latency counts.
 
-The port budgets count from a reference pin that ``at_mean_arrival`` picks:
-in the flat session the clock pin of the register nearest the mean clock
-arrival, in the model session the model's own clock pin, which is the only
-register that OpenSTA sees there. The difference therefore holds the gap
-between those two arrivals, with the sign of the check. The table gives
-that gap as the reference column, and what is left over as the rest.
+The session stops when the constraints lack a global derate, when a delay
+bound counts clock latency, or when a measured figure and an arc don't
+pair up.
+
+The figures are measured with the timer and constraints that the read-back
+uses. The read-back therefore checks that the models carry what was
+measured, for every port, and that OpenSTA reads them back as intended. It
+is not an independent check of accuracy, and the models have no margin
+beyond the functional constraints.
+
+How the read-back works
+-----------------------
+
+``make readback`` (``scripts/liberty_readback.sh`` and
+``scripts/liberty_readback.tcl``) runs two sessions per corner. The flat
+session is OpenROAD on the final database with the corner's SPEF. The
+model session is OpenSTA with the late and early models in a wrapper whose
+ports come from the hand-off netlist, and the cell Liberty for the
+drivers. Both read ``constraints/func.sdc`` with ``::clock_tree_built``
+set. For every port bit and for setup and hold, each session keeps the
+worst path per clock on the far side of the block. The clock ports are not
+compared, because a model has no arcs into its own clocks.
+
+For each pair the script writes the rest, which is flat slack less model
+slack less the reference shift. The reference is the gap between the
+budgets' reference pins (the register clock pin nearest the mean arrival
+flat, the model's clock pin in the model), taken from the launch arrival
+at an input and the output delay's clock arrival at an output. A negative
+rest is optimistic. The specification's limits are -2 and +30 ps. The
+script fails on a rest outside them, on a path that has no counterpart in
+the other session, on a port missing from a session, on a port without a
+path unless it is listed with its reason, and on an unreadable line.
 
 Results
 -------
 
-Run on the views of the run record Hand-off views, written from the final
-database of commit 04a7acb, with four threads, in 2 minutes 14 seconds.
-Figures are in ps.
+The run used the views written by ``flow/views.sh`` into
+``build/h_models/views`` from the release 1.0 final database
+(``build/ref_1_0/flow/final/final.odb``) with ``-threads 8``. The three
+model sessions took 244 to 247 s side by side, two threads each, and the
+whole views run 7 minutes 27 seconds. The read-back took 2 minutes 53
+seconds, with flat sessions of 154 to 161 s at two threads and model
+sessions of 8 to 12 s. Figures are in ps.
 
-========  =====  ==============  ======  ========  ========  ==========  =========  ======
-Arc       Check  Port            Corner  Model     Flat      Difference  Reference  Rest
-========  =====  ==============  ======  ========  ========  ==========  =========  ======
-sym_data  setup  sym_data[242]   SS        774.59    484.91     -289.68    -273.61  -16.07
-sym_data  hold   sym_data[223]   SS       -147.52     64.29      211.81     237.42  -25.61
-cor_data  setup  cor_data[62]    SS        248.01    517.36      269.35     273.61   -4.26
-cor_data  hold   cor_data[0]     SS        342.73     90.89     -251.84    -237.42  -14.42
-AHB-Lite  setup  ahb_haddr[3]    SS       2714.69   2515.04     -199.65    -179.11  -20.54
-AHB-Lite  hold   ahb_hwdata[12]  SS        -82.59     47.61      130.20     155.77  -25.57
-sym_data  setup  sym_data[203]   FF        790.63    608.09     -182.54    -165.66  -16.88
-sym_data  hold   sym_data[248]   FF       -119.56     18.08      137.64     144.46   -6.82
-cor_data  setup  cor_data[18]    FF        423.74    595.84      172.10     165.66    6.44
-cor_data  hold   cor_data[76]    FF        196.80     37.48     -159.32    -144.46  -14.86
-AHB-Lite  setup  ahb_haddr[3]    FF       2870.34   2753.95     -116.39    -102.82  -13.57
-AHB-Lite  hold   ahb_haddr[12]   FF        -65.81     14.05       79.86      87.95   -8.09
-========  =====  ==============  ======  ========  ========  ==========  =========  ======
+======  =====  =====  ================  =================  ======
+Corner  Check  Paths  Worst optimistic  Worst pessimistic  Misses
+======  =====  =====  ================  =================  ======
+SS      setup  526    -0.01             93.22              1
+SS      hold   521    -0.01             0.01               0
+TT      setup  526    -0.01             31.85              1
+TT      hold   521    -0.01             0.01               0
+FF      setup  526    -0.01             6.97               0
+FF      hold   521    -0.01             0.01               0
+======  =====  =====  ================  =================  ======
 
-The flat sessions report the budgets' reference pins and their arrivals,
-for example at SS::
+At each corner 525 signal ports were compared, and the three clock ports
+were left out. Apart from ``scan_in[23]``, every rest lies within 0.01 ps.
+The per-port table is ``build/h_models/readback/liberty_readback_ports.txt``,
+for example::
 
-   readback: flat SS sym_data setup sym_data[242]    slack   484.91 ps, from sym_data[242] to u_front.u_capture.write_data[242]$_DFF_P_/D, budgets from u_track.u_recip.fraction_stage4[13]$_DFFE_PP_/CLK at 342.26 ps
-   readback: model SS sym_data setup sym_data[242]    slack   774.59 ps, from sym_data[242] to u_block/sym_data[242], budgets from u_block/clk at 68.65 ps
+   cor_data[0]     output setup clk   SS     output       265.39    538.99    273.61    -0.01  ok
+   sym_data[5]     input  setup clk   SS     check        786.51    512.91   -273.61     0.01  ok
+   scan_in[23]     input  setup clk   SS     check        180.39      0.00   -273.61    93.22  MISS
 
-What the differences mean
--------------------------
+The read-back fails on ``scan_in[23]`` setup at SS (93.22 ps pessimistic)
+and TT (31.85 ps). That port reaches the lockup latch at the start of
+chain 23, which borrows time in flat timing and so reports zero slack.
+The model checks the port against the latch's opening edge and lends no
+time, because it can't charge the borrowed time to the path behind the
+latch. It is pessimistic by the borrowed time and never optimistic.
 
-Most of each difference is the reference. The block's budgets count from a
-register clock pin that the ``clk`` edge reaches in 300 to 342 ps at SS and
-171 to 195 ps at FF (early and late, port driver included), while the
-model counts from its own clock pin, which the port driver reaches in 62 to
-69 ps at SS and 27 to 29 ps at FF. The model's input arcs are exact against
-that pin, as the last column of the second table shows. If you time the
-model with the block's budget figures applied at the clock pin, input hold
-fails by 148 ps (SS) on ``sym_data`` and by 83 ps on the AHB-Lite inputs,
-and output setup looks 270 ps worse than it is. A top level that times the
-model against its real launching and capturing registers does not see this
-offset. A top that applies the block's budgets must count them from the
-mean register clock arrival, as the block's SDC does.
+These ports and checks have no path, and the script accepts them only with
+these reasons:
 
-The rest is between -26 and +7 ps, and the model is optimistic in eleven of
-the twelve arcs. To find where it comes from, the read-back was run three
-more times with a copy of ``scripts/liberty_readback.tcl`` that changed both
-sessions by one line: without the on-chip derates (``unset_timing_derate``
-after the SDC), without the port drivers (``::without_driving_cell``), and
-without either, which are the conditions that the model was written under.
-The worst port of a group can change between these runs.
+=========================================  ======  ==========================================
+Port                                       Check   Reason
+=========================================  ======  ==========================================
+``scan_en``                                both    held low by the functional case analysis
+``ahb_haddr[1:0]``                         both    unconnected, registers are word addressed
+``ahb_htrans[0]``                          both    unconnected, ``htrans[1]`` marks a transfer
+``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``    both    unconnected, no burst or protection use
+``ahb_hmastlock``                          both    unconnected, no locked transfers
+``rst_n``, ``trst_n``                      hold    false path for hold
+``scan_out[23:22]``                        hold    false path for hold from ``hclk`` to ``clk``
+``rst_n``                                  setup   flat only, the bound ends at the test-mode
+                                                   reset bypass, which case analysis holds off
+=========================================  ======  ==========================================
 
-========  =====  ======  =========  ===========  ==========  =======
-Arc       Check  Corner  Sign-off   No derates   No drivers  Neither
-========  =====  ======  =========  ===========  ==========  =======
-sym_data  setup  SS        -16.07        5.27      -20.64      -0.01
-sym_data  hold   SS        -25.61       -7.66      -18.14       0.00
-cor_data  setup  SS         -4.26       -4.05        7.75       7.39
-cor_data  hold   SS        -14.42      -15.18      -23.96     -25.22
-AHB-Lite  setup  SS        -20.54        6.77      -26.19      -0.00
-AHB-Lite  hold   SS        -25.57      -13.32      -11.18       0.00
-sym_data  setup  FF        -16.88       -5.81      -11.82       0.00
-sym_data  hold   FF         -6.82        4.57      -10.70       0.00
-cor_data  setup  FF          6.44        6.13        3.22       3.07
-cor_data  hold   FF        -14.86      -15.64      -11.61     -12.22
-AHB-Lite  setup  FF        -13.57        0.18      -13.44       0.00
-AHB-Lite  hold   FF         -8.09       -1.09       -6.60       0.00
-========  =====  ======  =========  ===========  ==========  =======
-
-Under the model's own conditions the input arcs match flat timing to
-0.01 ps, so the setup and hold constraints are exact, and the read-back
-itself adds no error. Under sign-off's constraints two things move them:
-
-- ``write_timing_model`` sets the SDC's derates (0.95 and 1.05) aside while
-  it writes the arcs. OpenSTA derates the model's clock-to-output arcs
-  again as cell delays, but not its setup and hold constraints, so input
-  checks lose about 5% of the data path and of the internal clock latency.
-- The model was written with ideal edges at its ports, so the BUFx2
-  driver's slew into the first cell inside the block is missing from it.
-  This moves the input arcs by up to 13 ps either way.
-
-The output arcs keep their rest without derates and drivers. For hold it
-comes from ``write_timing_model``, which writes one clock-to-output table
-from the late arrivals and uses it for the min delay too, so output hold
-reads 12 to 25 ps optimistic. The few ps on output setup were not traced
-further.
-
-Against sign-off's constraints, the model was up to 26 ps optimistic for
-hold and 21 ps for setup at the inputs, and 15 ps for hold at the outputs.
-A top level that times the block through these models should keep that
-much margin at the block's ports, or time the block flat with its netlist
-and SPEF.
+The flat session confirms that every port listed as unconnected reaches
+no pin.
 
 Failure on a bad input
 ----------------------
 
-The script was run on a copy of the views in which the SS Liberty had lost
-the two timing groups of ``sym_data[242]``. The flat session passed, and the
-model session stopped without a table::
+The script was run on a copy of the views whose SS late model had the
+setup constraint of ``sym_data[5]`` lowered by 10 ps::
 
-   Error: liberty_readback.tcl, 136 readback: no setup path for sym_data (-from sym_data[242])
-   readback: FAILED, the model session at SS could not read its figures, see .../model_SS.log
+   env CORNERS=SS VIEWS=build/h_models/bad/views INPUT=build/ref_1_0/flow/final/final.odb \
+     OUT=build/h_models/bad/readback OPENROAD="openroad -no_init -no_splash -exit -threads 8" \
+     scripts/liberty_readback.sh
+
+It ended with exit status 1::
+
+   readback: sym_data[5] setup clk rest -9.99 ps at SS
+   SS     setup   526    -9.99 sym_data[5]        93.22 scan_in[23]         2
+   readback: FAILED, see the messages above and build/h_models/bad/readback/liberty_readback_ports.txt
 
 Not covered
 -----------
 
-The TT model and the test modes (shift, capture, mbist) were not read
-back, and only the worst port of each group was compared, not every port.
-The comparison is of OpenSTA against itself. No other timer read the
-models.
+Only the functional mode was read back. The shift, capture and mbist
+constraints were not, and the arcs written without clock latency are
+wrong for them. The comparison is OpenSTA against itself, with figures
+that OpenSTA measured. No other timer read the models. The revision 2.0
+layout has not been read back.

@@ -147,10 +147,17 @@ if {$power_case eq "capture"} {
     # Annotate flop outputs from the workload and propagate through the logic
     # Synthesis names two kinds of array by flat bit offset. An array that stays a variable (u_track.u_cordic.x[40]) holds element 0 in its top bits, as an unpacked [0:N-1] array packs. An array mapped as a memory and widened (u_track.u_kalman.stokes[0][40]) holds element 0 in the bottom bits of word 0.
     # A vector with more flops than bits is a state register that synthesis recoded one-hot. Every state change toggles two one-hot flops and at least one bit of the workload's binary code, so twice the code's toggle rate bounds the register's, and it is shared evenly.
+    # Spare flops hold their tied data, so only their clock pins toggle. A flop named as a spare whose data is not on a spare tie still needs activity.
     set matched {name 0 offset 0 state 0}
     set unmatched {}
     set recoded [dict create]
+    set idle_spares 0
     foreach inst $flops {
+      set data [[$inst findITerm D] getNet]
+      if {[string match {spare_*} [$inst getName]] && $data ne "NULL" && [string match {spare_*_tie} [$data getName]]} {
+        incr idle_spares
+        continue
+      }
       set register [string map {\\ {}} [regsub {\$.*$} [$inst getName] ""]]
       set values ""
       if {[regexp {^(.*)\[[0-9]+\]$} $register -> base] && [dict exists $vector_width $base]
@@ -235,7 +242,8 @@ if {$power_case eq "capture"} {
     # Require every flop to be annotated
     set annotated [expr {[dict get $matched name] + [dict get $matched offset] + [dict get $matched state]}]
     puts "ir_drop: workload activity on $annotated of [llength $flops] flops ([dict get $matched name] by name,\
-      [dict get $matched offset] by flat offset, [dict get $matched state] one-hot) and $ports input ports"
+      [dict get $matched offset] by flat offset, [dict get $matched state] one-hot) and $ports input ports,\
+      $idle_spares spare flops idle with their clocks running"
     if {[llength $unmatched]} {
       set unmatched_file $out/$power_case.unmatched.txt
       set channel [open $unmatched_file w]
@@ -244,7 +252,7 @@ if {$power_case eq "capture"} {
       give_up "[llength $unmatched] of [llength $flops] flops have no workload activity,\
         such as [join [lrange $unmatched 0 2] {, }] (all in $unmatched_file)"
     }
-    set activity_source "workload run, all $annotated flops annotated"
+    set activity_source "workload run, all $annotated functional flops annotated, $idle_spares spare flops idle"
   } else {
     set activity_source "ESTIMATE, inputs at OpenSTA's default of 0.1 per cycle, propagated through flops and logic"
   }

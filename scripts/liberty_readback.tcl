@@ -19,7 +19,7 @@ if {$side eq "flat"} {
   puts "readback: read $::env(INPUT) and $views/${design}_$corner.spef"
 }
 
-# Instantiate the block model alone, with the cell Liberty for the port drivers
+# Instantiate the block model alone, late and early, with the cell Liberty for the port drivers
 # The wrapper takes its ports from the hand-off netlist, so that the buses match the model's.
 if {$side eq "model"} {
   foreach file [liberty_files $corner] {
@@ -27,7 +27,8 @@ if {$side eq "model"} {
       read_liberty $file
     }
   }
-  read_liberty $views/${design}_$corner.lib
+  read_liberty -max $views/${design}_$corner.lib
+  read_liberty -min $views/${design}_${corner}_early.lib
   set handle [open $views/$design.v]
   set ports {}
   while {[gets $handle line] >= 0} {
@@ -53,86 +54,91 @@ if {$side eq "model"} {
   close $handle
   read_verilog $wrapper
   link_design ${design}_readback
-  puts "readback: linked $views/${design}_$corner.lib alone with [llength $ports] ports"
-
-  # Take the ports that the flat session found worst
-  set handle [open $figures.flat]
-  set chosen {}
-  foreach line [split [read $handle] \n] {
-    if {$line ne ""} {
-      dict set chosen [lindex $line 0],[lindex $line 1] [lindex $line 3]
-    }
-  }
-  close $handle
+  puts "readback: linked $views/${design}_$corner.lib and ${design}_${corner}_early.lib with [llength $ports] ports"
 }
 
 # Read the functional constraints with their drivers, as sign-off does
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
-# Find the worst path of an arc and check, and its port
-proc worst_path {arc check ports direction} {
-  set delay [expr {$check eq "setup" ? "max" : "min"}]
-  set side [expr {$direction eq "input" ? "-from" : "-to"}]
-  set paths [find_timing_paths $side $ports -path_delay $delay -group_path_count 1 -sort_by_slack]
-  if {![llength $paths]} {
-    error "readback: no $check path for $arc ($side [get_full_name $ports])"
+# List the clock ports
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
   }
-  return [lindex $paths 0]
 }
 
-# Find the clock arrival at the pin that a clock's port budgets count from
-proc reference_arrival {clock check} {
-  set names [array names ::clock_arrival::chosen $clock,*]
-  if {[llength $names] != 1} {
-    error "readback: no reference pin for the budgets of $clock"
-  }
-  set pin $::clock_arrival::chosen([lindex $names 0])
-  set arrival [get_property $pin [expr {$check eq "setup" ? "arrival_max_rise" : "arrival_min_rise"}]]
-  if {![string is double -strict $arrival]} {
-    error "readback: no arrival at [get_full_name $pin] for $clock"
-  }
-  return [list [get_full_name $pin] $arrival]
+proc ps {seconds} {
+  return [format %.2f [sta::time_sta_ui $seconds]]
 }
 
-# Time each arc, setup and hold
+proc clock_name {clock} {
+  if {$clock eq "NULL" || $clock eq ""} {
+    return -
+  }
+  return [get_name $clock]
+}
+
+# Time every port bit on its own, keeping the worst path per clock on the far side
+# For an input the budget's reference is the launch arrival at the port, for an output the clock arrival that the output delay counts from.
 set handle [open $figures.$side w]
-foreach {arc pattern direction} {
-  sym_data sym_data[*] input
-  cor_data cor_data[*] output
-  ahb ahb_h* input
-} {
-  set group [get_ports -filter "direction == $direction" $pattern]
-  if {![llength $group]} {
-    error "readback: no $direction port matches $pattern"
+set start [clock seconds]
+set rows 0
+set bits {}
+foreach port [get_ports *] {
+  if {[get_property $port direction] in {input output}} {
+    lappend bits [get_full_name $port]
+  }
+}
+set bits [lsort -dictionary $bits]
+foreach name $bits {
+  set port [get_ports $name]
+  set direction [get_property $port direction]
+  if {$name in $clock_ports} {
+    puts $handle "$name $direction - clock - - - -"
+    continue
   }
   foreach check {setup hold} {
-    if {$side eq "flat"} {
-      set path [worst_path $arc $check $group $direction]
-    } else {
-      if {![dict exists $chosen $arc,$check]} {
-        error "readback: the flat session gave no port for $arc $check"
-      }
-      set path [worst_path $arc $check [get_ports [dict get $chosen $arc,$check]] $direction]
-    }
-    set slack [get_property $path slack]
-    if {![string is double -strict $slack]} {
-      error "readback: $arc $check slack '$slack' is not a number"
-    }
-    set start [get_full_name [get_property $path startpoint]]
-    set end [get_full_name [get_property $path endpoint]]
+    set delay [expr {$check eq "setup" ? "max" : "min"}]
     if {$direction eq "input"} {
-      set port $start
-      set clock [get_name [get_property $path startpoint_clock]]
+      set ends [find_timing_paths -from $port -path_delay $delay -group_path_count 20 -endpoint_path_count 1 -sort_by_slack]
     } else {
-      set port $end
-      set clock [get_name [get_property $path endpoint_clock]]
+      set ends [find_timing_paths -to $port -path_delay $delay -group_path_count 20 -endpoint_path_count 20 -sort_by_slack]
     }
-    lassign [reference_arrival $clock $check] reference arrival
-    puts $handle [format "%s %s %s %s %.2f %.2f" $arc $check $direction $port $slack $arrival]
-    puts [format "readback: %-8s %-5s %-16s slack %8.2f ps, from %s to %s, budgets from %s at %.2f ps" \
-      $arc $check $port $slack $start $end $reference $arrival]
+    set worst [dict create]
+    foreach end $ends {
+      if {[$end is_unconstrained]} {
+        continue
+      }
+      if {$direction eq "input"} {
+        set clock [clock_name [$end target_clk]]
+        set reference [ps [[[$end path] start_path] arrival]]
+        set far [get_full_name [get_property $end endpoint]]
+      } else {
+        set clock [clock_name [get_property $end startpoint_clock]]
+        set reference [ps [$end target_clk_delay]]
+        set far [get_full_name [get_property $end startpoint]]
+      }
+      set slack [ps [$end slack]]
+      if {![string is double -strict $slack]} {
+        error "readback: $name $check slack '$slack' is not a number"
+      }
+      set kind [expr {[$end is_path_delay] ? "max_delay" : ([$end is_output_delay] ? "output" : "check")}]
+      if {![dict exists $worst $clock] || $slack < [lindex [dict get $worst $clock] 1]} {
+        dict set worst $clock [list $kind $slack $reference $far]
+      }
+    }
+    if {![dict size $worst]} {
+      set loads [llength [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == input"]]
+      puts $handle "$name $direction $check none - $loads - -"
+    }
+    dict for {clock row} $worst {
+      puts $handle "$name $direction $check $clock [join $row]"
+      incr rows
+    }
   }
 }
 close $handle
-puts "readback: written $figures.$side"
+puts "readback: timed [llength $bits] signal ports, [llength $clock_ports] of them clocks, in [expr {[clock seconds] - $start}] s"
+puts "readback: written $rows paths to $figures.$side"

@@ -155,13 +155,13 @@ sources.VSS = [["M9", 20.360, 59.880], ["M9", 20.360, 67.880], ["M9", 20.360, 75
 [[fault]]
 name = "reset_correction_port"
 patch = "tests/faults/reset_correction_port.patch"
-command = "env REVISION=1.0 IDCODE=0x14D5101F ID_VERSION=0x01 scripts/reset_xcheck.sh"
+command = "env REVISION=2.0 IDCODE=0x34D5101F ID_VERSION=0x03 scripts/reset_xcheck.sh"
 says = "unknown: cor_data"
 
 [[fault]]
 name = "scan_sample_break"
 build = "tests/faults/tie_pin.sh tests/checks/scan_sample.v build/faults/scan_sample_break/scan_sample.v f2 SI"
-command = "env IDCODE=0x14D5101F scripts/scan_shift.sh $(tests/faults/pick.sh build/faults/scan_sample_break/scan_sample.v tests/checks/scan_sample.v) tests/checks/scan_sample_chains.txt rtl/mq_tap.sv"
+command = "env IDCODE=0x34D5101F scripts/scan_shift.sh $(tests/faults/pick.sh build/faults/scan_sample_break/scan_sample.v tests/checks/scan_sample.v) tests/checks/scan_sample_chains.txt rtl/mq_tap.sv"
 says = "at scan_out[0]: expected 4 flops"
 
 [[fault]]
@@ -198,6 +198,27 @@ build = "python3 tests/faults/chain_list.py move build/flow/scan/chains.txt buil
 command = "env ODB=build/flow/final/final.odb CHAINS=$(tests/faults/pick.sh build/faults/metrics_chain_balance/chains.txt build/flow/scan/chains.txt) openroad -no_init -no_splash -exit -threads 3 scripts/layout_metrics.tcl"
 says = "FAIL scan chain lengths"
 needs = ["build/flow/final/final.odb", "build/flow/scan/chains.txt"]
+
+[[fault]]
+name = "metrics_spare_on_chain"
+build = "python3 tests/faults/chain_list.py spare build/flow/scan/chains.txt build/faults/metrics_spare_on_chain/chains.txt"
+command = "env ODB=build/flow/final/final.odb CHAINS=$(tests/faults/pick.sh build/faults/metrics_spare_on_chain/chains.txt build/flow/scan/chains.txt) openroad -no_init -no_splash -exit -threads 3 scripts/layout_metrics.tcl"
+says = "1 of 100 spare flops are on a chain"
+needs = ["build/flow/final/final.odb", "build/flow/scan/chains.txt"]
+
+[[fault]]
+name = "metrics_spare_tie"
+build = "env INPUT=build/flow/final/final.odb OUTPUT=build/faults/metrics_spare_tie/final.odb openroad -no_init -no_splash -exit -threads 1 tests/faults/spare_tie.tcl"
+command = "env ODB=$(tests/faults/pick.sh build/faults/metrics_spare_tie/final.odb build/flow/final/final.odb) openroad -no_init -no_splash -exit -threads 3 scripts/layout_metrics.tcl"
+says = "spare_00_nand2/A is not tied to its cluster's tie"
+needs = ["build/flow/final/final.odb"]
+
+[[fault]]
+name = "metrics_spare_distance"
+build = "env INPUT=build/flow/final/final.odb OUTPUT=build/faults/metrics_spare_distance/final.odb openroad -no_init -no_splash -exit -threads 1 tests/faults/spare_clusters.tcl"
+command = "env ODB=$(tests/faults/pick.sh build/faults/metrics_spare_distance/final.odb build/flow/final/final.odb) openroad -no_init -no_splash -exit -threads 3 scripts/layout_metrics.tcl"
+says = "FAIL farthest cell"
+needs = ["build/flow/final/final.odb"]
 
 [[fault]]
 name = "floorplan_window_orient"

@@ -62,6 +62,12 @@ elif mode == "move":
     first["cells"] = first["cells"][:cut]
     print(f"chain_list: 8 flops moved from chain {first['header'][1]} to chain {second['header'][1]}")
 
+# Put a spare flop at the end of the first chain
+elif mode == "spare":
+    first = chains[0]
+    first["cells"].append(["0", "flop", "spare_00_flop_0", "clk", "0"])
+    print(f"chain_list: spare_00_flop_0 added to the end of chain {first['header'][1]}")
+
 else:
     sys.exit(f"chain_list: unknown mode {mode}")
 

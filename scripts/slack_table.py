@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Slack before and after an ECO"""
+"""Slack of two sign-off runs"""
 
 import argparse
 import json
@@ -7,8 +7,8 @@ import re
 import sys
 
 MODES = ["func", "shift", "capture", "mbist"]
-CORNERS = ["SS", "FF"]
-CHECKS = ["setup", "hold", "output_setup", "output_hold"]
+CORNERS = ["SS", "TT", "FF"]
+CHECKS = ["setup", "hold", "output_setup", "output_hold", "recovery"]
 
 
 def slacks(path):
@@ -37,7 +37,7 @@ def main():
     after_name, after_verdict, after = slacks(args.after)
 
     lines = [args.title, "=" * len(args.title), "",
-             f"Written by ``eco/slack_table.py`` from the sign-off reports of {before_name} ({before_verdict})",
+             f"Written by ``scripts/slack_table.py`` from the sign-off reports of {before_name} ({before_verdict})",
              f"and {after_name} ({after_verdict}). Slack is in ps, the worst of each check in each mode and corner.",
              "", ".. list-table::", "   :header-rows: 1", "   :widths: 10 8 14 10 10 8 40", "",
              "   * - Mode", "     - Corner", "     - Check", "     - Before", "     - After", "     - Change", "     - Worst path after"]

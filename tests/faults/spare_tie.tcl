@@ -1,0 +1,18 @@
+# Spare tie fault
+
+read_db $::env(INPUT)
+set block [ord::get_db_block]
+
+# Free one input of a spare gate from its cluster's tie
+set inst [$block findInst spare_00_nand2]
+if {$inst eq "NULL"} {
+  puts "spare tie fault: no spare_00_nand2"
+  exit 1
+}
+$inst setDoNotTouch 0
+[$inst findITerm A] disconnect
+puts "spare tie fault: spare_00_nand2/A disconnected"
+
+# Write the damaged copy
+file mkdir [file dirname $::env(OUTPUT)]
+write_db $::env(OUTPUT)

@@ -248,19 +248,16 @@ holds clock-pin slew to 60 ps at TT, and it passed (26.5 ps).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks for release 1.0 and for revision 1.1, the log count proof, the flow through placement, `signoff --early` on the placed database, and the floorplan check |
-| `make reports` | Synthesis, floorplan, power grid, placement and timing reports at SS and FF in every mode |
-| `make finish` | Scan stitch, clock trees, global and detailed route, the timing ECO, fill, final netlist and GDS |
-| `make signoff` | Rebuilds both revisions to GDS, runs the whole sign-off command on release 1.0 and on revision 1.1, then the project's own checks on both (`make checks`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` (`SIGNOFF_ECO1_ARGS` for revision 1.1 alone) |
-| `make checks` | The project's own checks on both revisions: four-state reset, MBIST and TAP and scan shift on each final netlist, the RTL bench from random starts, layout metrics and IR drop, and the log count proof; writes `runs/test_results/` (1.0) and `runs/test_results/rev1_1/` (1.1) |
-| `make views` | The hand-off views in `build/flow/views/`: GDS, LEF, netlist, SPEF and a Liberty model per corner, the SDC of every mode, the pin order and the scan chain order |
-| `make readback` | Times the SS and FF Liberty models against flat timing of the final layout |
-| `make release` | `make signoff`, then the revision 1.1 views, read-back and picture, then its release bars into `build/signoff/release_eco1` |
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, the log count proof, the flow through placement, `signoff --early` on the placed database, and the floorplan check |
+| `make reports` | Synthesis, floorplan, power grid, placement with the spare clusters, and timing reports at SS and FF in every mode |
+| `make finish` | Scan stitch, clock trees, global and detailed route, the timing ECO with decap, fill, final netlist and GDS |
+| `make signoff` | Rebuilds to GDS, runs the whole sign-off command, then the project's own checks (`make checks`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make checks` | The project's own checks: log count proof, four-state reset, MBIST and TAP and scan shift on the final netlist, the RTL bench from random starts, layout metrics (with spares and decap) and IR drop; writes `runs/test_results/` |
+| `make views` | The hand-off views in `build/flow/views/`: GDS, LEF, netlist, SPEF and an early and a late Liberty model per corner, the SDC of every mode, the pin order, the scan chain order and the spare cells |
+| `make readback` | Times every port of the SS, TT and FF models against flat timing of the final layout |
+| `make release` | `make signoff`, then the views, the read-back, the picture and the release bars into `build/signoff/release` |
 | `make picture` | The routed layout picture, from the GDS |
-| `make eco1` | Revision 1.1: applies `eco/eco1/*.patch` to a copy in `build/eco1/src`, synthesizes it with the released settings, lists the changed registers and outputs, copies their cones into the 1.0 final database, places and routes them, repairs timing where needed, fills and writes the final netlist and GDS into `build/eco1/final` |
-| `make signoff-eco1` | Sign-off of revision 1.1 alone (`signoff/mesquite_eco1.toml`), then its own checks (`make checks-1.1`) |
-| `make views-eco1` | The revision 1.1 hand-off views in `build/eco1/views/` |
-| `make check-log-proof` | The SymbiYosys proof that the revision 1.1 ENTRIES count saturates |
+| `make check-log-proof` | The SymbiYosys proof that the ENTRIES count saturates |
 | `make synth-lanes8` | The eight-lane synthesis count kept for the size record |
 | `python3 model/gen_cases.py` | Regenerates the bench cases in `tests/cases/` |
 | `python3 model/check_model.py` | Checks the reference model and the case files |
@@ -268,13 +265,28 @@ holds clock-pin slew to 60 ps at TT, and it passed (26.5 ps).
 Stages rerun when the content of their inputs changes. The build folder is
 `build/`.
 
+Releases 1.0 and 1.1 are rebuilt from their release commits: check out
+539098b or 1a3c7d8 in a clone of its own, beside the locked limits, and run
+`make release` there. At 1a3c7d8 that builds both layouts (release 1.0 and
+its revision 1.1 ECO, `make eco1`) and signs both off. The make targets
+that the release 1.0 and 1.1 sections below name exist at those commits.
+
+The all-layer ECO scripts of revision 1.1 (`eco/cones.tcl`,
+`eco/place.tcl`, `eco/refill.tcl`, `eco/cone_diff.py`,
+`eco/generic_synth.tcl`, `scripts/eco_source.sh`) stay for later
+functional changes. They now sweep only the cells that an edit makes dead,
+never a spare, and list decap with the fill and put it back, with a second
+detailed route after the refill (`runs/eco_scripts_spares.rst`). They were
+tried on a stand-in made from the release 1.0 database and have not been
+run on a revision 2.0 database.
+
 ## Documents
 
 - `doc/specification.rst`: the specification, with the frame schedule, the
   filter, the formats, the floorplan and the clocking.
 - `doc/interface.rst`: ports, registers, TAP and what happens when requests meet.
 - `doc/design_review.rst`: the review of the plan and of the revision 1.1
-  change request, with their outcomes.
+  and 2.0 change requests, with their outcomes.
 - `doc/integration.rst`: notes for chip integration, with the power
   connection, the test procedure, the models' limits and the views.
 - `runs/`: the run table (`runs.csv`), a record of each run that decided
