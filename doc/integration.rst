@@ -154,15 +154,24 @@ and every figure that rests on them is an estimate. They have no GDS and
 stand as black boxes in the block's GDS, DRC and LVS, so your chip-level
 checks must treat them the same way.
 
-The block's Liberty models were read back against flat timing of the final
-layout at SS and FF (``runs/liberty_readback.rst``). Each model times its
-ports from its own clock pin, so add the clock insertion delay that your
-tree gives the block's clock pin. Under the sign-off constraints the models
-are optimistic by up to 26 ps on input hold, 21 ps on input setup and
-25 ps on output hold, because they carry neither the 5% derates nor the
-port driver's slew, and because ``write_timing_model`` takes the late
-clock-to-output for the early one. Keep at least 30 ps of margin at the
-block's ports, or time the block flat.
+Each corner has a late model (``mesquite_CORNER.lib``) and an early one
+(``mesquite_CORNER_early.lib``). Read the late one with ``read_liberty
+-max`` and the early one with ``-min``, because output hold is optimistic
+with the late model alone. The figures of both are measured on the final
+layout under the functional constraints, with the 5% derates, the port
+drivers and loads, and without common-path credit (Mesquite-PPT
+specification, section Block timing models). Each model times its ports
+from its own clock pin, so add the clock insertion delay that your tree
+gives the block's clock pin. The arcs of ``rst_n``, ``trst_n``,
+``hresetn`` into ``clk`` and the ``hclk`` scan outputs leave out the clock
+latency that their delay bounds ignore, so they suit the functional mode
+only.
+
+``make readback`` compares every port of the SS, TT and FF models with
+flat timing of the final layout (``runs/liberty_readback.rst``). It does
+not pass in full: ``scan_in[23]`` setup is READBACK_MISS. Until the full
+read-back passes, keep at least 30 ps of margin at the block's ports, or
+time the block flat with its netlist and SPEF.
 
 Hand-off views
 ==============
@@ -179,8 +188,10 @@ File                            Contents
 ``mesquite.lef``                abstract with the pins and blockages, supplies
                                 as M9 straps
 ``mesquite.v``                  scan-inserted final netlist
-``mesquite_CORNER.lib``         timing model at SS, TT and FF, each written in
-                                a session of its own
+``mesquite_CORNER.lib``         late timing model at SS, TT and FF, each
+                                written in a session of its own
+``mesquite_CORNER_early.lib``   early timing model, read as the minimum
+                                library
 ``mesquite_CORNER.spef``        parasitics of the final layout, one a corner
 ``mesquite_MODE.sdc``           constraints of func, shift, capture and mbist,
                                 as timed

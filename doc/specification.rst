@@ -910,7 +910,7 @@ Outline              Size
 ===================  ===========================================
 Die                  124.416 µm by 185.760 µm, long edge west
 Core                 120.096 µm by 181.440 µm, 2.16 µm inside the die
-Final utilization    53.6% (third complete run)
+Final utilization    54.2% with the spare cells, 53.8% without (revision 2.0)
 ===================  ===========================================
 
 Outline
@@ -1147,8 +1147,10 @@ The scan swap and stitch, the chain trace and the layout metrics leave
 mix, ties and open outputs, the flops' clocks, the spread of each cluster,
 the spare area against the cell area, and the distance from every other
 standard cell to the centre of the nearest cluster, which must be at most
-20 µm. ``make views`` writes the spare cell view (name, master, place,
-cluster and clock). Revision 2.0 claims the spares and their placement
+20 µm. On the revision 2.0 layout the spares take 82.4 µm² (1.12% of the
+cell area), each cluster lies within 1.9 µm of its centre, and the
+farthest standard cell is 15.6 µm from the nearest cluster. ``make views``
+writes the spare cell view (name, master, place, cluster and clock). Revision 2.0 claims the spares and their placement
 only. A metal-only change that reconnects them has not been run.
 
 Decap and fill
@@ -1161,8 +1163,12 @@ smallest decap (four sites). Decap must follow the last placement change,
 because the legalizer cannot move cells past spacer cells (DPL-0037), and
 must precede the last detailed route, because its M1 shapes can break
 spacing to wires laid without it. The stage therefore routes once more even
-when it has nothing to repair. The finish stage fills any site still free
-and keeps the taps.
+when it has nothing to repair. Since the router keeps the access points
+of a first route and a decap beside a pin can leave it none, the stage
+takes up every signal and clock wire first and routes the whole block
+again on its guides. The finish stage fills any site still free and keeps
+the taps. On the revision 2.0 layout 42,910 decap cells take 7,256.8 µm²,
+89.9% of the free sites, and fill takes the other 811.1 µm².
 
 The kit's Liberty has no DECAP cells, so it gives neither their capacitance
 nor their leakage, and no estimate is made here. No tool in this flow

@@ -93,14 +93,19 @@ verdict [expr {$macros == 10 && $utilization >= $utilization_low && $utilization
   [format "utilization %.2f%% with spares, %.2f%% without (limit %.0f to %.0f%%, target 54%%, %d of 10 macros)" \
     $utilization $utilization_without $utilization_low $utilization_high $macros]
 
-# Report decap and fill against the free area
-set free_area [expr {$core_area - $cell_area - $spare_area - $tap_area - $macro_area}]
+# Report decap and fill against the free sites of the rows
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy] / ($dbu * $dbu)}]
+}
+set free_area [expr {$row_area - $cell_area - $spare_area - $tap_area}]
 set decap_share [expr {$free_area > 0 ? 100.0 * $decap_area / $free_area : 0.0}]
 set fill_share [expr {$free_area > 0 ? 100.0 * $fill_area / $free_area : 0.0}]
-puts [format "layout_metrics: free area %.1f um2 holds decap %.1f um2 (%.1f%%) and fill %.1f um2 (%.1f%%), %.1f um2 left open" \
-  $free_area $decap_area $decap_share $fill_area $fill_share [expr {$free_area - $decap_area - $fill_area}]]
+puts [format "layout_metrics: rows %.1f um2, free sites %.1f um2 hold decap %.1f um2 (%.1f%%) and fill %.1f um2 (%.1f%%), %.1f um2 left open" \
+  $row_area $free_area $decap_area $decap_share $fill_area $fill_share [expr {$free_area - $decap_area - $fill_area}]]
 verdict [expr {$decap_area > 0 && abs($free_area - $decap_area - $fill_area) < 0.01}] \
-  [format "decap %.1f%% of the free area, and every free site holds decap or fill" $decap_share]
+  [format "decap %.1f%% of the free sites, and every free site holds decap or fill" $decap_share]
 
 # Check the SLVT share of cells
 set slvt_limit [limit SLVT_MAX_PCT 28 max]

@@ -221,6 +221,13 @@ says = "FAIL farthest cell"
 needs = ["build/flow/final/final.odb"]
 
 [[fault]]
+name = "metrics_decap"
+build = "env INPUT=build/flow/final/final.odb OUTPUT=build/faults/metrics_decap/final.odb openroad -no_init -no_splash -exit -threads 1 tests/faults/decap_removed.tcl"
+command = "env ODB=$(tests/faults/pick.sh build/faults/metrics_decap/final.odb build/flow/final/final.odb) openroad -no_init -no_splash -exit -threads 3 scripts/layout_metrics.tcl"
+says = "FAIL decap"
+needs = ["build/flow/final/final.odb"]
+
+[[fault]]
 name = "floorplan_window_orient"
 build = "env INPUT=build/flow/place/placed.odb OUTPUT=build/faults/floorplan_window_orient/placed.odb openroad -no_init -no_splash -exit -threads 1 tests/faults/floorplan_orient.tcl"
 command = "env PLACED=$(tests/faults/pick.sh build/faults/floorplan_window_orient/placed.odb build/flow/place/placed.odb) openroad -no_init -no_splash -exit -threads 3 scripts/check_floorplan.tcl"

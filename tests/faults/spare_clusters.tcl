@@ -19,6 +19,11 @@ set removed 0
 foreach inst [$block getInsts] {
   if {[regexp {^spare_([0-9]+)_} [$inst getName] -> cluster] && $cluster in $clusters} {
     $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 0
+      }
+    }
     odb::dbInst_destroy $inst
     incr removed
   }

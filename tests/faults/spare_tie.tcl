@@ -9,8 +9,10 @@ if {$inst eq "NULL"} {
   puts "spare tie fault: no spare_00_nand2"
   exit 1
 }
+set pin [$inst findITerm A]
 $inst setDoNotTouch 0
-[$inst findITerm A] disconnect
+[$pin getNet] setDoNotTouch 0
+$pin disconnect
 puts "spare tie fault: spare_00_nand2/A disconnected"
 
 # Write the damaged copy

@@ -1,4 +1,4 @@
-# Mesquite ECO picture
+# Mesquite marked-cell picture
 
 import re
 import sys
@@ -20,7 +20,7 @@ for line in open(def_file):
     if match:
         places.append((int(match.group(2)), int(match.group(3))))
 if units is None or not places:
-    sys.exit(f"eco_image: no units or no {prefix}_ cells in {def_file}")
+    sys.exit(f"cell_image: no units or no {prefix}_ cells in {def_file}")
 
 # Show the signal metals faintly and each new cell as a solid 2 um square
 layers = [("M2", 20, 0xb0d0f0), ("M3", 30, 0xb0e0c8), ("M4", 40, 0xe0e0a8),
@@ -53,4 +53,4 @@ box = top.dbbox()
 height = int(width * box.height() / box.width())
 view.zoom_box(box)
 view.save_image(image_file, width, height)
-print(f"eco_image: {len(places)} {prefix}_ cells marked, written {image_file} ({width} x {height})")
+print(f"cell_image: {len(places)} {prefix}_ cells marked, written {image_file} ({width} x {height})")
