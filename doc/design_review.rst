@@ -383,7 +383,11 @@ requirement was eased. The outcomes are from the complete run of revision
        metrics leave ``spare_*`` out by name, count them and say so.
      - the place and scan stages, sign-off's constrained and timing
        checks, ``make checks`` layout metrics
-     - open until the complete run of revision 2.0
+     - fixed: the 100 spare flops are SDFHx1, 96 on ``clk`` and 4 on
+       ``hclk``, and on no chain. Sign-off's constrained (33 of 33) and
+       slack (84 of 84) checks pass with them, the chain trace prints 100
+       spare flops left out by name, and the layout metrics find 0 of 100
+       on a chain
    * - F2
      - The all-layer ECO scripts sweep every combinational cell with no
        load once the count of such cells changes, so the next ECO on 2.0
@@ -396,7 +400,10 @@ requirement was eased. The outcomes are from the complete run of revision
        instance, and never a ``spare_*`` cell. Decap is listed with the
        fill, removed and put back.
      - the next ECO on the revision 2.0 database; README
-     - open until the complete run of revision 2.0
+     - fixed in the scripts and tried on a stand-in base made from the
+       release 1.0 database (``runs/eco_scripts_spares.rst``): the same 90
+       gates swept, every spare kept, and decap listed, removed and put
+       back. Open: no ECO has run them on a revision 2.0 database
    * - F3
      - Conservative models were to be judged on the read-back's twelve
        arcs (the worst port of three groups, functional mode, SS and FF).
@@ -412,7 +419,11 @@ requirement was eased. The outcomes are from the complete run of revision
        enters the models. The 30 ps request stays in the integration notes
        until that full read-back passes.
      - the full read-back on the revision 2.0 views
-     - open until the complete run of revision 2.0
+     - open: the read-back compares 525 ports at SS, TT and FF for setup
+       and hold, and every arc but one is within 0.01 ps. ``scan_in[23]``
+       setup at SS is 64.5 ps pessimistic, because the lockup latch at the
+       head of chain 23 borrows in flat timing. The 30 ps request stays in
+       the integration notes
    * - F4
      - The draft called the all-layer cone-copy flow the way for later
        changes, while a metal-only base is the reason for a new mask set.
@@ -441,4 +452,9 @@ requirement was eased. The outcomes are from the complete run of revision
        the last detailed route, and the 1.1 figures are marked as judged
        at their release commit.
      - the revision 2.0 complete run and the README
-     - open until the complete run of revision 2.0
+     - fixed: the proof reads ``rtl/mq_log.sv``, the checks take IDCODE
+       0x34D5101F and ID version 0x03 from ``make``, the layout metrics
+       measure the spares on the final database (farthest cell 15.6 µm,
+       cluster members within 1.9 µm), decap goes in after the timing
+       ECO's hold repair and before a full detailed route, and the README
+       marks the 1.0 and 1.1 figures as judged at their release commits

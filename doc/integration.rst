@@ -86,23 +86,23 @@ x (µm)  y = 17.9     y = 67.9     y = 117.9    y = 167.9
 
 The design case for static drop is 1.25 times the higher of full-rate
 tracking and at-speed capture, with 1.5 mW for each active SRAM. Capture
-is the higher power, 64.2 mW or 92 mA at 0.7 V. The drop that the block
+is the higher power, 64.8 mW or 93 mA at 0.7 V. The drop that the block
 itself takes from the bumps to its cells is below.
 
 ==========================  =========  ===============  ===============
 Case                        Power      VDD drop         VSS drop
 ==========================  =========  ===============  ===============
-Capture, every net at 0.5   64.2 mW    6.3 mV, 0.89%    5.4 mV, 0.77%
-Tracking, workload          44.6 mW    15.9 mV, 2.27%   15.9 mV, 2.27%
+Capture, every net at 0.5   64.8 mW    6.1 mV, 0.87%    5.3 mV, 0.75%
+Tracking, workload          44.4 mW    11.5 mV, 1.65%   10.6 mV, 1.52%
 ==========================  =========  ===============  ===============
 
 The tracking case drops more at lower power, because its activity
 gathers in the lanes' error logic near the north edge. Of the 3% limit on
-each rail, the block uses 2.27%, so the package and bump network may take
-the other 0.73% at the block's sites. These figures come from ``make
-ir-drop`` on the release 1.0 layout, and ``make ir-drop-1.1`` gives the
-same on revision 1.1. They rest on the SRAMs' assumed power, so they are
-estimates.
+each rail, the block uses 1.65%, so the package and bump network may take
+the other 1.35% at the block's sites. These figures come from ``make
+ir-drop`` on the revision 2.0 layout. They rest on the SRAMs' assumed
+power, so they are estimates. The decap is not counted, since the kit
+gives it no capacitance and the analysis is static.
 
 Test
 ====
@@ -167,11 +167,13 @@ gives the block's clock pin. The arcs of ``rst_n``, ``trst_n``,
 latency that their delay bounds ignore, so they suit the functional mode
 only.
 
-``make readback`` compares every port of the SS, TT and FF models with
-flat timing of the final layout (``runs/liberty_readback.rst``). It does
-not pass in full: ``scan_in[23]`` setup is READBACK_MISS. Until the full
-read-back passes, keep at least 30 ps of margin at the block's ports, or
-time the block flat with its netlist and SPEF.
+``make readback`` compares every port of the SS, TT and FF models with flat
+timing of the final layout (``runs/liberty_readback.rst``). It does not
+pass in full: ``scan_in[23]`` setup is 64.5 ps pessimistic at SS against
+the limit of 30 ps, because flat timing lets the lockup latch at the head
+of chain 23 borrow and the model does not. Every other arc is within 0.01
+ps. Until the full read-back passes, keep at least 30 ps of margin at the
+block's ports, or time the block flat with its netlist and SPEF.
 
 Hand-off views
 ==============

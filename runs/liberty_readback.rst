@@ -72,40 +72,39 @@ path unless it is listed with its reason, and on an unreadable line.
 Results
 -------
 
-The run used the views written by ``flow/views.sh`` into
-``build/h_models/views`` from the release 1.0 final database
-(``build/ref_1_0/flow/final/final.odb``) with ``-threads 8``. The three
-model sessions took 244 to 247 s side by side, two threads each, and the
-whole views run 7 minutes 27 seconds. The read-back took 2 minutes 53
-seconds, with flat sessions of 154 to 161 s at two threads and model
-sessions of 8 to 12 s. Figures are in ps.
+The run that counts is on revision 2.0. ``make views readback`` ran on
+the working build's final database (``build/flow/final/final.odb``) with
+``-threads 8``: the three model sessions took 223 to 227 s side by side,
+the views 401 s in all, and the read-back 136 s. Figures are in ps.
 
 ======  =====  =====  ================  =================  ======
 Corner  Check  Paths  Worst optimistic  Worst pessimistic  Misses
 ======  =====  =====  ================  =================  ======
-SS      setup  526    -0.01             93.22              1
+SS      setup  526    -0.01             64.53              1
 SS      hold   521    -0.01             0.01               0
-TT      setup  526    -0.01             31.85              1
+TT      setup  526    -0.01             14.71              0
 TT      hold   521    -0.01             0.01               0
-FF      setup  526    -0.01             6.97               0
+FF      setup  526    -0.01             12.76              0
 FF      hold   521    -0.01             0.01               0
 ======  =====  =====  ================  =================  ======
 
 At each corner 525 signal ports were compared, and the three clock ports
-were left out. Apart from ``scan_in[23]``, every rest lies within 0.01 ps.
-The per-port table is ``build/h_models/readback/liberty_readback_ports.txt``,
-for example::
+were left out. Apart from ``scan_in[23]`` setup, every rest lies within
+0.01 ps. The per-port table is
+``build/flow/readback/liberty_readback_ports.txt``, for example::
 
-   cor_data[0]     output setup clk   SS     output       265.39    538.99    273.61    -0.01  ok
-   sym_data[5]     input  setup clk   SS     check        786.51    512.91   -273.61     0.01  ok
-   scan_in[23]     input  setup clk   SS     check        180.39      0.00   -273.61    93.22  MISS
+   cor_data[0]     output setup clk   SS     output       279.76    544.82    265.06     0.00  ok
+   sym_data[5]     input  setup clk   SS     check        754.85    489.79   -265.06     0.00  ok
+   scan_in[23]     input  setup clk   SS     check        200.53      0.00   -265.06    64.53  MISS
 
-The read-back fails on ``scan_in[23]`` setup at SS (93.22 ps pessimistic)
-and TT (31.85 ps). That port reaches the lockup latch at the start of
-chain 23, which borrows time in flat timing and so reports zero slack.
-The model checks the port against the latch's opening edge and lends no
-time, because it can't charge the borrowed time to the path behind the
-latch. It is pessimistic by the borrowed time and never optimistic.
+The read-back fails on ``scan_in[23]`` setup at SS, 64.53 ps pessimistic,
+and passes it at TT (14.71 ps) and FF (12.76 ps). That port reaches the
+lockup latch at the start of chain 23, which borrows time in flat timing
+and so reports zero slack. The model checks the port against the latch's
+opening edge and lends no time, because it can't charge the borrowed time
+to the path behind the latch. It is pessimistic by the borrowed time and
+never optimistic. The first run of these scripts, on the release 1.0
+views, missed the same port by 93.22 ps at SS and 31.85 ps at TT.
 
 These ports and checks have no path, and the script accepts them only with
 these reasons:
@@ -149,5 +148,4 @@ Not covered
 Only the functional mode was read back. The shift, capture and mbist
 constraints were not, and the arcs written without clock latency are
 wrong for them. The comparison is OpenSTA against itself, with figures
-that OpenSTA measured. No other timer read the models. The revision 2.0
-layout has not been read back.
+that OpenSTA measured. No other timer read the models.

@@ -232,6 +232,63 @@ Seeds               Bench before         Bench after
 The bench with the change also passed sign-off's design and bench checks
 (14 of 14 and 17 of 17 items).
 
+Spares and decap (revision 2.0)
+-------------------------------
+
+Revision 2.0 added spare cells and decap, and the checks that count them
+were each run on a damaged copy of the revision 2.0 working build's final
+database or chain list. Four are ``[[fault]]`` entries that every complete
+run plants again:
+
+===========================  ==============================================  =============================================================
+Fault                        Damaged input                                    Text required (``says``)
+===========================  ==============================================  =============================================================
+``metrics_spare_on_chain``   ``spare_00_flop_0`` added to the end of chain 0   ``1 of 100 spare flops are on a chain``
+                             of the chain list (``chain_list.py spare``)
+``metrics_spare_tie``        input A of ``spare_00_nand2`` taken off its       ``spare_00_nand2/A is not tied to its cluster's tie``
+                             cluster's tie
+``metrics_spare_distance``   the 12 clusters between 82 and 122 µm up the      ``FAIL farthest cell``
+                             die removed (144 cells)
+``metrics_decap``            100 decap cells removed                          ``FAIL decap``
+===========================  ==============================================  =============================================================
+
+.. code-block:: text
+
+   layout_metrics: FAIL scan chains hold 4994 flops, 0 of the database's 4993 scan flops are on no chain, 1 chain flops are not in the database, 1 of 100 spare flops are on a chain
+   layout_metrics: FAIL spares: 50 clusters, 600 cells (82.4 um2, 1.12% of cell area), flops 96 on clk, 4 on hclk, 2 faults, first: spare_00_nand2/A is not tied to its cluster's tie
+   layout_metrics: FAIL farthest cell 38.32 um from a spare cluster's centre (_76149_, limit 20 um)
+   layout_metrics: FAIL decap 89.7% of the free sites, and every free site holds decap or fill
+
+The first run of these entries in a sign-off run failed, because the
+builds of the tie and distance faults could not take a pin off the
+dont_touch tie nets (``ODB-0372``). The builds now clear dont_touch on
+the net first, and each damaged copy was then checked by hand as above.
+
+The chain trace of the scan and finish stages (``flow/check_chains.tcl``)
+was run by hand on the scan database with the same damaged chain list:
+
+.. code-block:: text
+
+   check_chains: FAIL chain 0 position 208: spare_00_flop_0 is fed by 'spare_00_tielo' with parity 0, expected 'u_front.u_capture.write_data[188]$_DFF_P_' with parity 0
+   check_chains: FAIL spare flop spare_00_flop_0 is on a chain or its scan input is fed by 'spare_00_tielo', not its cluster's tie
+   check_chains: 100 spare flops left out by name, 0 other scan flops on no chain
+   check_chains: 24 chains traced, 3 failures
+
+The IR script counts a flop as an idle spare only when its name starts
+with ``spare_`` and its data input is on a spare tie net. It was run by
+hand on a copy of the final database in which
+``tests/faults/ir_fake_spare.tcl`` had renamed the functional flop
+``u_track.u_cordic.cosine[0]`` to ``spare_99_flop_0``, with the workload
+activity of the good run (``IR_ACTIVITY``):
+
+.. code-block:: text
+
+   ir_drop: workload activity on 5077 of 5178 flops (4651 by name, 400 by flat offset, 26 one-hot) and 348 input ports, 100 spare flops idle with their clocks running
+   ir_drop: FAIL 1 of 5178 flops have no workload activity, such as spare_99_flop_0 (all in build/faults/ir_fake_spare/ir/tracking.unmatched.txt)
+
+On the good database the same script annotated all 5,078 functional flops
+and passed.
+
 Not covered
 -----------
 

@@ -10,15 +10,89 @@ in two SRAMs, full scan, an IEEE 1149.1 TAP and memory BIST.
 
 ![Routed layout, signal layers M2 to M7](runs/final_layout.png)
 
-The picture shows the routed block of the release 1.0 run (124.4 µm by
-185.8 µm die) from its GDS, drawn by `flow/gds_image.py` with M1 and the M8
-and M9 straps hidden: the window SRAMs in two rows of facing pairs at the
+The picture shows the routed block of revision 2.0 (124.4 µm by 185.8 µm
+die) from its GDS, drawn by `flow/gds_image.py` with M1 and the M8 and M9
+straps hidden: the window SRAMs in two rows of facing pairs at the
 north-west, with M6 routes over them, and the two log SRAMs at the
 south-east.
 
+## Release 2.0
+
+Revision 2.0 is the current hand-off and the production mask set. It has
+the function of revision 1.1 in the RTL, with the ID version raised to
+0x03 and the TAP IDCODE to 0x34D5101F (Mesquite-PPT interface, section
+Differences between revisions). It is laid out anew as the base that later
+metal-only changes start from, with 50 spare clusters on a 20 µm grid
+(specification, section Spare cells), decap in the free sites (section
+Decap and fill), and an early and a late Liberty model per corner measured
+on the final layout (section Block timing models). The flow runs that
+brought the layout there are in `runs/revision_2_0_flow.rst`.
+
+@@RUN@@
+
+![Spare cells in red over the routed layout](runs/spare_cells.png)
+
+Closed in this release:
+
+- The change request and the five findings of its review (F1 to F5 in
+  `doc/design_review.rst`), with the outcome of each.
+- Spares: 50 clusters of NAND2, NOR2, two inverters, a buffer, AOI21,
+  OAI21, AO22 (the kit has no multiplexer), XOR2, two scan-twin flops and a
+  tie cell, 600 cells and 82.4 µm² (1.12% of the cell area). The gates and
+  ties are dont_touch, the 100 flops are clocked from the tree (96 on
+  `clk`, 4 on `hclk`) and on no chain. Every standard cell is within
+  15.6 µm of a cluster's centre on the final database (limit 20 µm). The
+  scan swap and stitch, the chain trace, the layout metrics and the IR
+  script leave the spares out by name and count them, and
+  `build/flow/views/mesquite_spares.txt` lists them.
+- Decap: 42,910 cells and 7,256.8 µm², 89.9% of the free sites, with fill
+  in the rest. It goes in after the timing ECO's last placement change and
+  before a full detailed route of the block. The kit gives no capacitance
+  for these cells and none is estimated, and no tool here analyses dynamic
+  IR drop.
+- The timing ECO now also swaps the RVT cells of paths under 10 ps of
+  setup at SS for their LVT twins, which needs no new wire (55 cells).
+- Each own check that changed was seen to fail on a damaged input: a spare
+  on a chain, a spare input off its tie, two rows of clusters removed,
+  decap removed, and a functional flop named as a spare in the IR
+  annotation (`runs/own_check_faults.rst`).
+
+Open or weak in revision 2.0:
+
+- The Liberty read-back misses one arc: `scan_in[23]` setup at SS is
+  64.5 ps pessimistic against the limit of 30 ps, because flat timing lets
+  the lockup latch at the head of chain 23 borrow and the model does not.
+  Every other arc of the 525 ports is within 0.01 ps at SS, TT and FF. The
+  miss stands in `signoff/pending` under the project's own key
+  `readback`, `make readback` (and so `make release`) fails on it, and the
+  integration notes keep the 30 ps margin request.
+- The models are measured with the timer and constraints that the
+  read-back uses, so the read-back shows that they carry what was measured
+  rather than an independent accuracy. Only the functional mode is read
+  back.
+- No metal-only ECO has been run on the revision 2.0 database, so nothing
+  yet shows that the spare mix, spacing or pin access serve one. The
+  all-layer ECO scripts were changed for spares and decap but have not run
+  on a revision 2.0 database.
+- The kit gives no capacitance for the decap cells, and no tool here
+  analyses dynamic IR drop, so the decap's benefit is not measured.
+- The IR script checks that a flop named as a spare has its data on a
+  spare tie before it counts the flop as idle, but a spare's clock
+  activity comes from the clock, as for every flop.
+- The weaknesses of release 1.0 below stand: the reset X-check does not
+  catch a removed reset on the AHB word select, three control mutants
+  live, the IR script's one-hot activity is a bound, and the DRC check ran
+  the deck on 50 of the die's 247 windows.
+
+### Targets of revision 2.0
+
+@@TARGETS@@
+
 ## Release 1.1
 
-Revision 1.1 is the current hand-off. It changes the ID version to 0x02,
+The figures of this section were judged at the release commit 1a3c7d8,
+and the make targets that it names (`make eco1`, `make checks-1.1` and the
+like) exist at that commit. Revision 1.1 changes the ID version to 0x02,
 the TAP IDCODE to 0x24D5101F, the reset value of APPLY_DELAY to 40 and
 makes LOG_STATUS.ENTRIES saturate at 65,535 (Mesquite-PPT interface,
 section Differences from revision 1.0). It is a functional ECO on the
@@ -130,7 +204,8 @@ revision 1.1 layout. The changed figures are against release 1.0.
 
 ## Release 1.0
 
-The block is signed off. Release 1.0 is commit 539098b, and every figure
+The figures of this section were judged at the release commit 539098b.
+The block was signed off. Release 1.0 is commit 539098b, and every figure
 below comes from its run. `make release` ran once in a fresh clone
 of that commit with an empty build folder (`runs/release_1_0.rst`): it
 built every stage from synthesis to GDS, ran the sign-off command and the
