@@ -28,3 +28,8 @@ release_1_0,2026-12-25,539098b,release,13.6,0.0,5.3,0,0,7328,"make release in a 
 eco1_first,2026-12-25,4495131,eco1 sign-off,,,5.3,0,0,7338,"first functional ECO (243 gates copied, 90 swept) and signoff run signoff/mesquite_eco1.toml --record in the working build: SIGNOFF FAIL with 28 passed; crossings failed because the copies took test_mode from a copied inverter that the test modes' case analysis does not reach (runs/revision_1_1.rst)"
 eco1_record,2026-12-25,9fea287,eco1 sign-off,13.6,0.0,5.3,0,0,7338,"ECO with the cones stopped at the kept mode nets (242 gates copied, 90 swept, no delay cell, 521 nets rerouted) and signoff --record in the working build: SIGNOFF PASS mesquite_eco1 with 29 passed; a second clone built the same final database (runs/revision_1_1.rst)"
 release_1_1,2026-12-25,1a3c7d8,release,13.6,0.0,5.3,0,0,7338,"make signoff in a fresh clone (layouts built there from earlier commits of the same inputs, then up to date): SIGNOFF PASS mesquite 29 passed and mesquite_eco1 29 passed (lock not applicable; lock passes in the same clone afterwards), own checks pass on both final netlists (93 min), views-eco1 and read-back, --release SIGNOFF PASS mesquite_eco1 30 passed (runs/release_1_1.rst)"
+r20_place_supply,2026-12-25,daf7d8c,place,,,,,,,"first place stage with spare clusters, on daf7d8c with the uncommitted flow changes that 794bc23 commits: 1000 supply pins unconnected, since global_connect skips dont_touch cells; the clusters are now connected before dont_touch is set"
+r20_eco_open_outputs,2026-12-25,daf7d8c,eco,,,,,,,"timing ECO stage stopped: its annotation check counted the 550 open spare outputs as loaded nets without wires; a pin without a net now passes"
+r20_eco_setup,2026-12-25,daf7d8c,eco,-4.6,-8.5,1.7,0,,,"routed database at -4.6 ps of setup at SS (Kalman gain update) before the ECO; the ECO now swaps RVT cells on paths under 10 ps to LVT (55 cells); its detailed route after decap then stopped on DRT-1231 (a pin without access point)"
+r20_working,2026-12-25,794bc23,finish,12.2,0.0,5.2,0,0,7446,"every wire taken up after decap and routed again: 0 router violations; flow timing setup +12.2 ps between flops at SS, hold +5.2 ps at FF; 42,910 decap cells"
+r20_record,2026-12-25,794bc23,sign-off,12.2,0.0,5.2,0,0,7446,"signoff --record in the working build: SIGNOFF FAIL with 28 passed, only the faults check failed (two fault builds could not take pins off the dont_touch tie nets, fixed in 0bad9ac); runs/signoff.csv renewed"

@@ -28,7 +28,7 @@ Decap and fill), and an early and a late Liberty model per corner measured
 on the final layout (section Block timing models). The flow runs that
 brought the layout there are in `runs/revision_2_0_flow.rst`.
 
-@@RUN@@
+The complete run of this release is recorded in `runs/release_2_0.rst`.
 
 ![Spare cells in red over the routed layout](runs/spare_cells.png)
 
@@ -86,7 +86,50 @@ Open or weak in revision 2.0:
 
 ### Targets of revision 2.0
 
-@@TARGETS@@
+Measured on the revision 2.0 layout. The slack of every check in every mode and corner,
+against release 1.0, is in `runs/revision_2_0_slack.rst`.
+
+| Target | Specification | Measured | Judged by |
+|---|---|---|---|
+| Update period | 160 cycles at 4 lanes (goal: period + 8 x lanes at most 192) | 160 cycles (192) | sign-off bench and goals |
+| Latency, last read to correction | at most 96 cycles | 96 cycles | sign-off bench and goals |
+| Cells after synthesis | about 50,000 (bar 150,000) | 52,793 | sign-off size |
+| Equivalence | final netlist against synthesis and RTL | 5,078 of 5,078 registers and 165 of 165 outputs; RTL 5,124 of 5,219 proved, the rest on random cycles | sign-off equiv and rtl |
+| Setup, every mode, SS TT FF | 0 ps or better | +12.2 ps between flops at SS (release 1.0: +13.6 ps) | sign-off slack |
+| Hold, every mode, SS TT FF | 0 ps or better | +5.2 ps at FF (release 1.0: +5.3 ps) | sign-off slack |
+| Shift with 500 ps clk to hclk skew | met | met at SS, TT and FF | sign-off slack |
+| Die outline | 22,650 to 23,575 µm², aspect 1.48 to 1.52, long edge west | 124.416 x 185.760 µm, 23,112 µm², aspect 1.4931 | sign-off goals |
+| Utilization, final placement | 54% | 54.16% with spares, 53.78% without | `make layout-metrics` |
+| SLVT share | at most 28% of cells | 0% of 58,458 (spares, fill and decap aside) | `make layout-metrics` |
+| Hold-buffer area | under 8% of cell area | 3.73% (spares, fill and decap aside) | `make layout-metrics` |
+| Scan chains | at most 24, within 2% | 24 of 208 and 209 flops, 0.48%; 100 spare flops on none | `make layout-metrics` |
+| Spare cells | about 1% of cell area, every cell within 20 µm of a cluster | 50 clusters, 600 cells, 1.12%; farthest cell 15.6 µm | `make layout-metrics` |
+| Decap | in the free sites, every row filled | 42,910 cells, 7,256.8 µm², 89.9% of the free sites; fill in the rest | `make layout-metrics` |
+| Scan shift, final netlist | every chain | 24 chains, 4,993 flops, at three skews | `make check-scan` |
+| MBIST and TAP, final netlist | all pass, IDCODE 0x34D5101F | 11 of 11 runs | `make check-mbist` |
+| Four-state reset | no unknown control output | 0 unknown of 7,576 samples on the RTL and both netlists | `make check-resets` |
+| RTL bench from random starts | every run passes | 36 of 36 | `make check-random-start` |
+| ENTRIES saturation | never wraps, counts below 65,535 | proven (k-induction and PDR), cover reached | `make check-log-proof` |
+| Static IR drop, 1.25 x higher case | at most 3% per rail | capture 0.87% VDD, 0.75% VSS (64.8 mW); tracking 1.65%, 1.52% (44.4 mW) | `make ir-drop` |
+| Static IR drop at the workload | at most 3% per rail | VDD 1.17%, VSS 1.03% | sign-off ir |
+| Power at the workload, TT | none | 48.2 mW | sign-off power |
+| Router and deck DRC, LVS | clean | clean | sign-off routing, drc, lvs |
+| Bench coverage | 90% lines and branches | 98.2% lines, 95.7% branches | sign-off coverage, CI |
+| Mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 17 of 20 | sign-off mutants, CI |
+| Gate simulation | pass from random starts and all ones | 24 of 24 | sign-off gatesim |
+| Liberty read-back | every port, setup and hold, SS TT FF: at most 2 ps optimistic, 30 ps pessimistic | 525 ports within 0.01 ps but `scan_in[23]` setup at SS, 64.5 ps pessimistic: **missed** | `make readback` |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pins, chains, spares | all 19 written | `make views` |
+
+`make ci` judges lock, design, bench, coverage and mutants, the log count
+proof, the flow through placement (spare clusters included), `signoff
+--early` and the floorplan. The goals, and with them the die outline, are
+judged only by a complete run, because only its layout checks measure the
+die.
+
+The SDC sets no slew limit on clock paths, so the clock-slew measurement
+that such a limit would call for does not apply. Sign-off's clocks check
+holds clock-pin slew to 60 ps at TT, and it passed (27.1 ps on 5,182
+clock pins, spare flops included).
 
 ## Release 1.1
 
@@ -301,16 +344,6 @@ Measured in the release 1.0 run at commit 539098b.
 | Mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 17 of 20 | sign-off mutants, CI and release run |
 | Gate simulation | pass from random starts and all ones | 24 of 24 | sign-off gatesim, release run |
 | Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pins, chains | all 15 written (`runs/handoff_views.rst`) | `make views`, release run |
-
-`make ci` judges lock, design, bench, coverage and mutants of both
-revisions, the log count proof, the flow through placement, `signoff
---early` and the floorplan. The goals, and
-with them the die outline, are judged only by a complete run, because
-only its layout checks measure the die.
-
-The SDC sets no slew limit on clock paths, so the clock-slew measurement
-that such a limit would call for does not apply. Sign-off's clocks check
-holds clock-pin slew to 60 ps at TT, and it passed (26.5 ps).
 
 ## What you need
 
