@@ -33,3 +33,4 @@ r20_eco_open_outputs,2026-12-25,daf7d8c,eco,,,,,,,"timing ECO stage stopped: its
 r20_eco_setup,2026-12-25,daf7d8c,eco,-4.6,-8.5,1.7,0,,,"routed database at -4.6 ps of setup at SS (Kalman gain update) before the ECO; the ECO now swaps RVT cells on paths under 10 ps to LVT (55 cells); its detailed route after decap then stopped on DRT-1231 (a pin without access point)"
 r20_working,2026-12-25,794bc23,finish,12.2,0.0,5.2,0,0,7446,"every wire taken up after decap and routed again: 0 router violations; flow timing setup +12.2 ps between flops at SS, hold +5.2 ps at FF; 42,910 decap cells"
 r20_record,2026-12-25,794bc23,sign-off,12.2,0.0,5.2,0,0,7446,"signoff --record in the working build: SIGNOFF FAIL with 28 passed, only the faults check failed (two fault builds could not take pins off the dont_touch tie nets, fixed in 0bad9ac); runs/signoff.csv renewed"
+release_2_0,2026-12-25,8a09bcc,release,12.2,0.0,5.2,0,0,7446,"make release in a fresh clone (layout built there at 794bc23, up to date at 8a09bcc, final MD5 854017a1 as the working build): SIGNOFF PASS mesquite 30 passed, make checks all pass, 19 views, read-back fails on scan_in[23] setup at SS (64.5 ps pessimistic), release bars SIGNOFF PASS 30 passed"

@@ -32,9 +32,13 @@ def main():
     parser.add_argument("after")
     parser.add_argument("output")
     parser.add_argument("--title", required=True)
+    parser.add_argument("--before-name")
+    parser.add_argument("--after-name")
     args = parser.parse_args()
     before_name, before_verdict, before = slacks(args.before)
     after_name, after_verdict, after = slacks(args.after)
+    before_name = args.before_name or before_name
+    after_name = args.after_name or after_name
 
     lines = [args.title, "=" * len(args.title), "",
              f"Written by ``scripts/slack_table.py`` from the sign-off reports of {before_name} ({before_verdict})",

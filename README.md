@@ -28,7 +28,24 @@ Decap and fill), and an early and a late Liberty model per corner measured
 on the final layout (section Block timing models). The flow runs that
 brought the layout there are in `runs/revision_2_0_flow.rst`.
 
-The complete run of this release is recorded in `runs/release_2_0.rst`.
+Release 2.0 is commit 8a09bcc, and the figures below come from its
+complete run (`runs/release_2_0.rst`), `make release` in a fresh clone
+with a build folder of its own, which started empty. `make finish` built
+every stage there at commit 794bc23 (64 minutes), and at 8a09bcc, where no
+input of the layout had changed, every stage was up to date and
+`make release` ran the sign-off command, the project's checks, the views,
+the read-back, the pictures and the release bars. The clone's final
+database equals the working build's byte for byte.
+
+| Run | Verdict |
+|---|---|
+| `make signoff` (sign-off command) | `SIGNOFF PASS mesquite: 30 passed; not applicable: frozen, antenna, rebuilt, levels` |
+| `make checks` (project's own checks) | all pass: log count proof, reset, MBIST and TAP, scan shift, random starts, layout metrics with spares and decap, IR drop |
+| `make readback` | fails on one arc: `scan_in[23]` setup at SS, 64.5 ps pessimistic against 30 ps |
+| `signoff run signoff/mesquite.toml --release` | `SIGNOFF PASS mesquite: 30 passed; not applicable: frozen, antenna, rebuilt, levels` |
+
+The spare clusters in red over a faint copy of the layout
+(`make picture`):
 
 ![Spare cells in red over the routed layout](runs/spare_cells.png)
 
@@ -76,9 +93,9 @@ Open or weak in revision 2.0:
   on a revision 2.0 database.
 - The kit gives no capacitance for the decap cells, and no tool here
   analyses dynamic IR drop, so the decap's benefit is not measured.
-- The IR script checks that a flop named as a spare has its data on a
-  spare tie before it counts the flop as idle, but a spare's clock
-  activity comes from the clock, as for every flop.
+- The complete run built the layout at 794bc23 and found every stage up
+  to date at the release commit 8a09bcc, since no input of the layout
+  changed in between. It did not rebuild the layout at 8a09bcc itself.
 - The weaknesses of release 1.0 below stand: the reset X-check does not
   catch a removed reset on the AHB word select, three control mutants
   live, the IR script's one-hot activity is a bound, and the DRC check ran
@@ -86,7 +103,8 @@ Open or weak in revision 2.0:
 
 ### Targets of revision 2.0
 
-Measured on the revision 2.0 layout. The slack of every check in every mode and corner,
+Measured in the complete run of release 2.0 at commit 8a09bcc, on the
+revision 2.0 layout. The slack of every check in every mode and corner,
 against release 1.0, is in `runs/revision_2_0_slack.rst`.
 
 | Target | Specification | Measured | Judged by |
@@ -138,7 +156,7 @@ and the make targets that it names (`make eco1`, `make checks-1.1` and the
 like) exist at that commit. Revision 1.1 changes the ID version to 0x02,
 the TAP IDCODE to 0x24D5101F, the reset value of APPLY_DELAY to 40 and
 makes LOG_STATUS.ENTRIES saturate at 65,535 (Mesquite-PPT interface,
-section Differences from revision 1.0). It is a functional ECO on the
+section Differences between revisions). It is a functional ECO on the
 release 1.0 final database: the released RTL, constraints, flow and
 settings are unchanged and still rebuild release 1.0 byte for byte, the
 change is a patch in `eco/eco1/`, and `make eco1` copies the cones of the
