@@ -1066,6 +1066,13 @@ Every mode is timed at SS (0.63 V, 100 C) with maximum RC and at FF with
 minimum RC, with 5% OCV, 30 ps setup and 8 ps hold uncertainty. Port
 budgets are taken from the mean clock arrival at the port registers.
 
+After the detailed route, the timing ECO stage times every mode at SS and
+FF on extracted wires. It swaps the RVT cells on the data path of each
+endpoint under 10 ps of setup at SS for their LVT twins, which share the
+layout, so no wire moves. It then adds delay cells at the endpoints under
+5 ps of hold. On revision 2.0 it swapped 55 cells, which took the Kalman
+gain update from -4.6 ps to a positive slack, and added 4 delay cells.
+
 ====================  ============================================================
 Boundary              Constraint
 ====================  ============================================================

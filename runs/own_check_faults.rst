@@ -240,17 +240,17 @@ were each run on a damaged copy of the revision 2.0 working build's final
 database or chain list. Four are ``[[fault]]`` entries that every complete
 run plants again:
 
-===========================  ==============================================  =============================================================
-Fault                        Damaged input                                    Text required (``says``)
-===========================  ==============================================  =============================================================
-``metrics_spare_on_chain``   ``spare_00_flop_0`` added to the end of chain 0   ``1 of 100 spare flops are on a chain``
+===========================  ==================================================  =======================================================
+Fault                        Damaged input                                       Text required (``says``)
+===========================  ==================================================  =======================================================
+``metrics_spare_on_chain``   ``spare_00_flop_0`` added to the end of chain 0     ``1 of 100 spare flops are on a chain``
                              of the chain list (``chain_list.py spare``)
-``metrics_spare_tie``        input A of ``spare_00_nand2`` taken off its       ``spare_00_nand2/A is not tied to its cluster's tie``
+``metrics_spare_tie``        input A of ``spare_00_nand2`` taken off its         ``spare_00_nand2/A is not tied to its cluster's tie``
                              cluster's tie
-``metrics_spare_distance``   the 12 clusters between 82 and 122 µm up the      ``FAIL farthest cell``
+``metrics_spare_distance``   the 12 clusters between 82 and 122 µm up the        ``FAIL farthest cell``
                              die removed (144 cells)
-``metrics_decap``            100 decap cells removed                          ``FAIL decap``
-===========================  ==============================================  =============================================================
+``metrics_decap``            100 decap cells removed                             ``FAIL decap``
+===========================  ==================================================  =======================================================
 
 .. code-block:: text
 
@@ -263,6 +263,8 @@ The first run of these entries in a sign-off run failed, because the
 builds of the tie and distance faults could not take a pin off the
 dont_touch tie nets (``ODB-0372``). The builds now clear dont_touch on
 the net first, and each damaged copy was then checked by hand as above.
+In the release 2.0 complete run the faults check passed 12 of 12 items,
+these four included (``runs/release_2_0.rst``).
 
 The chain trace of the scan and finish stages (``flow/check_chains.tcl``)
 was run by hand on the scan database with the same damaged chain list:
