@@ -205,6 +205,12 @@ File                            Contents
                                 clock
 ==============================  ==============================================
 
+The netlist holds 600 spare cells (``spare_*``) with their inputs tied
+and their outputs open, and the 100 spare flops are on the clock trees but
+on no scan chain. Keep them through any chip-level step that removes
+unloaded cells, because a later metal-only change reconnects them. The
+decap and fill cells are in the GDS and the DEF but not in the netlist.
+
 The scan, MBIST, TAP and reset simulation results on the final netlist
 are in ``runs/test_results/``. The results of releases 1.0 and 1.1 are
 at their release commits (539098b and 1a3c7d8).
