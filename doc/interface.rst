@@ -11,12 +11,12 @@ reaches scan and the memory test through the TAP. The schedule behind the
 port timing is in the specification (Mesquite-PPT specification, sections
 Update frame and Capture span and lag).
 
-This document describes revision 2.0, the production mask set. It has the
-function of revision 1.1 and differs from it only in its version fields.
-Software tells the revisions apart by the version field of the ID register
-(0x03, 0x02 and 0x01), and the tester by the version field of the TAP
-IDCODE (0x3, 0x2 and 0x1). The changes are listed in section Differences
-between revisions.
+This document describes revision 2.1, a metal-only change of the revision
+2.0 mask set. It changes when a configuration load re-arms the log trigger,
+and an MBIST run clears and disarms the trigger. Software tells the
+revisions apart by the version field of the ID register, and the tester by
+the version field of the TAP IDCODE. The values of each revision and the
+changes are listed in section Differences between revisions.
 
 Ports
 =====
@@ -374,8 +374,8 @@ Offsets are byte addresses with ``ahb_haddr[12]`` = 0.
    * - 0x000
      - ID
      - RO
-     - [31:24] 0x4D, [23:16] 0x51, [15:8] version 0x03, [7:0] ``LANES``
-     - 0x4D510308 at 8 lanes, 0x4D510304 at 4
+     - [31:24] 0x4D, [23:16] 0x51, [15:8] version 0x04, [7:0] ``LANES``
+     - 0x4D510408 at 8 lanes, 0x4D510404 at 4
    * - 0x004
      - CONTROL
      - RW
@@ -456,7 +456,7 @@ The RW fields are as follows.
 * ENABLE starts tracking when it loads as 1 and stops it when it loads as 0.
 * QAM16 selects 16-QAM decisions (levels ±16 and ±48) instead of QPSK
   (levels ±32).
-* LOG_ARM arms the transient trigger of the log (section Log).
+* LOG_ARM arms and disarms the transient trigger of the log (section Log).
 * D is APPLY_DELAY, described in section Update timing.
 * THRESHOLD and POST_COUNT set the transient trigger.
 
@@ -472,13 +472,16 @@ The RO fields are as follows.
 * q0 to q3 are the stored rotation as a unit quaternion, signed with
   1.0 = 16384.
 
-Every RO register except ID comes from a status snapshot that the core
-sends to the fabric continuously under a toggle handshake. A read returns
-the latest complete snapshot, which is at most about 16 ``hclk`` cycles
-old. While the core is in reset these registers read 0, except
-STATUS.CORE_RESET, which reads 1. Each snapshot passes two synchronizer
-flops before the fabric copies it, so a snapshot register read in the first
-two ``hclk`` cycles after ``hresetn`` rises returns 0. The reset values in
+Every RO field except ID, PENDING, MBIST_ACTIVE and CORE_RESET comes from
+a status snapshot that the core sends to the fabric continuously under a
+toggle handshake. A read returns the latest complete snapshot, which is at
+most about 16 ``hclk`` cycles old. While the core is in reset these fields
+read 0. PENDING, MBIST_ACTIVE and CORE_RESET are formed in the fabric and
+do not wait for a snapshot. While the core is in reset CORE_RESET reads 1,
+and PENDING reads 1 until the automatic transfer after the reset has
+loaded. Each snapshot passes two synchronizer flops before the fabric
+copies it, so a snapshot register read in the first two ``hclk`` cycles
+after ``hresetn`` rises returns 0. The reset values in
 the register table are those of the first snapshot after a core reset.
 
 Configuration transfers
@@ -534,19 +537,63 @@ Bits         Field
 [127:112]    n mod 65536
 ===========  =============================================================
 
-The transient trigger works as follows. While it is armed and an entry has
-M > THRESHOLD, LOG_STATUS.TRIGGERED is set, TRIGGER_ENTRY takes that
-entry's address and the trigger disarms. POST_COUNT more entries are
-written, then FROZEN is set and no entry is written until the trigger is
-armed again. A configuration load with LOG_ARM = 1 clears TRIGGERED and
-FROZEN and arms the trigger. A load with LOG_ARM = 0 disarms it and leaves
-TRIGGERED and FROZEN as they are. Note that every load with LOG_ARM = 1
-re-arms, so write nothing to the RW registers until you have read a frozen
-log. With the reset THRESHOLD of 0xFFFF the trigger cannot fire.
 ENTRIES counts log writes since the core reset and stops at 65535, so a
 full log never reads as a part-filled one. The write address comes from
 the update count n, not from ENTRIES. The log SRAMs are not cleared by a
 reset and their contents are undefined after MBIST.
+
+The transient trigger fires on the first entry with M > THRESHOLD that is
+written while it is armed. LOG_STATUS.TRIGGERED is then set and
+TRIGGER_ENTRY takes that entry's address. POST_COUNT more entries are
+written, then FROZEN is set and no entry is written until FROZEN is
+cleared. The trigger fires only once. It stays armed afterwards, but it
+does not fire again until it has been re-armed. With the reset THRESHOLD
+of 0xFFFF the trigger cannot fire.
+
+Configuration loads act on the trigger through LOG_ARM. A load with
+LOG_ARM = 1 while the trigger is disarmed (a rising LOG_ARM) clears
+TRIGGERED and FROZEN and arms the trigger. A load with LOG_ARM = 1 while it is armed,
+whether it has fired or not, keeps it armed and keeps TRIGGERED, FROZEN,
+TRIGGER_ENTRY and the remaining post-trigger count. You can therefore
+retune NOISE_Q, NOISE_R or any other RW field with LOG_ARM left at 1 while
+a frozen log waits to be read. A load with LOG_ARM = 0 disarms the trigger
+and keeps TRIGGERED and FROZEN. The trigger is disarmed after a core reset,
+and the automatic transfer after the reset arms it if LOG_ARM is 1.
+
+An MBIST run overwrites the log SRAMs, so it clears TRIGGERED and FROZEN
+and disarms the trigger. They are held at 0 for the whole run, and a load
+during the run leaves the trigger disarmed. After the run the trigger stays
+disarmed until a load with LOG_ARM = 1, which then arms it.
+
+A fired trigger is re-armed by a load with LOG_ARM = 0 followed by a load
+with LOG_ARM = 1. Do it in this order:
+
+1. Write CONTROL with LOG_ARM = 0 and the other bits unchanged.
+2. Read CONFIG_STATUS until PENDING reads 0.
+3. Write CONTROL with LOG_ARM = 1.
+
+Step 2 is needed because writes coalesce (section Configuration transfers).
+A 0 and a 1 written in quick succession can reach the core as a single load
+with LOG_ARM = 1, which keeps the fired trigger as it is. PENDING does not
+wait for a snapshot (section Registers), and it falls only after the core
+has loaded the transfer that carries your last write. Do not judge the
+load by LOADS or LOG_STATUS, because they come from snapshots and lag the
+core.
+
+A fabric reset alone resets CONTROL to 0, so the automatic transfer after
+it loads LOG_ARM = 0. This disarms the trigger and keeps a frozen log. To
+read that log, restore the configuration in this order:
+
+1. Write the RW registers as they were before the reset, with LOG_ARM = 0
+   in CONTROL.
+2. Read CONFIG_STATUS until PENDING reads 0, then wait 16 ``hclk`` cycles
+   for a snapshot, since LOG_STATUS reads 0 until the first snapshot after
+   the reset.
+3. Read LOG_STATUS and the log.
+4. Write CONTROL with LOG_ARM = 1.
+
+If you restore ENABLE and LOG_ARM = 1 in one write, that load raises
+LOG_ARM and clears a frozen log before you have read it.
 
 TAP
 ===
@@ -559,15 +606,16 @@ register.
 ==========  ===========  ==================================================
 IR          Instruction  Data register
 ==========  ===========  ==================================================
-0001        IDCODE       32 bits, 0x34D5101F, selected after a TAP reset
+0001        IDCODE       32 bits, 0x44D5101F, selected after a TAP reset
 0010        SCAN         BYPASS, and the test mode is raised while current
 0011        MBIST        12-bit MBIST status, and a run starts at Update-IR
 1111        BYPASS       1 bit, captures 0
 other       BYPASS       1 bit, captures 0
 ==========  ===========  ==================================================
 
-The IDCODE splits into version 0x2 [31:28], part 0x4D51 [27:12],
-manufacturer 0x00F [11:1] and the fixed 1 in bit 0.
+The IDCODE splits into the version [31:28], part 0x4D51 [27:12],
+manufacturer 0x00F [11:1] and the fixed 1 in bit 0. The version of each
+revision is given in section Differences between revisions.
 
 SCAN raises the test mode while it is the current instruction. The test
 mode bypasses the core's reset synchronizer so that the tester controls the
@@ -618,6 +666,20 @@ Where requests meet
      - Accepted into the fabric registers. The transfer loads at once,
        because tracking is stopped, and tracking restarts with it when the
        run ends if ENABLE is set.
+   * - Configuration load during an MBIST run
+     - The load takes effect on every field but the trigger, which stays
+       disarmed with TRIGGERED and FROZEN at 0. The first load with
+       LOG_ARM = 1 after the run arms it.
+   * - Configuration load in the cycle in which an entry fires the trigger
+       (at the ports, a load in that update's ``cor_valid`` cycle)
+     - The entry fires the trigger. A load with LOG_ARM = 1 keeps
+       TRIGGERED, because the trigger is armed. A load with LOG_ARM = 0
+       keeps TRIGGERED and disarms the trigger. A load that raises LOG_ARM
+       cannot meet a firing entry, since only an armed trigger fires.
+   * - Configuration load with LOG_ARM = 1 over LOG_ARM = 1 while the log
+       is frozen
+     - The other fields take effect. TRIGGERED, FROZEN and TRIGGER_ENTRY
+       are kept, and no entry is written until FROZEN is cleared.
    * - Register read during a core reset
      - Snapshot registers read 0 and STATUS.CORE_RESET reads 1.
    * - Log read during a core reset or an MBIST run
@@ -656,34 +718,41 @@ Where requests meet
 Differences between revisions
 =============================
 
-Revision 1.1 changed the four values below. Revision 2.0 keeps the function
-of revision 1.1 and raises both version fields, because it is a new mask
-set that the tester and software must tell apart. The ports, the register
-map, the reset rules, the SRAMs and the port budgets are those of revision
-1.0 in every revision.
+Revision 1.1 changed the values in the first four rows below. Revision 2.0
+keeps the function of revision 1.1 and raises both version fields, because
+it is a new mask set that the tester and software must tell apart. Revision
+2.1 changes the log trigger in the last two rows and raises both version
+fields again, as the Revision 2.1 change request asks. It is built as a
+metal-only change of the revision 2.0 layout, with the spare cells placed
+in that layout. The ports, the register map, the reset rules, the SRAMs and
+the port budgets are those of revision 1.0 in every revision.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 20 20 20 22
+   :widths: 15 15 15 15 19 21
 
    * - Item
      - Revision 1.0
      - Revision 1.1
      - Revision 2.0
+     - Revision 2.1
      - Reason
    * - ID version [15:8]
      - 0x01 (ID 0x4D510108 at 8 lanes, 0x4D510104 at 4)
      - 0x02 (ID 0x4D510208 at 8 lanes, 0x4D510204 at 4)
      - 0x03 (ID 0x4D510308 at 8 lanes, 0x4D510304 at 4)
+     - 0x04 (ID 0x4D510408 at 8 lanes, 0x4D510404 at 4)
      - Software must tell each revision from the others.
    * - TAP IDCODE version [31:28]
      - 0x1 (0x14D5101F)
      - 0x2 (0x24D5101F)
      - 0x3 (0x34D5101F)
+     - 0x4 (0x44D5101F)
      - The tester must tell each mask set from the others.
    * - APPLY_DELAY reset value
      - 16
      - 40, in the fabric register and in the core's own copy
+     - 40, as revision 1.1
      - 40, as revision 1.1
      - The production equalizer applies a new tap set 40 cycles after it
        takes it.
@@ -691,5 +760,23 @@ map, the reset rules, the SRAMs and the port budgets are those of revision
      - counts modulo 65536
      - stops at 65535
      - stops at 65535, as revision 1.1
+     - stops at 65535, as revision 1.1
      - The count wrapped after 65,536 updates (about 13 ms at 4 lanes and
        800 MHz), so a full log could read as a part-filled one.
+   * - Load with LOG_ARM = 1
+     - Every such load clears TRIGGERED and FROZEN and arms the trigger,
+       also in the cycle in which an entry fires it.
+     - as revision 1.0
+     - as revision 1.0
+     - Only a rising LOG_ARM clears and arms. A load over LOG_ARM = 1
+       keeps TRIGGERED, FROZEN and TRIGGER_ENTRY.
+     - Software could write no RW register (to retune NOISE_Q or NOISE_R,
+       say) while a frozen log waited to be read.
+   * - Trigger during an MBIST run
+     - TRIGGERED, FROZEN and the arming are kept.
+     - as revision 1.0
+     - as revision 1.0
+     - TRIGGERED and FROZEN are cleared, and the trigger stays disarmed
+       until a load with LOG_ARM = 1.
+     - The run overwrites the log, so a log frozen before it no longer
+       holds the entries that TRIGGER_ENTRY points to.

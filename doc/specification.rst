@@ -15,14 +15,22 @@ one flat block (``mesquite``) in ASAP7, closed at 800 MHz at SS
 The ports, registers and bit layouts are in the interface document
 (Mesquite-PPT interface).
 
-This specification describes revision 2.0, the production mask set. It
-has the function of revision 1.1 (a reset value of 40 for APPLY_DELAY and a
-LOG_STATUS.ENTRIES count that stops at 65535) with both version fields
-raised to 3, as the revision 2.0 change request asks after RTL freeze. The
-values and reasons are in the interface document (Mesquite-PPT interface,
-section Differences between revisions). Its layout is the base that later
-metal-only changes start from, so it carries spare cells and decap
-(sections Spare cells and Decap and fill).
+This specification describes revision 2.1, a metal-only change of the
+revision 2.0 layout. It has the function of revision 2.0 except for the
+log trigger, which only a rising LOG_ARM re-arms and which an MBIST run
+clears and disarms (section Log trigger), and both version fields are
+raised to 4, as the Revision 2.1 change request asks. The RTL in ``rtl/``
+stays at revision 2.0, and the 2.1 function is the patch
+``eco/eco2/rtl.patch``, applied to a copy of it.
+
+Revision 2.0, the production mask set, has the function of revision 1.1 (a
+reset value of 40 for APPLY_DELAY and a LOG_STATUS.ENTRIES count that stops
+at 65535) with both version fields raised to 3, as the revision 2.0 change
+request asks after RTL freeze. The values and reasons of every revision are
+in the interface document (Mesquite-PPT interface, section Differences
+between revisions). The 2.0 layout is the base that metal-only changes
+start from, so it carries spare cells and decap (sections Spare cells and
+Decap and fill).
 
 Units
 =====
@@ -784,6 +792,34 @@ round(q_i / 4) (1.0 = 16384), and the log's M field is
 layouts are in the interface document (Mesquite-PPT interface, sections
 Phase output and Log).
 
+Log trigger
+===========
+
+The trigger rules and the software sequences are in the interface document
+(Mesquite-PPT interface, section Log). In ``mq_log`` the flop ``armed``
+already holds the LOG_ARM of the last configuration load, and the core
+reset clears it. Revision 2.1 adds no register and changes the next state
+of ``armed``, ``triggered`` and ``frozen`` in two ways:
+
+* A load clears ``triggered`` and ``frozen`` only when it carries
+  LOG_ARM = 1 and ``armed`` is 0.
+* While ``mbist_running`` (``bist_mode`` in ``mq_log``) is high, all three
+  are held at 0 in every ``clk`` cycle. This assignment follows the load's
+  in the same process, so it overrides a load during the run.
+
+An entry fires the trigger only while ``armed`` is 1 and ``triggered`` is
+0, so ``armed`` stays 1 after the trigger fires, and a fired trigger is
+re-armed only by a load with LOG_ARM = 0 followed by one with LOG_ARM = 1.
+When a load meets an entry in one cycle, the entry acts first, so a load
+with LOG_ARM = 1 keeps the TRIGGERED that the entry set and a load with
+LOG_ARM = 0 keeps it and disarms the trigger. In the full block the two
+never meet in one cycle. A running frame reaches its load point in the
+``cor_valid`` cycle, which is also the cycle of its log entry, and
+``config_loaded`` follows the load by one cycle, so the load acts one cycle
+after the entry, with the same outcome. The ID and IDCODE constants carry
+version 4. The change is ``eco/eco2/rtl.patch`` (Revision 2.1 change
+request).
+
 Resets
 ======
 
@@ -832,7 +868,9 @@ A reset of one domain alone does the following.
        core keeps tracking with its shadows.
      - The automatic transfer carries the defaults (ENABLE = 0). The core
        loads them at its next load point, so tracking stops after the
-       correction of the frame in progress, and the outputs hold.
+       correction of the frame in progress, and the outputs hold. The load
+       has LOG_ARM = 0, so it disarms the log trigger and keeps a frozen
+       log.
    * - ``trst_n``
      - The TAP is in Test-Logic-Reset, IDCODE is current and the test
        mode is low. An MBIST run goes on.
@@ -886,7 +924,8 @@ That is ten operations per address, 2,560 cycles for 256 words, and about
 bit. While a run is active the SRAMs belong to MBIST, tracking is stopped
 with its state held, and AHB log reads end with ERROR. When the run ends,
 tracking restarts as at a tracking start if ENABLE is set. The log contents
-are undefined afterwards.
+are undefined afterwards, so the run clears TRIGGERED and FROZEN and leaves
+the log trigger disarmed (section Log trigger).
 
 The kit's behavioural SRAM model ORs a write into the old word, so the
 bench and the MBIST simulations use the project's own correct models and
