@@ -354,9 +354,22 @@ foreach name $outputs {
 }
 puts "views: measured [llength $outputs] outputs, [dict size $bounded] bounded arcs, in [expr {[clock seconds] - $start}] s"
 
+# Read the time that a latch borrows from its path report, since the path end does not give it
+proc borrowed {end} {
+  sta::set_report_path_digits 6
+  sta::redirect_string_begin
+  sta::report_path_end $end
+  set text [sta::redirect_string_end]
+  if {![regexp {\n\s*(-?[0-9.]+)\s+-?[0-9.]+\s+time borrowed from endpoint\n} $text -> time]} {
+    error "views: no borrowed time in the latch path report\n$text"
+  }
+  return $time
+}
+
 # Measure each input's setup and hold margin from the model pin, per clock edge and port edge
 # A margin is the data delay against the capture clock's latency inside the block, plus the register's check, with derates and the driver's slew, and without any common path credit.
 set margins [dict create]
+set latches 0
 foreach name $inputs {
   set port [get_ports $name]
   foreach transition {rise fall} {
@@ -377,7 +390,11 @@ foreach name $inputs {
           set margin [expr {$data + [ps [$end margin]]}]
         } else {
           set latency [expr {[ps [$end target_clk_delay]] - [dict get $drivers [dict get $clock_ports $clock],$edge,$capture]}]
-          if {$check eq "setup"} {
+          if {$check eq "setup" && [$end is_latch_check]} {
+            # The timer checks a latch at its opening edge without the library setup and lends it the time that the data arrives after that edge, so the margin takes the borrowed time off instead of adding the setup.
+            set margin [expr {$data - $latency - [borrowed $end]}]
+            incr latches
+          } elseif {$check eq "setup"} {
             set margin [expr {$data - $latency + [ps [$end margin]]}]
           } else {
             set margin [expr {$latency - $data + [ps [$end margin]]}]
@@ -391,7 +408,7 @@ foreach name $inputs {
     }
   }
 }
-puts "views: measured [llength $inputs] inputs, [dict size $margins] margins, in [expr {[clock seconds] - $start}] s"
+puts "views: measured [llength $inputs] inputs, [dict size $margins] margins, $latches latch checks among them, in [expr {[clock seconds] - $start}] s"
 
 # Interpolate a load table at a capacitance, extending the end segments
 # The top's load on a model output is the external load plus the model pin's own capacitance.
