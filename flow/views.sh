@@ -48,7 +48,7 @@ session abstract VIEW=abstract
 
 # Write the spare cell view
 echo "views: spares"
-if ! env STAGE_DIR="$out" TOP="$design" INPUT="$INPUT" $OPENROAD flow/spare_view.tcl > "$log/spares.log" 2>&1; then
+if ! env STAGE_DIR="$out" TOP="$design" INPUT="$INPUT" SPARE_USE="$SPARE_USE" $OPENROAD flow/spare_view.tcl > "$log/spares.log" 2>&1; then
   echo "views: spares FAILED, see $log/spares.log" >&2
   tail -5 "$log/spares.log" >&2
   status=1

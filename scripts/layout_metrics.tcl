@@ -228,6 +228,43 @@ foreach {cell role} $spare_cells {
   lappend roles $role
 }
 
+# Read the spare use table of a metal-only ECO, or none for the base layout
+# A used gate must match its row exactly, and every spare that no row names must still be tied, open and dont_touch.
+if {![info exists ::env(SPARE_USE)]} {
+  puts "layout_metrics: FAIL SPARE_USE names no spare use table (none for the base layout)"
+  exit 1
+}
+set used_gates [dict create]
+set used_clusters [dict create]
+if {$::env(SPARE_USE) ne "none"} {
+  if {![file readable $::env(SPARE_USE)]} {
+    puts "layout_metrics: FAIL cannot read the spare use table $::env(SPARE_USE)"
+    exit 1
+  }
+  set handle [open $::env(SPARE_USE)]
+  while {[gets $handle line] >= 0} {
+    if {[string match #* $line] || [string trim $line] eq ""} {
+      continue
+    }
+    # Split on blanks, since a list read would take the backslashes of escaped net names
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] < 5} {
+      puts "layout_metrics: FAIL cannot read the spare use row '$line'"
+      exit 1
+    }
+    lassign $fields spare cluster function inputs output
+    if {$spare eq "-"} {
+      continue
+    }
+    dict set used_clusters [scan $cluster %d] 1
+    if {$function ne "tie_low"} {
+      dict set used_gates $spare [list $inputs $output]
+    }
+  }
+  close $handle
+  puts "layout_metrics: spare use table $::env(SPARE_USE) with [dict size $used_gates] gates in [dict size $used_clusters] clusters"
+}
+
 # Check each cluster's mix, its ties and open outputs, and its flops' clocks
 # A flop's clock is traced through the tree's buffers and clock gates to a port.
 proc clock_port {net} {
@@ -258,6 +295,7 @@ proc clock_port {net} {
   return ""
 }
 set faults {}
+set used_count 0
 set spare_clock_counts [dict create]
 set centers {}
 set farthest_member 0.0
@@ -272,8 +310,9 @@ dict for {cluster members} $clusters {
   }
   set tie [dict get $members tielo]
   set tie_net [[$tie findITerm L] getNet]
-  if {$tie_net eq "NULL" || ![$tie isDoNotTouch]} {
-    lappend faults "[$tie getName] drives no net or is not dont_touch"
+  set used_cluster [dict exists $used_clusters [scan $cluster %d]]
+  if {$tie_net eq "NULL" || [$tie isDoNotTouch] == $used_cluster || [$tie_net isDoNotTouch] == $used_cluster} {
+    lappend faults "[$tie getName] drives no net, or its dont_touch does not match its use"
     continue
   }
   set sum_x 0.0
@@ -286,6 +325,30 @@ dict for {cluster members} $clusters {
       continue
     }
     set flop [string match {SDF*} [[$inst getMaster] getName]]
+    if {[dict exists $used_gates [$inst getName]]} {
+      incr used_count
+      lassign [dict get $used_gates [$inst getName]] inputs output
+      set found {}
+      set found_output ""
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || $net eq "NULL"} {
+          continue
+        }
+        if {[$iterm isInputSignal]} {
+          lappend found [[$iterm getMTerm] getName]=[$net getName]
+        } else {
+          set found_output [$net getName]
+        }
+      }
+      if {[lsort $found] ne [lsort [split $inputs ,]] || $found_output ne $output} {
+        lappend faults "[$inst getName] is connected as [join $found ,] to $found_output, not as its row says"
+      }
+      if {[$inst isDoNotTouch]} {
+        lappend faults "[$inst getName] is used and still dont_touch"
+      }
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
       if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
@@ -322,9 +385,9 @@ dict for {cluster members} $clusters {
 }
 set spare_share [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0.0}]
 set clock_text [join [lmap {clock count} $spare_clock_counts {format "%d on %s" $count $clock}] ", "]
-verdict [expr {[dict size $clusters] > 0 && [llength $misnamed] == 0 && [llength $faults] == 0}] \
-  [format "spares: %d clusters, %d cells (%.1f um2, %.2f%% of cell area), flops %s, %d faults%s" \
-    [dict size $clusters] [llength $spares] $spare_area $spare_share $clock_text [expr {[llength $faults] + [llength $misnamed]}] \
+verdict [expr {[dict size $clusters] > 0 && [llength $misnamed] == 0 && [llength $faults] == 0 && $used_count == [dict size $used_gates]}] \
+  [format "spares: %d clusters, %d cells (%.1f um2, %.2f%% of cell area), %d used as the table says, flops %s, %d faults%s" \
+    [dict size $clusters] [llength $spares] $spare_area $spare_share $used_count $clock_text [expr {[llength $faults] + [llength $misnamed]}] \
     [expr {[llength $faults] ? ", first: [lindex $faults 0]" : ""}]]
 verdict [expr {$spare_share >= 0.8 && $spare_share <= 1.5}] \
   [format "spare area %.2f%% of cell area (limit 0.8 to 1.5%%, about 1%%)" $spare_share]

@@ -167,63 +167,63 @@ says = "at scan_out[0]: expected 4 flops"
 [[fault]]
 name = "metrics_utilization"
 build = "env INPUT=build/flow/final/final.odb OUTPUT=build/faults/metrics_utilization/final.odb openroad -no_init -no_splash -exit -threads 1 tests/faults/utilization.tcl"
-command = "env ODB=$(tests/faults/pick.sh build/faults/metrics_utilization/final.odb build/flow/final/final.odb) openroad -no_init -no_splash -exit -threads 3 scripts/layout_metrics.tcl"
+command = "env SPARE_USE=none ODB=$(tests/faults/pick.sh build/faults/metrics_utilization/final.odb build/flow/final/final.odb) openroad -no_init -no_splash -exit -threads 3 scripts/layout_metrics.tcl"
 says = "FAIL utilization"
 needs = ["build/flow/final/final.odb"]
 
 [[fault]]
 name = "metrics_slvt_share"
 build = "env INPUT=build/flow/final/final.odb OUTPUT=build/faults/metrics_slvt_share/final.odb openroad -no_init -no_splash -exit -threads 1 tests/faults/slvt_share.tcl"
-command = "env ODB=$(tests/faults/pick.sh build/faults/metrics_slvt_share/final.odb build/flow/final/final.odb) openroad -no_init -no_splash -exit -threads 3 scripts/layout_metrics.tcl"
+command = "env SPARE_USE=none ODB=$(tests/faults/pick.sh build/faults/metrics_slvt_share/final.odb build/flow/final/final.odb) openroad -no_init -no_splash -exit -threads 3 scripts/layout_metrics.tcl"
 says = "FAIL SLVT cells"
 needs = ["build/flow/final/final.odb"]
 
 [[fault]]
 name = "metrics_hold_area"
 build = "env INPUT=build/flow/final/final.odb OUTPUT=build/faults/metrics_hold_area/final.odb openroad -no_init -no_splash -exit -threads 1 tests/faults/hold_area.tcl"
-command = "env ODB=$(tests/faults/pick.sh build/faults/metrics_hold_area/final.odb build/flow/final/final.odb) openroad -no_init -no_splash -exit -threads 3 scripts/layout_metrics.tcl"
+command = "env SPARE_USE=none ODB=$(tests/faults/pick.sh build/faults/metrics_hold_area/final.odb build/flow/final/final.odb) openroad -no_init -no_splash -exit -threads 3 scripts/layout_metrics.tcl"
 says = "FAIL hold buffers"
 needs = ["build/flow/final/final.odb"]
 
 [[fault]]
 name = "metrics_chain_count"
 build = "python3 tests/faults/chain_list.py split build/flow/scan/chains.txt build/faults/metrics_chain_count/chains.txt"
-command = "env ODB=build/flow/final/final.odb CHAINS=$(tests/faults/pick.sh build/faults/metrics_chain_count/chains.txt build/flow/scan/chains.txt) openroad -no_init -no_splash -exit -threads 3 scripts/layout_metrics.tcl"
+command = "env SPARE_USE=none ODB=build/flow/final/final.odb CHAINS=$(tests/faults/pick.sh build/faults/metrics_chain_count/chains.txt build/flow/scan/chains.txt) openroad -no_init -no_splash -exit -threads 3 scripts/layout_metrics.tcl"
 says = "FAIL scan chains 25"
 needs = ["build/flow/final/final.odb", "build/flow/scan/chains.txt"]
 
 [[fault]]
 name = "metrics_chain_balance"
 build = "python3 tests/faults/chain_list.py move build/flow/scan/chains.txt build/faults/metrics_chain_balance/chains.txt"
-command = "env ODB=build/flow/final/final.odb CHAINS=$(tests/faults/pick.sh build/faults/metrics_chain_balance/chains.txt build/flow/scan/chains.txt) openroad -no_init -no_splash -exit -threads 3 scripts/layout_metrics.tcl"
+command = "env SPARE_USE=none ODB=build/flow/final/final.odb CHAINS=$(tests/faults/pick.sh build/faults/metrics_chain_balance/chains.txt build/flow/scan/chains.txt) openroad -no_init -no_splash -exit -threads 3 scripts/layout_metrics.tcl"
 says = "FAIL scan chain lengths"
 needs = ["build/flow/final/final.odb", "build/flow/scan/chains.txt"]
 
 [[fault]]
 name = "metrics_spare_on_chain"
 build = "python3 tests/faults/chain_list.py spare build/flow/scan/chains.txt build/faults/metrics_spare_on_chain/chains.txt"
-command = "env ODB=build/flow/final/final.odb CHAINS=$(tests/faults/pick.sh build/faults/metrics_spare_on_chain/chains.txt build/flow/scan/chains.txt) openroad -no_init -no_splash -exit -threads 3 scripts/layout_metrics.tcl"
+command = "env SPARE_USE=none ODB=build/flow/final/final.odb CHAINS=$(tests/faults/pick.sh build/faults/metrics_spare_on_chain/chains.txt build/flow/scan/chains.txt) openroad -no_init -no_splash -exit -threads 3 scripts/layout_metrics.tcl"
 says = "1 of 100 spare flops are on a chain"
 needs = ["build/flow/final/final.odb", "build/flow/scan/chains.txt"]
 
 [[fault]]
 name = "metrics_spare_tie"
 build = "env INPUT=build/flow/final/final.odb OUTPUT=build/faults/metrics_spare_tie/final.odb openroad -no_init -no_splash -exit -threads 1 tests/faults/spare_tie.tcl"
-command = "env ODB=$(tests/faults/pick.sh build/faults/metrics_spare_tie/final.odb build/flow/final/final.odb) openroad -no_init -no_splash -exit -threads 3 scripts/layout_metrics.tcl"
+command = "env SPARE_USE=none ODB=$(tests/faults/pick.sh build/faults/metrics_spare_tie/final.odb build/flow/final/final.odb) openroad -no_init -no_splash -exit -threads 3 scripts/layout_metrics.tcl"
 says = "spare_00_nand2/A is not tied to its cluster's tie"
 needs = ["build/flow/final/final.odb"]
 
 [[fault]]
 name = "metrics_spare_distance"
 build = "env INPUT=build/flow/final/final.odb OUTPUT=build/faults/metrics_spare_distance/final.odb openroad -no_init -no_splash -exit -threads 1 tests/faults/spare_clusters.tcl"
-command = "env ODB=$(tests/faults/pick.sh build/faults/metrics_spare_distance/final.odb build/flow/final/final.odb) openroad -no_init -no_splash -exit -threads 3 scripts/layout_metrics.tcl"
+command = "env SPARE_USE=none ODB=$(tests/faults/pick.sh build/faults/metrics_spare_distance/final.odb build/flow/final/final.odb) openroad -no_init -no_splash -exit -threads 3 scripts/layout_metrics.tcl"
 says = "FAIL farthest cell"
 needs = ["build/flow/final/final.odb"]
 
 [[fault]]
 name = "metrics_decap"
 build = "env INPUT=build/flow/final/final.odb OUTPUT=build/faults/metrics_decap/final.odb openroad -no_init -no_splash -exit -threads 1 tests/faults/decap_removed.tcl"
-command = "env ODB=$(tests/faults/pick.sh build/faults/metrics_decap/final.odb build/flow/final/final.odb) openroad -no_init -no_splash -exit -threads 3 scripts/layout_metrics.tcl"
+command = "env SPARE_USE=none ODB=$(tests/faults/pick.sh build/faults/metrics_decap/final.odb build/flow/final/final.odb) openroad -no_init -no_splash -exit -threads 3 scripts/layout_metrics.tcl"
 says = "FAIL decap"
 needs = ["build/flow/final/final.odb"]
 
