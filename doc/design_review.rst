@@ -458,3 +458,110 @@ requirement was eased. The outcomes are from the complete run of revision
        cluster members within 1.9 µm), decap goes in after the timing
        ECO's hold repair and before a full detailed route, and the README
        marks the 1.0 and 1.1 figures as judged at their release commits
+
+Review of the revision 2.1 change request
+=========================================
+
+The change request for revision 2.1 (a metal-only ECO on the release 2.0
+mask set: the log trigger re-arms only on a rising LOG_ARM, and the ID and
+IDCODE versions go to 4) was read against the requirements, the released
+RTL, interface, flow, the project's checks and the sign-off rules before
+work started. No requirement was eased. The outcomes are from the runs
+named in ``runs/revision_2_1.rst`` and the complete run named in the
+README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - Item
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - G1
+     - The draft planned a spare flop as a new register holding the
+       LOG_ARM of the load before. ``armed`` in ``mq_log`` already holds
+       it: it resets to 0 and takes ``log_arm`` at every load and at
+       nothing else. A new register stops the cone comparison (a patched
+       register that matches no released one), sits on no chain, so full
+       scan no longer covers every flop while the layout metrics skip
+       ``spare_*`` by name, and fails the IR annotation.
+     - serious
+     - The rule clears TRIGGERED and FROZEN on a load with ``log_arm`` =
+       1 while ``armed`` = 0. No new register and no spare flop.
+     - the cone comparison, the spare use table, the unit bench and the
+       re-arm proof
+     - fixed: the cone comparison of the two revisions lists exactly
+       ``u_log.armed``, ``u_log.triggered``, ``u_log.frozen``,
+       ``u_tap.dr_shift[28]`` to ``[30]`` and ``ahb_hrdata[8]`` to
+       ``[10]``; the spare use table lists seven gates and a tie, no
+       flop; the re-arm proof passes on the patched ``mq_log`` and fails
+       on the 2.0 one
+   * - G2
+     - The hand-off listed only a mask list and the spare view. The 2.1
+       GDS has reconnected spares, so a chip-level LVS against the 2.0
+       netlist fails at each of them, and the ID change adds spare gates
+       and wire on ``ahb_hrdata[10:8]``, so the 2.0 late model is
+       optimistic there.
+     - serious
+     - The full view set is written from the 2.1 database, with the
+       spare view marking the used spares, and the integration notes
+       match it.
+     - ``make views-eco2``, ``make readback-eco2`` and sign-off LVS of
+       the 2.1 level
+     - fixed: see the README's revision 2.1 section for the views, the
+       read-back and the LVS verdict of the complete run
+   * - G3
+     - A fabric reset alone sets CONTROL to 0, and its automatic transfer
+       loads LOG_ARM = 0 (disarm, FROZEN kept). A driver that restores
+       ENABLE and LOG_ARM = 1 together makes a rising LOG_ARM, which
+       clears a frozen log before it is read, and the driver cannot see
+       FROZEN until the first snapshot after the reset.
+     - serious
+     - The interface states the order after a fabric reset: restore
+       ENABLE with LOG_ARM = 0, wait for a snapshot, read LOG_STATUS and
+       the log, then load LOG_ARM = 1. The reference model has the case.
+     - the top bench's ``resets`` run
+     - fixed: the run freezes the log, resets the fabric alone in
+       mid-traffic, restores in that order and compares the log with the
+       model; it fails on the 2.0 RTL. Restoring ENABLE and LOG_ARM = 1
+       together is checked in the model's self-check only
+   * - G4
+     - An MBIST run overwrites the log but left TRIGGERED and FROZEN set.
+       With the 2.1 rule a load over LOG_ARM = 1 keeps them, so MBIST data
+       would read as a frozen transient record.
+     - serious
+     - An MBIST run clears TRIGGERED and FROZEN and disarms the trigger.
+       The interface states what a load during the run does, and the
+       table of where requests meet has the case.
+     - the top bench's ``mbist`` run, the log unit bench and the re-arm
+       proof
+     - fixed: the run freezes the log, runs MBIST, then loads 1 over 1
+       and 0 then 1, and fails on the 2.0 RTL. A load in the last cycle of
+       a run is reached only by the unit bench and the proof, so a mutant
+       that puts the MBIST clear ahead of the load survives the top bench
+       (specification, section Mutants left alive)
+   * - G5
+     - The tie nets are dont_touch as well as the gates, so reconnection
+       stops (ODB-0372, ODB-0373) unless the script clears the flag on the
+       nets it takes, and the layout metrics must tell used spares from
+       free ones. A load in the cycle an entry triggers cannot happen at
+       the top level. The keep-rule proof reads the patched copy while the
+       count proof keeps reading ``rtl/``.
+     - minor
+     - The reconnection script clears dont_touch on the used spares and
+       their tie nets only, and the layout metrics take the used spares
+       from the spare use table. The trigger-cycle load is in the unit
+       bench and the proof, and the top bench loads in the ``cor_valid``
+       cycle of the triggering entry. Each proof names its source.
+     - the ECO run, the layout metrics with a fault of a used spare
+       missing from the table, the unit bench and both proofs in CI
+     - fixed: ``eco/spare_patch.tcl`` clears the flag on the seven used
+       gates and the ties and tie nets of clusters 4 and 8 only, and the
+       finish sets it again on every other spare; the layout metrics
+       check each used gate against its row and fail with
+       ``spare_08_nor2/A is not tied to its cluster's tie`` when that row
+       is removed (``metrics_spare_use`` fault); both proofs print the
+       source they read

@@ -1196,8 +1196,9 @@ standard cell to the centre of the nearest cluster, which must be at most
 20 µm. On the revision 2.0 layout the spares take 82.4 µm² (1.12% of the
 cell area), each cluster lies within 1.9 µm of its centre, and the
 farthest standard cell is 15.6 µm from the nearest cluster. ``make views``
-writes the spare cell view (name, master, place, cluster and clock). Revision 2.0 claims the spares and their placement
-only. A metal-only change that reconnects them has not been run.
+writes the spare cell view (name, master, place, cluster, clock and use).
+Revision 2.1 is the first metal-only change that uses them (section
+Metal-only ECO).
 
 Decap and fill
 ==============
@@ -1246,6 +1247,87 @@ they carry what was measured and read back as intended. It is not an
 independent check of accuracy. The arcs of the paths that the SDC bounds
 without clock latency (``rst_n``, ``trst_n``, ``hresetn`` into ``clk`` and
 the ``hclk`` scan outputs) suit the functional mode only.
+
+Metal-only ECO
+==============
+
+Revision 2.1 changes only wires and vias of the revision 2.0 layout. Its
+function is ``eco/eco2/rtl.patch`` on a copy of ``rtl/``, and
+``make eco2`` builds it from the 2.0 final database in three stages, each
+with its own database:
+
+1. ``eco/spare_patch.tcl`` reads the patch table ``eco/eco2/patch.tcl``.
+   The table gives each new gate's spare role, the 2.0 nets on its inputs
+   and the pins that its output takes over, the pins that move to a
+   cluster's tie, and pins that move to another 2.0 net. The script puts
+   each group of connected gates in the nearest cluster that has the roles
+   free, clears dont_touch on the used gates and on the ties and tie nets
+   of the clusters it uses, and nothing else, and reconnects them. It then
+   takes up the wires of every net whose pins changed and writes the spare
+   use table (spare, cluster, function, input nets, output net, pins
+   driven) and the list of changed nets.
+2. ``eco/metal_route.tcl`` gives each changed net a route guide on M1, M2
+   and M3 over the box of its cells and 2 µm around, and runs the detailed
+   router on the patched database, where every other net keeps its wires.
+   The router lays the changed nets and would move a neighbour only to
+   clear a violation, so ``eco/held_wires.py`` then compares every other
+   net's DEF entry, pins and wires, before and after, and fails on any
+   difference.
+3. ``eco/metal_finish.tcl`` traces the chains, checks antennas and writes
+   the final database, DEF, netlist and GDS as the 2.0 finish does. The
+   free spares keep their dont_touch from the base database.
+
+The first attempt held the other nets by the DEF special-net method
+instead: a scratch session from the DEF in which every other routed net
+was made special, its wires turned into special shapes. It routed the
+changed nets with no other wire moved, but the router does not check
+corner-to-corner spacing against special shapes, and sign-off found six
+corner spacing faults on M2 and M3 (two of them also in the deck's
+M2.S.6). Small obstructions at the held corners did not converge (166
+violations after 20 passes). Routing on the database itself lets the
+router see every rule, and the held-wire comparison gives the same
+guarantee (``runs/revision_2_1.rst``).
+
+The patch maps the change onto spare gates as follows. Nets are named as
+in the 2.0 database, and equivalence with the resynthesized patched RTL
+proves each function.
+
+=========================  =============================  ================================================
+Change                     Spare cells                    Function
+=========================  =============================  ================================================
+Clear on a rising LOG_ARM  AOI21, INV (cluster 8)         ``~((config_loaded & log_arm & ~armed) | mbist_running)``
+                                                          takes the clear input of ``frozen``, its inverse
+                                                          that of ``triggered``
+Disarm during MBIST        INV, NOR2 (cluster 8)          ``armed`` takes its 2.0 next state and
+                                                          ``~mbist_running``
+ID version bits 8 and 9    tie (cluster 4)                the ID word's term of ``ahb_hrdata[8]`` and
+                                                          ``[9]`` reads 0
+ID version bit 10          AOI21, INV (cluster 4)         ``ahb_hrdata[10]`` takes the ID word's term outside
+                                                          the log read state
+IDCODE bits 28 and 29      tie, two pin moves             Capture-DR no longer loads 1, and Shift-DR is
+                                                          taken only outside Capture-DR, as the RTL's
+                                                          priority gives
+IDCODE bit 30              AO22 (cluster 4)               Capture-DR under IDCODE loads 1
+=========================  =============================  ================================================
+
+The cone comparison (``make eco2-changed``) takes both revisions through
+synthesis without mapping and lists the registers and outputs whose next
+state differs: ``u_log.armed``, ``u_log.triggered``, ``u_log.frozen``,
+``u_tap.dr_shift[28]`` to ``[30]`` and ``ahb_hrdata[8]`` to ``[10]``. The
+patched copy is synthesized with the released settings (``make
+eco2-synth``) only as the reference of the equivalence check. The spares
+are LVT, the new paths are short and the timing of every mode at SS, TT
+and FF is judged by sign-off on the 2.1 layout.
+
+Old wires of a changed net are removed whole and the net is routed again,
+so the changed nets that had M4 segments in 2.0 lose them with their V3
+cuts. The guides keep the new wires on M1 to M3, but the router may leave
+a guide at a cost, and it laid a few short pieces on M4. The 2.1 GDS
+therefore differs from 2.0 on M1 (the pads of new V1 cuts), V1, M2, V2,
+M3, V3 and M4, and the sign-off level ``mesquite_eco2`` holds V4 and
+everything above with [frozen] ``layers``.
+``make eco2-masks`` writes the mask list by a flat XOR of every drawing
+layer of the two GDS files.
 
 Verification
 ============

@@ -153,7 +153,7 @@ sources.VSS = [["M9", 20.360, 59.880], ["M9", 20.360, 67.880], ["M9", 20.360, 75
 
 
 # The ECO starts from the release 2.0 final database and holds every layer from V4 up, the supply grid included
-# New wires are laid on M2 and M3 with V1 and V2, and changed nets of the 2.0 layout lose their M4 segments and V3 cuts when they are routed again. The via cells' M1 pads change with them, so M1 to M4 and V1 to V3 are the patch's layers.
+# The changed nets are taken up whole and routed again, guided on M1 to M3, and the router also laid short pieces on M4. With the 2.0 segments that they lose on M4 and V3, the patch's layers are M1 to M4 and V1 to V3.
 [frozen]
 start = "build/flow/final/final.odb"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
