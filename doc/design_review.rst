@@ -542,7 +542,7 @@ README.
        and 0 then 1, and fails on the 2.0 RTL. A load in the last cycle of
        a run is reached only by the unit bench and the proof, so a mutant
        that puts the MBIST clear ahead of the load survives the top bench
-       (specification, section Mutants left alive)
+       (specification, section Log re-arm proof)
    * - G5
      - The tie nets are dont_touch as well as the gates, so reconnection
        stops (ODB-0372, ODB-0373) unless the script clears the flag on the

@@ -115,8 +115,8 @@ released layout chains 0 to 22 hand scan_in to scan_out unchanged and
 chain 23 inverts it.
 
 The TAP follows IEEE 1149.1 and has no boundary-scan register. IDCODE is
-0x34D5101F in revision 2.0, 0x24D5101F in revision 1.1 and 0x14D5101F in
-release 1.0. Its instructions
+0x44D5101F in revision 2.1, 0x34D5101F in revision 2.0, 0x24D5101F in
+revision 1.1 and 0x14D5101F in release 1.0. Its instructions
 are in the interface document (Mesquite-PPT interface, section TAP).
 
 Scan test runs as follows.
@@ -167,21 +167,27 @@ gives the block's clock pin. The arcs of ``rst_n``, ``trst_n``,
 latency that their delay bounds ignore, so they suit the functional mode
 only.
 
-``make readback`` compares every port of the SS, TT and FF models with flat
-timing of the final layout (``runs/liberty_readback.rst``). It does not
-pass in full: ``scan_in[23]`` setup is 64.5 ps pessimistic at SS against
-the limit of 30 ps, because flat timing lets the lockup latch at the head
-of chain 23 borrow and the model does not. Every other arc is within 0.01
-ps. Until the full read-back passes, keep at least 30 ps of margin at the
-block's ports, or time the block flat with its netlist and SPEF.
+``make readback`` and ``make readback-eco2`` compare every port of the
+SS, TT and FF models with flat timing of each final layout
+(``runs/liberty_readback.rst``). READBACK_RESULT A setup check that ends
+on a lockup latch, as ``scan_in[23]`` does at the head of chain 23, is
+exact only at the arrival that the functional constraints give the port.
+A later arrival in your design fails in the model where flat timing would
+let the latch borrow more, which errs on the safe side.
 
 Hand-off views
 ==============
 
-Revision 2.0 is the current hand-off, a new layout with the outline,
-pins and pin order of release 1.0. ``make release`` rebuilds it from a
-clean checkout, signs it off and writes the views below into
-``build/flow/views/``.
+Revision 2.1 is the current hand-off. It is a metal-only change of the
+revision 2.0 mask set: the base layers, the outline, the pins and the pin
+order are those of 2.0, and only the masks in the list below are made
+again. ``make release`` rebuilds both revisions from a clean checkout,
+signs both off and writes the views below into ``build/eco2/views/``
+(revision 2.1) and ``build/flow/views/`` (revision 2.0), with the mask
+list in ``build/eco2/masks/mesquite_masks.txt``. Use the 2.1 netlist for
+chip-level LVS, since its reconnected spares differ from the 2.0 netlist.
+
+MASK_TABLE
 
 ==============================  ==============================================
 File                            Contents
@@ -201,16 +207,19 @@ File                            Contents
                                 order placed
 ``mesquite_scan_chains.txt``    each chain's flops in order with their
                                 clocks, and the lockup latches
-``mesquite_spares.txt``         every spare cell's master, place, cluster and
-                                clock
+``mesquite_spares.txt``         every spare cell's master, place, cluster,
+                                clock and use (free, or its function in 2.1)
 ==============================  ==============================================
 
-The netlist holds 600 spare cells (``spare_*``) with their inputs tied
-and their outputs open, and the 100 spare flops are on the clock trees but
-on no scan chain. Keep them through any chip-level step that removes
-unloaded cells, because a later metal-only change reconnects them. The
+The netlist holds 600 spare cells (``spare_*``). In revision 2.1 seven
+gates of clusters 4 and 8 and the tie of cluster 4 carry the change, as
+the spare view marks them. Every other spare has its inputs tied and its
+output open, and the 100 spare flops are on the clock trees but on no scan
+chain. Keep them through any chip-level step that removes unloaded cells,
+because a later metal-only change reconnects them. The
 decap and fill cells are in the GDS and the DEF but not in the netlist.
 
-The scan, MBIST, TAP and reset simulation results on the final netlist
-are in ``runs/test_results/``. The results of releases 1.0 and 1.1 are
-at their release commits (539098b and 1a3c7d8).
+The scan, MBIST, TAP and reset simulation results on the final netlists
+are in ``runs/test_results/rev2_1/`` (revision 2.1) and
+``runs/test_results/`` (revision 2.0). The results of releases 1.0 and 1.1
+are at their release commits (539098b and 1a3c7d8).

@@ -1499,6 +1499,30 @@ pass, because no run comes near 32,767 log writes. The proof and the
 ``mq_log`` unit bench catch both, and they are the tests that cover such a
 mutant, though neither counts in sign-off.
 
+Log re-arm proof
+----------------
+
+``tests/formal/run.sh --proof log_rearm`` proves the trigger rules of
+revision 2.1 on the patched ``mq_log`` (``make check-rearm-proof``, in CI
+and ``make checks``), with the same solvers, black boxes and cover as the
+count proof. Its assertions compare every step with the next state that
+the rules give: a rising load clears TRIGGERED and FROZEN and arms, a load
+with LOG_ARM = 1 over 1 keeps them with TRIGGER_ENTRY and the remaining
+count, a load with 0 disarms and keeps them, a load in the cycle an entry
+triggers keeps the trigger, and ``bist_mode`` clears and disarms. It
+prints the source it reads, passes on the patched copy and fails on the
+2.0 ``mq_log`` (keep and MBIST assertions).
+
+The sign-off draw on the revision 2.1 sources puts one mutant in
+``mq_log`` and none on the new conditions, so ten were made by hand: the
+2.0 condition back, ``armed`` in place of ``!armed``, LOG_ARM dropped,
+``log_arm != armed``, the MBIST block removed or keeping each of the three
+flops, the MBIST block ahead of the load, and the three flops without
+reset. The top testbench kills nine of them. The one that puts the MBIST
+clear ahead of the load differs only when a load falls in the last cycle
+of an MBIST run, which the testbench cannot time, so only the ``mq_log``
+unit bench and the proof catch it.
+
 Mutants left alive
 ------------------
 
@@ -1506,8 +1530,8 @@ Sign-off draws 30 mutants over all modules and 20 in control logic. The
 bench catches all 30 and 17 of the 20 (commit c26f060). The three that live
 change nothing at the ports or registers under legal inputs. The draw on
 the revision 1.1 sources has the same three survivors and catches the
-rest (30 of 30 and 17 of 20), and so does the draw on the revision 2.0
-RTL.
+rest (30 of 30 and 17 of 20), and so do the draws on the revision 2.0
+RTL and on the revision 2.1 sources.
 
 .. list-table::
    :header-rows: 1

@@ -34,3 +34,7 @@ r20_eco_setup,2026-12-25,daf7d8c,eco,-4.6,-8.5,1.7,0,,,"routed database at -4.6 
 r20_working,2026-12-25,794bc23,finish,12.2,0.0,5.2,0,0,7446,"every wire taken up after decap and routed again: 0 router violations; flow timing setup +12.2 ps between flops at SS, hold +5.2 ps at FF; 42,910 decap cells"
 r20_record,2026-12-25,794bc23,sign-off,12.2,0.0,5.2,0,0,7446,"signoff --record in the working build: SIGNOFF FAIL with 28 passed, only the faults check failed (two fault builds could not take pins off the dont_touch tie nets, fixed in 0bad9ac); runs/signoff.csv renewed"
 release_2_0,2026-12-25,8a09bcc,release,12.2,0.0,5.2,0,0,7446,"make release in a fresh clone (layout built there at 794bc23, up to date at 8a09bcc, final MD5 854017a1 as the working build): SIGNOFF PASS mesquite 30 passed, make checks all pass, 19 views, read-back fails on scan_in[23] setup at SS (64.5 ps pessimistic), release bars SIGNOFF PASS 30 passed"
+r21_special_route,2026-12-26,9373d8c,eco,,,,0,6,7446,"metal-only ECO, changed nets routed by the DEF special-net method on M2 and M3: 0 router violations on changed nets; sign-off FAIL with 27 passed: 6 corner spacing faults (routing) and 2 M2.S.6 (drc) against held special shapes, frozen layers listed the wrong way, no record row; slack 84/84, LVS, equiv, gatesim, rtl passed"
+r21_spacing_tries,2026-12-26,9373d8c,eco,,,,0,166,7446,"scratch route with wider spacing on changed nets (598 and 547 violations, stopped) or 445,840 corner obstructions (166 left after 20 passes): not converging"
+r21_working,2026-12-26,9373d8c,eco,,,,0,0,7446,"changed nets routed on the patched database with M1 to M3 guides: 80, 4, 0 violations; 59,226 held nets unchanged by DEF comparison; 24 nets rerouted, no cell added, removed, moved or resized"
+r21_record,2026-12-26,9373d8c,sign-off,,,5.2,0,0,7446,"signoff run signoff/mesquite_eco2.toml --record in the working build: SIGNOFF PASS mesquite_eco2 30 passed (frozen 16/16, goals 13/13, slack 84/84); runs/signoff.csv row added"

@@ -14,11 +14,108 @@ The picture shows the routed block of revision 2.0 (124.4 µm by 185.8 µm
 die) from its GDS, drawn by `flow/gds_image.py` with M1 and the M8 and M9
 straps hidden: the window SRAMs in two rows of facing pairs at the
 north-west, with M6 routes over them, and the two log SRAMs at the
-south-east.
+south-east. Revision 2.1 differs from it only in the wires of its ECO.
+
+## Release 2.1
+
+Revision 2.1 is the current hand-off. It is the first metal-only ECO on
+the revision 2.0 mask set, as the revision 2.1 change request asks: a load
+with LOG_ARM = 1 clears and re-arms the log trigger only when LOG_ARM
+rises, so software can retune the filter while a frozen log waits to be
+read, an MBIST run clears and disarms the trigger, and the ID version and
+the IDCODE go to 0x04 and 0x44D5101F (Mesquite-PPT interface, sections Log
+and Differences between revisions). The RTL in `rtl/` stays at 2.0 and
+rebuilds the 2.0 layout byte for byte. The change is `eco/eco2/rtl.patch`,
+and `make eco2` carries it on seven spare gates and a spare tie of the 2.0
+layout, with every cell, fill and decap where it was, and routes only the
+24 changed nets (specification, section Metal-only ECO; the runs in
+`runs/revision_2_1.rst`).
+
+RELEASE_RUN
+
+| Run | Verdict |
+|---|---|
+VERDICTS
+
+The ECO's wires (blue) and used spares (red) over a faint copy of the
+layout (`make picture-eco2`): cluster 8 beside the log trigger flops and
+cluster 4 beside the AHB read mux and the TAP, at the south-east.
+
+![Revision 2.1 ECO wires and spares over the routed layout](runs/revision_2_1_eco.png)
+
+The masks to make again, from a flat XOR of every drawing layer of the
+2.0 and 2.1 GDS (`make eco2-masks`); every other layer, base layers and
+V4 to M9 included, is the same:
+
+MASKS
+
+Closed in this release:
+
+- The change request and the five findings of its review (G1 to G5 in
+  `doc/design_review.rst`), each with its test or run and outcome.
+- The function, tested on the patched copy: the top bench (17 of 17, with
+  a load over LOG_ARM = 1 while frozen, 0 then 1, a load in the
+  `cor_valid` cycle of the triggering entry, a fabric reset alone restored
+  in the stated order, and MBIST over a frozen log), the `mq_log` unit
+  bench, the reference model, coverage 98.2% lines and 95.7% branches,
+  mutants 30 of 30 and 17 of 20, and a SymbiYosys proof of the keep and
+  re-arm rules that fails on the 2.0 `mq_log`.
+- The cone comparison of the two revisions lists exactly the registers
+  and outputs that the change should touch (`u_log.armed`,
+  `u_log.triggered`, `u_log.frozen`, `u_tap.dr_shift[28]` to `[30]`,
+  `ahb_hrdata[8]` to `[10]`), and no new register.
+- The patch table maps them onto an AOI21, two inverters and a NOR2 of
+  cluster 8 and an AOI21, an inverter, an AO22 and the tie of cluster 4.
+  The script clears dont_touch on those alone, and the spare use table
+  that it writes is read by the layout metrics and the spare view.
+- The route held every other wire: the router ran on the patched database
+  with guides on M1 to M3 for the changed nets, and a comparison of every
+  other net's DEF entry found none changed. Sign-off's frozen check holds
+  the base layers, ports, pins, pin order, outline, clock tree and V4 to
+  M9, and its goals measured no cell added, removed, moved or resized and
+  24 nets rerouted, as planned.
+- The 2.0 read-back miss: the model writer now measures a setup check
+  that ends on a lockup latch as flat timing does, so `scan_in[23]` at SS
+  agrees within 0.01 ps (`runs/liberty_readback.rst`), and the pending
+  list is empty.
+- The tracking IR drop of 2.27% (1.0) against 1.65% (2.0) at equal power
+  is traced to a placement change that spread a group of busy XOR cells at
+  the north edge; the grid, the bumps and each unit's power are unchanged,
+  and the script was right (`runs/ir_trace.rst`).
+
+Open or weak in revision 2.1:
+
+- No ECO has used a spare flop yet, since this change needs no new
+  register, so nothing shows that their clocks and places serve one.
+- The all-layer ECO scripts have still not run on a revision 2.0
+  database.
+- The DEF special-net method, which holds other wires by construction,
+  was tried first and left six corner-spacing faults that its router
+  cannot see against special shapes. The route that stands relies on the
+  router leaving other nets alone and on the DEF comparison that proves it
+  did (`runs/revision_2_1.rst`).
+- Each changed net is routed again whole, so the nets that had M4
+  segments in 2.0 lose them, and the router left its M1 to M3 guides for
+  17 short M4 segments. M4 and V3 are therefore among the masks to make
+  again. Keeping the unchanged part of each net's wire would hold them.
+- A hand mutant that puts the MBIST clear ahead of the load survives the
+  top bench, because only a load in the last cycle of an MBIST run shows
+  it. The `mq_log` unit bench and the re-arm proof catch it, and neither
+  counts in sign-off (specification, section Log re-arm proof).
+- `make release` runs the release bars of both levels in place of the
+  plain sign-off runs of `make signoff`, since they judge every check and
+  the bars as well.
+- The weaknesses of releases 1.0 and 2.0 below stand, except the two
+  closed above.
+
+### Targets of revision 2.1
+
+TARGETS
 
 ## Release 2.0
 
-Revision 2.0 is the current hand-off and the production mask set. It has
+The figures of this section were judged at the release commit 8a09bcc.
+Revision 2.0 is the production mask set that revision 2.1 changes. It has
 the function of revision 1.1 in the RTL, with the ID version raised to
 0x03 and the TAP IDCODE to 0x34D5101F (Mesquite-PPT interface, section
 Differences between revisions). It is laid out anew as the base that later
@@ -374,16 +471,18 @@ Measured in the release 1.0 run at commit 539098b.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, the log count proof, the flow through placement, `signoff --early` on the placed database, and the floorplan check |
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks of revisions 2.0 and 2.1, both log proofs, the flow through placement, `signoff --early` on the placed database, and the floorplan check |
 | `make reports` | Synthesis, floorplan, power grid, placement with the spare clusters, and timing reports at SS and FF in every mode |
-| `make finish` | Scan stitch, clock trees, global and detailed route, the timing ECO with decap, fill, final netlist and GDS |
-| `make signoff` | Rebuilds to GDS, runs the whole sign-off command, then the project's own checks (`make checks`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make checks` | The project's own checks: log count proof, four-state reset, MBIST and TAP and scan shift on the final netlist, the RTL bench from random starts, layout metrics (with spares and decap) and IR drop; writes `runs/test_results/` |
-| `make views` | The hand-off views in `build/flow/views/`: GDS, LEF, netlist, SPEF and an early and a late Liberty model per corner, the SDC of every mode, the pin order, the scan chain order and the spare cells |
-| `make readback` | Times every port of the SS, TT and FF models against flat timing of the final layout |
-| `make release` | `make signoff`, then the views, the read-back, the picture and the release bars into `build/signoff/release` |
-| `make picture` | The routed layout picture, from the GDS |
-| `make check-log-proof` | The SymbiYosys proof that the ENTRIES count saturates |
+| `make finish` | Scan stitch, clock trees, global and detailed route, the timing ECO with decap, fill, final netlist and GDS of revision 2.0 |
+| `make eco2` | Revision 2.1 on the 2.0 final database: the patched copy's synthesis and cone comparison, the spare patch, the route of the changed nets and the final netlist and GDS in `build/eco2/final/` |
+| `make signoff` | Rebuilds both levels, runs the whole sign-off command on `mesquite` and `mesquite_eco2` side by side, then the project's own checks (`make checks`); `SIGNOFF_ARGS=--record` and `SIGNOFF_ECO2_ARGS=--record` renew `runs/signoff.csv` |
+| `make checks` | The project's own checks on both revisions: both log proofs, four-state reset, MBIST and TAP and scan shift on the final netlists, the RTL bench from random starts, layout metrics (with spares, the spare use table and decap) and IR drop; writes `runs/test_results/` and `runs/test_results/rev2_1/` |
+| `make views`, `make views-eco2` | The hand-off views of each revision in `build/flow/views/` and `build/eco2/views/`: GDS, LEF, netlist, SPEF and an early and a late Liberty model per corner, the SDC of every mode, the pin order, the scan chain order and the spare cells (with their use in 2.1) |
+| `make readback`, `make readback-eco2` | Times every port of the SS, TT and FF models against flat timing of each final layout |
+| `make eco2-masks` | The mask list: the drawing layers whose shapes differ between the 2.0 and 2.1 GDS |
+| `make release` | Rebuilds both levels, runs the release bars of both side by side with `make checks`, then the views and read-backs of both, the mask list and the pictures |
+| `make picture`, `make picture-eco2` | The routed layout and spare pictures, and the 2.1 ECO's wires and used spares over the layout |
+| `make check-log-proof`, `make check-rearm-proof` | The SymbiYosys proofs that the ENTRIES count saturates (on `rtl/`) and that the 2.1 trigger keeps and re-arms as specified (on the patched copy) |
 | `make synth-lanes8` | The eight-lane synthesis count kept for the size record |
 | `python3 model/gen_cases.py` | Regenerates the bench cases in `tests/cases/` |
 | `python3 model/check_model.py` | Checks the reference model and the case files |
@@ -398,21 +497,23 @@ its revision 1.1 ECO, `make eco1`) and signs both off. The make targets
 that the release 1.0 and 1.1 sections below name exist at those commits.
 
 The all-layer ECO scripts of revision 1.1 (`eco/cones.tcl`,
-`eco/place.tcl`, `eco/refill.tcl`, `eco/cone_diff.py`,
-`eco/generic_synth.tcl`, `scripts/eco_source.sh`) stay for later
-functional changes. They now sweep only the cells that an edit makes dead,
-never a spare, and list decap with the fill and put it back, with a second
-detailed route after the refill (`runs/eco_scripts_spares.rst`). They were
-tried on a stand-in made from the release 1.0 database and have not been
-run on a revision 2.0 database.
+`eco/place.tcl`, `eco/refill.tcl`) stay for later functional changes that
+spare cells cannot carry. They sweep only the cells that an edit makes
+dead, never a spare, and list decap with the fill and put it back, with a
+second detailed route after the refill (`runs/eco_scripts_spares.rst`).
+They were tried on a stand-in made from the release 1.0 database and have
+not been run on a revision 2.0 database. Revision 2.1 uses
+`eco/cone_diff.py`, `eco/generic_synth.tcl` and `scripts/eco_source.sh`
+with the metal-only scripts (`eco/spare_patch.tcl`, `eco/metal_route.tcl`,
+`eco/held_wires.py`, `eco/metal_finish.tcl`).
 
 ## Documents
 
 - `doc/specification.rst`: the specification, with the frame schedule, the
   filter, the formats, the floorplan and the clocking.
 - `doc/interface.rst`: ports, registers, TAP and what happens when requests meet.
-- `doc/design_review.rst`: the review of the plan and of the revision 1.1
-  and 2.0 change requests, with their outcomes.
+- `doc/design_review.rst`: the review of the plan and of the revision
+  1.1, 2.0 and 2.1 change requests, with their outcomes.
 - `doc/integration.rst`: notes for chip integration, with the power
   connection, the test procedure, the models' limits and the views.
 - `runs/`: the run table (`runs.csv`), a record of each run that decided
