@@ -10,9 +10,14 @@ if {$inst eq "NULL"} {
   exit 1
 }
 set pin [$inst findITerm A]
+set tie_net [$pin getNet]
 $inst setDoNotTouch 0
-[$pin getNet] setDoNotTouch 0
+$tie_net setDoNotTouch 0
 $pin disconnect
+
+# Hold the gate and the tie net again, so that the open input is the only damage
+$inst setDoNotTouch 1
+$tie_net setDoNotTouch 1
 puts "spare tie fault: spare_00_nand2/A disconnected"
 
 # Write the damaged copy
