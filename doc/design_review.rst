@@ -422,8 +422,11 @@ requirement was eased. The outcomes are from the complete run of revision
      - open: the read-back compares 525 ports at SS, TT and FF for setup
        and hold, and every arc but one is within 0.01 ps. ``scan_in[23]``
        setup at SS is 64.5 ps pessimistic, because the lockup latch at the
-       head of chain 23 borrows in flat timing. The 30 ps request stays in
-       the integration notes
+       head of chain 23 borrows in flat timing. Closed in revision 2.1:
+       the model writer measures a latch-ended setup as flat timing does,
+       both read-backs of the release 2.1 complete run pass with every arc
+       within 0.01 ps, and the integration notes no longer ask for the
+       30 ps
    * - F4
      - The draft called the all-layer cone-copy flow the way for later
        changes, while a metal-only base is the reason for a new mask set.
@@ -436,7 +439,10 @@ requirement was eased. The outcomes are from the complete run of revision
        that clears their dont_touch) is a job of its own on the 2.0
        database, and the README lists it as open.
      - the first metal-only ECO on revision 2.0
-     - open: no metal-only ECO has been run
+     - open at revision 2.0. Closed in revision 2.1, the first metal-only
+       ECO on the 2.0 database: seven spare gates and a tie of two
+       clusters carry the change, sign-off's frozen check holds the base
+       layers and V4 to M9, and the spare flops have not yet been used
    * - F5
      - The log count proof read the patched copy's ``mq_log``, which
        leaves the repository with revision 1.1. The checks need the 2.0

@@ -100,7 +100,7 @@ The tracking case drops more at lower power, because its activity
 gathers in the lanes' error logic near the north edge. Of the 3% limit on
 each rail, the block uses 1.65%, so the package and bump network may take
 the other 1.35% at the block's sites. These figures come from ``make
-ir-drop`` on the revision 2.0 layout. They rest on the SRAMs' assumed
+ir-drop`` and ``make ir-drop-2.1`` on the revision 2.0 and 2.1 layouts, which give the same figures. They rest on the SRAMs' assumed
 power, so they are estimates. The decap is not counted, since the kit
 gives it no capacitance and the analysis is static.
 
@@ -169,7 +169,10 @@ only.
 
 ``make readback`` and ``make readback-eco2`` compare every port of the
 SS, TT and FF models with flat timing of each final layout
-(``runs/liberty_readback.rst``). READBACK_RESULT A setup check that ends
+(``runs/liberty_readback.rst``). In the release 2.1 complete run both
+passed: every one of the 525 ports is within 0.01 ps for setup and hold at
+SS, TT and FF, so the 30 ps margin that earlier releases asked for at the
+block's ports is no longer needed. A setup check that ends
 on a lockup latch, as ``scan_in[23]`` does at the head of chain 23, is
 exact only at the arrival that the functional constraints give the port.
 A later arrival in your design fails in the model where flat timing would
@@ -187,7 +190,23 @@ signs both off and writes the views below into ``build/eco2/views/``
 list in ``build/eco2/masks/mesquite_masks.txt``. Use the 2.1 netlist for
 chip-level LVS, since its reconnected spares differ from the 2.0 netlist.
 
-MASK_TABLE
+The masks to make again, from a flat XOR of every drawing layer of the
+two GDS files:
+
+======  ========  ==========================  ==============
+Layer   GDS       Differing shapes            XOR area (µm²)
+======  ========  ==========================  ==============
+M1      19/0      22                          0.0041
+V1      21/0      136                         0.0441
+M2      20/0      1,584                       2.7079
+V2      25/0      615                         0.1993
+M3      30/0      974                         3.5545
+V3      35/0      74                          0.0320
+M4      40/0      109                         1.4416
+======  ========  ==========================  ==============
+
+Every other layer, the base layers, V4 to M9 and the supply grid
+included, is unchanged.
 
 ==============================  ==============================================
 File                            Contents

@@ -1238,6 +1238,12 @@ from the arrival that the top's driving cell gives the pin, and each
 output's clock-to-output delay is divided by the derate that the top
 applies to the model, so that it is not counted twice.
 
+A setup check that ends on a lockup latch, as ``scan_in[23]`` does at the
+head of chain 23, is measured as the timer checks a latch: without the
+library setup at its opening edge and less the time that the late data
+borrows. Such a figure is exact only at the arrival that the functional
+constraints give the port.
+
 ``make readback`` compares every port, each on its own, for setup and
 hold at SS, TT and FF against flat timing of the final layout. After the
 gap between the budgets' reference pins, no arc may be optimistic by more

@@ -241,6 +241,13 @@ Only the functional mode was read back. The shift, capture and mbist
 constraints were not, and the arcs written without clock latency are
 wrong for them. The comparison is OpenSTA against itself, with figures
 that OpenSTA measured. No other timer read the models. The latch rule was
-checked on the one latch that a port reaches. The views with the rule
-were written into ``build/h_open/views`` and were not yet written by
-``make release``.
+checked on the one latch that a port reaches.
+
+The release 2.1 complete run (``runs/release_2_1.rst``) wrote the views
+with the rule by ``make release`` and read back both revisions. ``make
+readback`` on revision 2.0 and ``make readback-eco2`` on revision 2.1 both
+ended ``readback: PASS``, with 525 ports at each corner and every rest
+within 0.01 ps, for example on revision 2.1::
+
+   SS     setup   526    -0.01 ahb_hwdata[25]      0.01 ahb_hrdata[23]      0
+   SS     hold    521    -0.01 ph_data[29]         0.01 sym_data[164]       0

@@ -38,3 +38,4 @@ r21_special_route,2026-12-26,9373d8c,eco,,,,0,6,7446,"metal-only ECO, changed ne
 r21_spacing_tries,2026-12-26,9373d8c,eco,,,,0,166,7446,"scratch route with wider spacing on changed nets (598 and 547 violations, stopped) or 445,840 corner obstructions (166 left after 20 passes): not converging"
 r21_working,2026-12-26,9373d8c,eco,,,,0,0,7446,"changed nets routed on the patched database with M1 to M3 guides: 80, 4, 0 violations; 59,226 held nets unchanged by DEF comparison; 24 nets rerouted, no cell added, removed, moved or resized"
 r21_record,2026-12-26,9373d8c,sign-off,,,5.2,0,0,7446,"signoff run signoff/mesquite_eco2.toml --record in the working build: SIGNOFF PASS mesquite_eco2 30 passed (frozen 16/16, goals 13/13, slack 84/84); runs/signoff.csv row added"
+release_2_1,2026-12-26,3bc719e,release,,,5.2,0,0,7446,"make release in a fresh clone of 1cd1b9a from an empty build folder (126 min): 2.0 final MD5 854017a1 (the release 2.0 database), 2.1 final MD5 bbed8a08; SIGNOFF PASS mesquite_eco2 31 passed; mesquite 29 passed with the spare tie fault failing, fixed in 3bc719e and SIGNOFF PASS mesquite 30 passed there on the same layout; make checks all pass on both; both read-backs pass within 0.01 ps; 19 views each; masks M1 to M4 and V1 to V3"

@@ -31,11 +31,25 @@ layout, with every cell, fill and decap where it was, and routes only the
 24 changed nets (specification, section Metal-only ECO; the runs in
 `runs/revision_2_1.rst`).
 
-RELEASE_RUN
+Release 2.1 is commit 3bc719e, and the figures below come from its
+complete run (`runs/release_2_1.rst`): `make release` in a fresh clone of
+1cd1b9a with a build folder of its own, which started empty (126
+minutes). It built the 2.0 layout from synthesis (final database MD5
+854017a1, the release 2.0 database, byte for byte) and the 2.1 ECO (MD5
+bbed8a08, equal to the working build's), and judged both levels. The
+release bars of `mesquite` failed there on one own-check fault, whose
+damaged copy also cleared a tie net's dont_touch that the layout metrics
+now check first. Commit 3bc719e fixes that fault script and changes no
+input of either layout, and the release bars of `mesquite` ran again in
+the same clone at 3bc719e.
 
 | Run | Verdict |
 |---|---|
-VERDICTS
+| `signoff run signoff/mesquite_eco2.toml --release` (revision 2.1) | `SIGNOFF PASS mesquite_eco2: 31 passed; not applicable: antenna, rebuilt, levels` |
+| `signoff run signoff/mesquite.toml --release` (revision 2.0, at 3bc719e) | `SIGNOFF PASS mesquite: 30 passed; not applicable: frozen, antenna, rebuilt, levels` (at 1cd1b9a: 29 passed, faults 11 of 12) |
+| `make checks` (both revisions) | all pass: both log proofs, reset, MBIST and TAP (IDCODE 0x44D5101F on 2.1), scan shift, random starts, layout metrics with the spare use table, IR drop |
+| `make readback`, `make readback-eco2` | pass: 525 ports at SS, TT and FF, setup and hold, within 0.01 ps |
+| `make views`, `make views-eco2`, `make eco2-masks` | 19 views of each revision, and the mask list |
 
 The ECO's wires (blue) and used spares (red) over a faint copy of the
 layout (`make picture-eco2`): cluster 8 beside the log trigger flops and
@@ -47,7 +61,15 @@ The masks to make again, from a flat XOR of every drawing layer of the
 2.0 and 2.1 GDS (`make eco2-masks`); every other layer, base layers and
 V4 to M9 included, is the same:
 
-MASKS
+| Layer | GDS | Differing shapes | XOR area (µm²) |
+|---|---|---|---|
+| M1 | 19/0 | 22 | 0.0041 |
+| V1 | 21/0 | 136 | 0.0441 |
+| M2 | 20/0 | 1,584 | 2.7079 |
+| V2 | 25/0 | 615 | 0.1993 |
+| M3 | 30/0 | 974 | 3.5545 |
+| V3 | 35/0 | 74 | 0.0320 |
+| M4 | 40/0 | 109 | 1.4416 |
 
 Closed in this release:
 
@@ -110,7 +132,38 @@ Open or weak in revision 2.1:
 
 ### Targets of revision 2.1
 
-TARGETS
+Measured in the complete run of release 2.1, on the revision 2.1 layout.
+The slack of every check in every mode and corner, against revision 2.0,
+is in `runs/revision_2_1_slack.rst`.
+
+| Target | Specification | Measured | Judged by |
+|---|---|---|---|
+| Update period | 160 cycles at 4 lanes (goal: period + 8 x lanes at most 192) | 160 cycles (192) | sign-off bench and goals |
+| Latency, last read to correction | at most 96 cycles | 96 cycles | sign-off bench and goals |
+| Metal-only patch | no cell added, removed, moved or resized; at most the 24 planned nets rerouted | 0, 0, 0, 0; 24 nets | sign-off frozen and goals |
+| Frozen layout | base layers, ports, pins, pin order, outline, clock tree and V4 to M9 of revision 2.0 | unchanged (16 of 16) | sign-off frozen |
+| Masks to make again | metal and via layers only | M1 to M4 and V1 to V3 | `make eco2-masks` |
+| Equivalence | final netlist against the patched synthesis (53,083 cells), and against the patched RTL | 5,078 of 5,078 registers and 165 of 165 outputs; RTL 5,038 of 5,219 proved, the rest on 64 random runs with no difference | sign-off equiv and rtl |
+| Setup and hold, every mode, SS TT FF | 0 ps or better | met in every mode; the worst slack of each check moved by at most 2.2 ps from 2.0 (hold +5.2 ps at FF, unchanged; setup at SS ends on the chain 23 lockup latch, which borrows, as in 2.0) | sign-off slack |
+| Die outline | 22,650 to 23,575 µm², aspect 1.48 to 1.52 | 23,112 µm², aspect 1.4931 (unchanged) | sign-off goals |
+| Utilization, SLVT, hold buffers | 54%; at most 28%; under 8% | 54.16% with spares, 53.78% without; 0%; 3.73% (unchanged) | `make layout-metrics-2.1` |
+| Spare cells | used ones as the spare use table says, the rest tied, open and dont_touch | 7 gates of clusters 4 and 8 and the tie of cluster 4 used; every other spare gate tied, open and dont_touch | `make layout-metrics-2.1` |
+| Scan chains | at most 24, within 2% | 24 of 208 and 209 flops, 0.48% (the 2.0 chains) | `make layout-metrics-2.1` |
+| Scan shift, final netlist | every chain | 24 chains, 4,993 flops, at three skews | `make check-scan-2.1` |
+| MBIST and TAP, final netlist | all pass, IDCODE 0x44D5101F | 11 of 11 runs | `make check-mbist-2.1` |
+| Four-state reset | no unknown control output | 0 unknown of 7,576 samples on the RTL and both netlists | `make check-resets-2.1` |
+| RTL bench from random starts | every run passes | 36 of 36 | `make check-random-start-2.1` |
+| Trigger keep and re-arm rules | as the interface states | proven (k-induction and PDR), cover reached; fails on 2.0 | `make check-rearm-proof` |
+| ENTRIES saturation | never wraps | proven on `rtl/mq_log.sv` | `make check-log-proof` |
+| Static IR drop, 1.25 x higher case | at most 3% per rail | capture 0.87% VDD, 0.75% VSS (64.8 mW); tracking 1.65%, 1.52% (44.4 mW) | `make ir-drop-2.1` |
+| Static IR drop at the workload | at most 3% per rail | VDD 1.17%, VSS 1.03% | sign-off ir |
+| Power at the workload, TT | none | 48.2 mW | sign-off power |
+| Router and deck DRC, LVS | clean | clean | sign-off routing, drc, lvs |
+| Bench coverage | 90% lines and branches | 98.2% lines, 95.7% branches | sign-off coverage, CI |
+| Mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 17 of 20 | sign-off mutants, CI |
+| Gate simulation | pass from random starts and all ones | 24 of 24 | sign-off gatesim |
+| Liberty read-back | every port, setup and hold, SS TT FF: at most 2 ps optimistic, 30 ps pessimistic | 525 ports within 0.01 ps | `make readback-eco2` |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pins, chains, spares with their use, mask list | all 19 written, and the mask list | `make views-eco2`, `make eco2-masks` |
 
 ## Release 2.0
 
