@@ -41,7 +41,7 @@ release bars of `mesquite` failed there on one own-check fault, whose
 damaged copy also cleared a tie net's dont_touch that the layout metrics
 now check first. Commit 3bc719e fixes that fault script and changes no
 input of either layout, and the release bars of `mesquite` ran again in
-the same clone at 3bc719e.
+the same clone at 3bc719e. Later commits hold the records and documents.
 
 | Run | Verdict |
 |---|---|
