@@ -106,3 +106,12 @@ above; every other step passed. ``make signoff`` was not run on its own,
 since the release run of each level judges every check that it judges.
 The test tables in ``runs/test_results/`` and ``runs/test_results/rev2_1/``
 and the ECO picture come from this run.
+
+One CI run (``bash .ci/run`` with an empty HOME) on a clean clone of
+1cd1b9a, started while the complete run loaded the machine, ended with an
+error inside sign-off's mutants check of ``mesquite_eco2`` (``prlimit:
+failed to execute .../mutants/bench0/test=delay_lag1.sh: Text file
+busy``). The command starts each bench from a script it has just written,
+so this is a race in the command, not a bench result. A second run on a
+fresh clone of the same commit passed in 11 minutes, and the error was not
+seen again.
