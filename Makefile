@@ -122,21 +122,19 @@ views: finish
 readback: views
 	env VIEWS=$(BUILD)/views INPUT=$(BUILD)/final/final.odb OUT=$(BUILD)/readback OPENROAD="$(OPENROAD)" scripts/liberty_readback.sh
 
-# Rebuild both levels to GDS, judge each against the release bars with the project's checks beside, then write and read back the views of both, list the masks and draw the layouts
-# A failed step fails the target, but the later steps still run on the finished layouts, so the views are written when a sign-off is open.
-# The release run of each level judges every check that make signoff judges, so it stands in its place here. SIGNOFF_ARGS may add --record.
+# Rebuild the layout, judge it against the release bars with the project's checks beside, then write and read back the views and draw the layout
+# A failed step fails the target, but the later steps still run on the finished layout, so the views are written when a sign-off is open.
+# The release run judges every check that make signoff judges, so it stands in its place here. SIGNOFF_ARGS may add --record.
 release:
-	$(MAKE) finish eco2
+	$(MAKE) finish
 	status=0; \
 	mkdir -p build/signoff; \
 	signoff run signoff/mesquite.toml --release $(SIGNOFF_ARGS) --out build/signoff/release > build/signoff/release.log 2>&1 & base=$$!; \
-	signoff run signoff/mesquite_eco2.toml --release $(SIGNOFF_ARGS) --out build/signoff/release_eco2 > build/signoff/release_eco2.log 2>&1 & eco=$$!; \
 	$(MAKE) -k -j4 checks || status=1; \
 	wait $$base || status=1; \
-	wait $$eco || status=1; \
-	cat build/signoff/release.log build/signoff/release_eco2.log; \
-	if $(MAKE) -j2 views views-eco2; then $(MAKE) readback readback-eco2 || status=1; else status=1; fi; \
-	$(MAKE) eco2-masks picture picture-eco2 || status=1; \
+	cat build/signoff/release.log; \
+	if $(MAKE) views; then $(MAKE) readback || status=1; else status=1; fi; \
+	$(MAKE) picture || status=1; \
 	exit $$status
 
 # List the bump feed points for signoff/mesquite.toml from the power grid
@@ -151,53 +149,50 @@ check-floorplan: place
 early: place
 	signoff run signoff/mesquite.toml --early $(BUILD)/place/placed.odb
 
-# Rebuild both levels to GDS, run the sign-off command on both side by side, then the project's own checks, which run even when a sign-off fails
-# SIGNOFF_ARGS and SIGNOFF_ECO2_ARGS may add --record or --out.
-signoff: finish eco2
+# Rebuild the layout to GDS and run the sign-off command on it, then the project's own checks, which run even when the sign-off fails
+# SIGNOFF_ARGS may add --record or --out.
+signoff: finish
 	status=0; \
 	mkdir -p build/signoff; \
-	signoff run signoff/mesquite.toml $(SIGNOFF_ARGS) > build/signoff/mesquite.log 2>&1 & base=$$!; \
-	signoff run signoff/mesquite_eco2.toml $(SIGNOFF_ECO2_ARGS) > build/signoff/mesquite_eco2.log 2>&1 & eco=$$!; \
-	wait $$base || status=1; \
-	wait $$eco || status=1; \
-	cat build/signoff/mesquite.log build/signoff/mesquite_eco2.log; \
+	signoff run signoff/mesquite.toml $(SIGNOFF_ARGS) > build/signoff/mesquite.log 2>&1 || status=1; \
+	cat build/signoff/mesquite.log; \
 	$(MAKE) -k -j4 checks || status=1; \
 	exit $$status
 
-# Expected identity of each revision for the check benches
-REVISION_2_0 := REVISION=2.0 IDCODE=0x34D5101F ID_VERSION=0x03 DESIGN=design.json
-REVISION_2_1 := REVISION=2.1 IDCODE=0x44D5101F ID_VERSION=0x04 DESIGN=build/eco2/design.json WORK_DIR=build/checks/rev2_1
-RESULTS_2_1 := runs/test_results/rev2_1
+# Expected identity of the revision for the check benches
+REVISION_ID := REVISION=3.0 IDCODE=0x54D5101F ID_VERSION=0x05 DESIGN=design.json
 
-checks: checks-2.0 checks-2.1
-checks-2.0: check-log-proof check-resets check-mbist check-scan check-random-start layout-metrics ir-drop
-checks-2.1: check-log-proof check-rearm-proof check-resets-2.1 check-mbist-2.1 check-scan-2.1 check-random-start-2.1 layout-metrics-2.1 ir-drop-2.1
+checks: check-log-proof check-rearm-proof check-resets check-mbist check-scan check-random-start layout-metrics ir-drop
 
-.PHONY: checks-2.0 checks-2.1 check-rearm-proof check-resets-2.1 check-mbist-2.1 check-scan-2.1 check-random-start-2.1 layout-metrics-2.1 ir-drop-2.1
+.PHONY: check-rearm-proof
 
 # Simulate the resets in four states on the RTL, the synthesized netlist and the final netlist, and tabulate the runs
 check-resets:
-	RESULTS=runs/test_results $(REVISION_2_0) scripts/reset_xcheck.sh rtl $(BUILD)/synth/synth.v $(BUILD)/final/final.v
+	RESULTS=runs/test_results $(REVISION_ID) scripts/reset_xcheck.sh rtl $(BUILD)/synth/synth.v $(BUILD)/final/final.v
 
 # Run MBIST and the TAP on the final netlist, with good macro models and with each defective one, and tabulate both
 check-mbist:
-	RESULTS=runs/test_results $(REVISION_2_0) scripts/mbist_netlist.sh $(BUILD)/final/final.v
+	RESULTS=runs/test_results $(REVISION_ID) scripts/mbist_netlist.sh $(BUILD)/final/final.v
 
 # Shift through every chain of the final netlist, and tabulate the chains
 check-scan:
-	RESULTS=runs/test_results $(REVISION_2_0) scripts/scan_shift.sh $(BUILD)/final/final.v $(BUILD)/scan/chains.txt
+	RESULTS=runs/test_results $(REVISION_ID) scripts/scan_shift.sh $(BUILD)/final/final.v $(BUILD)/scan/chains.txt
 
 # Show the shift check on the hand-made sample netlist
 check-scan-sample:
-	IDCODE=0x34D5101F scripts/scan_shift.sh tests/checks/scan_sample.v tests/checks/scan_sample_chains.txt rtl/mq_tap.sv
+	IDCODE=0x54D5101F scripts/scan_shift.sh tests/checks/scan_sample.v tests/checks/scan_sample_chains.txt rtl/mq_tap.sv
 
 # Run the RTL bench from three random starts, and show the core's APPLY_DELAY assertion failing on an illegal setting
 check-random-start:
-	$(REVISION_2_0) scripts/rtl_random_start.sh
+	$(REVISION_ID) scripts/rtl_random_start.sh
 
 # Prove that the log counter saturates, which the top bench cannot reach in its time
 check-log-proof:
 	tests/formal/run.sh rtl/mq_log.sv
+
+# Prove the keep and re-arm rules of the log trigger
+check-rearm-proof:
+	tests/formal/run.sh --proof log_rearm rtl/mq_log.sv
 
 # Measure utilization, SLVT share, hold-buffer area, chain balance, spares and decap on the final database
 layout-metrics:
@@ -207,96 +202,10 @@ layout-metrics:
 ir-drop:
 	ODB=$(BUILD)/final/final.odb python3 scripts/ir_drop.py
 
-# The same checks on revision 2.1, whose chains are those of 2.0
-check-resets-2.1: eco2-source
-	RESULTS=$(RESULTS_2_1) $(REVISION_2_1) scripts/reset_xcheck.sh rtl build/eco2/synth/synth.v build/eco2/final/final.v
-
-check-mbist-2.1: eco2-source
-	RESULTS=$(RESULTS_2_1) $(REVISION_2_1) scripts/mbist_netlist.sh build/eco2/final/final.v
-
-check-scan-2.1: eco2-source
-	RESULTS=$(RESULTS_2_1) $(REVISION_2_1) scripts/scan_shift.sh build/eco2/final/final.v $(BUILD)/scan/chains.txt
-
-check-random-start-2.1: eco2-source
-	$(REVISION_2_1) scripts/rtl_random_start.sh
-
-# Prove the keep and re-arm rules of the patched trigger
-check-rearm-proof: eco2-source
-	tests/formal/run.sh --proof log_rearm build/eco2/src/rtl/mq_log.sv
-
-# The used spares must match the spare use table, and every other spare must stay tied and dont_touch
-layout-metrics-2.1:
-	SPARE_USE=build/eco2/patch/spare_use.txt ODB=build/eco2/final/final.odb CHAINS=$(BUILD)/scan/chains.txt openroad -no_init -no_splash -exit -threads 3 scripts/layout_metrics.tcl
-
-ir-drop-2.1: eco2-source
-	ODB=build/eco2/final/final.odb DESIGN=build/eco2/design.json IR_DIR=build/eco2/ir IR_BENCH=build/eco2/ir/bench python3 scripts/ir_drop.py
-
-# Revision 2.1: a metal-only ECO on the release 2.0 database
-# The patched copy is synthesized with the released settings only to find and prove the change; the layout takes it on spare cells.
-ECO2 := build/eco2
-ECO2_INPUTS = $$(find $(ECO2)/src/rtl $(ECO2)/src/flow -type f | sort)
-
-.PHONY: eco2 eco2-source eco2-synth eco2-changed eco2-patch eco2-route eco2-masks views-eco2 readback-eco2 picture-eco2
-
-# Copy the sources and apply the revision's patches
-eco2-source:
-	scripts/eco_source.sh eco2
-
-eco2-synth: eco2-source
-	flow/stage.sh $(ECO2)/synth $(ECO2)/synth/synth.v $(ECO2_INPUTS) -- \
-	  sh -c 'cd $(ECO2)/src && env STAGE_DIR=../synth TOP=$(TOP) yosys -c flow/synth.tcl'
-
-# List the registers and outputs whose function changed, from both revisions taken through synthesis without mapping
-eco2-changed: eco2-source
-	flow/stage.sh $(ECO2)/generic/released $(ECO2)/generic/released/generic.v $(RTL) $(SETTINGS_SYNTH) eco/generic_synth.tcl -- \
-	  env STAGE_DIR=$(ECO2)/generic/released yosys -c eco/generic_synth.tcl
-	flow/stage.sh $(ECO2)/generic/patched $(ECO2)/generic/patched/generic.v $(ECO2_INPUTS) eco/generic_synth.tcl -- \
-	  sh -c 'cd $(ECO2)/src && env STAGE_DIR=../generic/patched yosys -c $(CURDIR)/eco/generic_synth.tcl'
-	flow/stage.sh $(ECO2)/changed $(ECO2)/changed/changed.txt $(ECO2)/generic/released/generic.v $(ECO2)/generic/patched/generic.v eco/cone_diff.py -- \
-	  python3 eco/cone_diff.py compare $(ECO2)/generic/released/generic.v $(ECO2)/generic/patched/generic.v $(ECO2)/changed/changed.txt
-
-# Connect the spare gates of the patch table in the 2.0 final database, and take up the wires of the nets whose pins changed
-eco2-patch: finish
-	flow/stage.sh $(ECO2)/patch $(ECO2)/patch/patched.def $(BUILD)/final/final.odb $(SETTINGS) eco/spare_patch.tcl eco/eco2/patch.tcl -- \
-	  env STAGE_DIR=$(ECO2)/patch PREFIX=eco2 PATCH=eco/eco2/patch.tcl INPUT=$(BUILD)/final/final.odb $(OPENROAD) eco/spare_patch.tcl
-
-# Route the changed nets on M1 to M3 among the held wires, and show that every other net kept its pins and wires
-eco2-route: eco2-patch
-	flow/stage.sh $(ECO2)/route $(ECO2)/route/routed.odb $(ECO2)/patch/patched.odb $(ECO2)/patch/patched.def $(ECO2)/patch/changed_nets.txt $(SETTINGS_ROUTE) eco/metal_route.tcl eco/held_wires.py -- \
-	  sh -c 'env STAGE_DIR=$(ECO2)/route LAYERS="M1 M2 M3" GUIDE_MARGIN_UM=2 CHANGED=$(ECO2)/patch/changed_nets.txt INPUT=$(ECO2)/patch/patched.odb $(OPENROAD) eco/metal_route.tcl && \
-	    python3 eco/held_wires.py $(ECO2)/patch/patched.def $(ECO2)/route/routed.def $(ECO2)/patch/changed_nets.txt'
-
-# Trace the chains, check antennas, and write the final database, netlist and GDS as the 2.0 finish does
-eco2: eco2-route eco2-synth eco2-changed
-	flow/stage.sh $(ECO2)/final $(ECO2)/final/final.gds $(ECO2)/route/routed.odb $(BUILD)/scan/chains.txt $(SETTINGS) eco/metal_finish.tcl flow/check_chains.tcl flow/stream_gds.py -- \
-	  env STAGE_DIR=$(ECO2)/final INPUT=$(ECO2)/route/routed.odb CHAINS=$(BUILD)/scan/chains.txt $(OPENROAD) eco/metal_finish.tcl
-
-# List the masks to re-make: the drawing layers whose shapes differ between the 2.0 and 2.1 GDS
-eco2-masks: eco2
-	flow/stage.sh $(ECO2)/masks $(ECO2)/masks/mesquite_masks.txt $(BUILD)/final/final.gds $(ECO2)/final/final.gds flow/mask_list.py -- \
-	  klayout -zz -rd before=$(BUILD)/final/final.gds -rd after=$(ECO2)/final/final.gds -rd output=$(ECO2)/masks/mesquite_masks.txt -r flow/mask_list.py
-	@cat $(ECO2)/masks/mesquite_masks.txt
-
-# Write the hand-off views of revision 2.1 from its final database, with the used spares marked in the spare view
-views-eco2: eco2
-	flow/stage.sh $(ECO2)/views $(ECO2)/views/views.txt $(ECO2)/final/final.odb $(ECO2)/final/final.gds $(ECO2)/final/final.v $(ECO2)/patch/spare_use.txt $(BUILD)/scan/chains.txt $(SETTINGS) $(SDC) flow/views.tcl flow/views.sh flow/check_chains.tcl flow/spare_view.tcl -- \
-	  env STAGE_DIR=$(ECO2)/views SPARE_USE=$(ECO2)/patch/spare_use.txt INPUT=$(ECO2)/final/final.odb GDS=$(ECO2)/final/final.gds NETLIST=$(ECO2)/final/final.v CHAINS=$(BUILD)/scan/chains.txt TOP=$(TOP) OPENROAD="$(OPENROAD)" flow/views.sh
-	@cat $(ECO2)/views/views.txt
-
-# Time every port of the revision 2.1 models alone against flat timing of its final layout
-readback-eco2: views-eco2
-	env VIEWS=$(ECO2)/views INPUT=$(ECO2)/final/final.odb OUT=$(ECO2)/readback OPENROAD="$(OPENROAD)" scripts/liberty_readback.sh
-
-# Draw the ECO's wires and used spares over a faint copy of the layout
-picture-eco2: eco2
-	python3 flow/cell_image.py $(ECO2)/final/final.gds $(ECO2)/final/final.def eco2 $(ECO2)/final/eco.png 480 $(ECO2)/patch/changed_nets.txt $(ECO2)/patch/spare_use.txt
-
-# Run the landing checks: sources, bench, coverage and mutants, the log counter proof, the flow through placement, constraints and taps, floorplan
+# Run the landing checks: sources, bench, coverage and mutants, the log proofs, the flow through placement, constraints and taps, floorplan
 # The goals, which include the die outline, are judged by the complete run, since only its layout checks measure the die.
 ci:
 	signoff run signoff/mesquite.toml --only lock,design,bench,coverage,mutants
-	$(MAKE) eco2-source
-	signoff run signoff/mesquite_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco2
 	$(MAKE) check-log-proof check-rearm-proof
 	$(MAKE) place
 	signoff run signoff/mesquite.toml --early $(BUILD)/place/placed.odb

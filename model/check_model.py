@@ -186,6 +186,107 @@ def check_case(checker, case, lanes, folder, tolerance_override):
               % (entry, metrics[entry], case.threshold, quiet), flush=True)
 
 
+# Trigger rules on the transient case, with loads and resets at chosen cycles
+
+def log_fields(status):
+    return "TRIGGERED %d FROZEN %d TRIGGER_ENTRY %d ENTRIES %d" % (
+        status & 1, status >> 1 & 1, status >> 8 & 0xFF, status >> 16)
+
+
+def check_trigger_rules(checker, folder):
+    case = gen_cases.case_by_name("transient")
+    for lanes in gen_cases.LANE_COUNTS:
+        target = os.path.join(folder, case.name, "l%d" % lanes)
+        print("trigger rules on case %s, %d lanes" % (case.name, lanes), flush=True)
+        params = read_hex(os.path.join(target, "params.hex"))
+        valid, raw = read_stream(os.path.join(target, "stream.hex"))
+        config = mesquite_model.Configuration.from_registers(params[2], params[1], params[3],
+                                                             params[4], params[5])
+        period = 256 // lanes + 96
+        lines = len(raw)
+        after = lines + 2 * period
+        tail = 6 * period
+        frozen = params[10]
+        cleared = frozen & ~3
+        base = mesquite_model.run_stream(lanes, config, valid, raw, tail)
+        trigger = frozen >> 8 & 0xFF
+        checker.expect(frozen & 3 == 3 and base.log_status() == frozen,
+                       "l%d: the case ends with %s" % (lanes, log_fields(base.log_status())))
+        seen = {}
+
+        def run(actions):
+            return mesquite_model.run_stream(lanes, config, valid, raw, tail, actions)
+
+        def note(name):
+            return lambda model, fabric: seen.__setitem__(name, (model.log_status(), model.log_armed, dict(model.log)))
+
+        def expect_status(name, model, expected, armed):
+            checker.expect(model.log_status() == expected and model.log_armed == armed,
+                           "l%d %s: %s, armed %d, expected %s, armed %d"
+                           % (lanes, name, log_fields(model.log_status()), model.log_armed,
+                              log_fields(expected), armed))
+
+        # Keep a frozen log over a load with LOG_ARM held at 1
+        model = run({after: lambda model, fabric: fabric.write(q_angle=config.q_angle ^ 0x55)})
+        expect_status("NOISE_Q written over LOG_ARM = 1", model, frozen, True)
+        checker.expect(model.loads == 2 and model.log == base.log, "l%d: the load changed the log" % lanes)
+
+        # Re-arm with 0 and then 1, and keep the trigger when both reach the core as one load
+        model = run({after: lambda model, fabric: fabric.rearm()})
+        expect_status("re-armed", model, cleared, True)
+        checker.expect(model.loads == 3, "l%d: re-arming took %d loads, expected 2" % (lanes, model.loads - 1))
+        model = run({after: lambda model, fabric: (fabric.write(log_arm=0), fabric.write(log_arm=1))})
+        expect_status("0 and 1 as one load", model, frozen, True)
+
+        # Load in the cor_valid cycle of the triggering update, with LOG_ARM 1 and then 0
+        load_cycle = base.updates[trigger - 1].cor_cycle + 1
+        for arm in (1, 0):
+            model = run({load_cycle: lambda model, fabric, arm=arm: fabric.write(log_arm=arm)})
+            updates = model.updates
+            gaps = [updates[n + 1].cor_cycle - updates[n].cor_cycle for n in (trigger - 1, trigger)]
+            checker.expect(gaps == [period, period + config.apply_delay + 32],
+                           "l%d LOG_ARM %d: updates %d to %d are %s cycles apart, expected %d and %d"
+                           % (lanes, arm, trigger - 1, trigger + 1, gaps, period, period + config.apply_delay + 32))
+            expect_status("load with LOG_ARM %d beside the trigger" % arm, model, frozen, bool(arm))
+            same = all(model.log[address] == base.log[address] for address in range(trigger + 1))
+            checker.expect(same, "l%d LOG_ARM %d: entries 0 to %d differ from the case" % (lanes, arm, trigger))
+
+        # Restore after a fabric reset with LOG_ARM = 0, read, then re-arm
+        seen.clear()
+        model = run({after: lambda model, fabric: fabric.reset(),
+                     after + 100: note("reset"),
+                     after + 101: lambda model, fabric: fabric.restore(config),
+                     after + 200: note("restored"),
+                     after + 201: lambda model, fabric: fabric.rearm()})
+        for name in ("reset", "restored"):
+            status, armed, log = seen[name]
+            checker.expect(status == frozen and not armed and log == base.log,
+                           "l%d after the fabric %s: %s, armed %d" % (lanes, name, log_fields(status), armed))
+        expect_status("re-armed after the fabric reset", model, cleared, True)
+        model = run({after: lambda model, fabric: fabric.reset(),
+                     after + 101: lambda model, fabric: fabric.write(**vars(config))})
+        expect_status("ENABLE and LOG_ARM restored together", model, cleared, True)
+
+        # Arm from the automatic transfer after a core reset
+        model = run({after: lambda model, fabric: fabric.core_reset()})
+        expect_status("core reset", model, 0, True)
+        checker.expect(model.log == base.log, "l%d: the core reset changed the log" % lanes)
+
+        # Clear and disarm during MBIST, also over a load, and arm on the next LOG_ARM = 1
+        seen.clear()
+        model = run({after: lambda model, fabric: model.mbist(True),
+                     after + 10: lambda model, fabric: fabric.write(r_meas=config.r_meas + 1),
+                     after + 100: note("during"),
+                     after + 101: lambda model, fabric: model.mbist(False),
+                     after + 200: note("after"),
+                     after + 201: lambda model, fabric: fabric.write(r_meas=config.r_meas)})
+        for name in ("during", "after"):
+            status, armed, log = seen[name]
+            checker.expect(status == cleared and not armed,
+                           "l%d %s MBIST: %s, armed %d" % (lanes, name, log_fields(status), armed))
+        expect_status("load with LOG_ARM = 1 after MBIST", model, cleared, True)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the reference model and its cases")
     parser.add_argument("--cases", default=gen_cases.CASE_FOLDER)
@@ -195,6 +296,8 @@ def main():
     checker = Checker()
 
     check_timing(checker)
+    if not arguments.names or "transient" in arguments.names:
+        check_trigger_rules(checker, arguments.cases)
     names = arguments.names or [case.name for case in gen_cases.CASES]
     for name in names:
         case = gen_cases.case_by_name(name)

@@ -123,10 +123,24 @@ class Mesquite:
         self.frozen = False
         self.trigger_entry = 0
         self.post_remaining = 0
+        self.mbist_running = False
+
+    # Reset the core alone
+    # The log SRAMs are not cleared by a reset, so the model keeps their contents.
+    def core_reset(self):
+        log = self.log
+        self.__init__(self.lanes, self.now)
+        self.log = log
 
     # Hold a transfer until the first cycle that may load it
     def request(self, configuration):
         self.transfer = replace(configuration)
+
+    # Start or end an MBIST run
+    def mbist(self, running):
+        self.mbist_running = running
+        if running:
+            self._clear_trigger()
 
     def log_status(self):
         return (int(self.triggered) | int(self.frozen) << 1 | self.trigger_entry << 8
@@ -164,6 +178,10 @@ class Mesquite:
         # Load a pending configuration
         if self.transfer is not None and self._load_allowed(frame_cycle):
             self._load(now)
+
+        # Hold the trigger cleared and disarmed while MBIST runs, whatever loads meanwhile
+        if self.mbist_running:
+            self._clear_trigger()
 
         # Capture the beat of this write cycle
         window = self.window
@@ -265,12 +283,13 @@ class Mesquite:
         self.loads = (self.loads + 1) % 256
         self.shadow.apply_delay = min(self.shadow.apply_delay, self.period - 1)
         self.tracker.configure(self.shadow.q_angle, self.shadow.q_phase, self.shadow.r_meas)
-        if self.shadow.log_arm:
-            self.log_armed = True
+
+        # Clear the trigger only on a rising LOG_ARM
+        # A load with LOG_ARM held at 1 keeps a fired or frozen trigger, so re-arming takes a load with 0 first.
+        if self.shadow.log_arm and not self.log_armed:
             self.triggered = False
             self.frozen = False
-        else:
-            self.log_armed = False
+        self.log_armed = bool(self.shadow.log_arm)
 
         # Restart or stop tracking
         self.waiting = False
@@ -287,6 +306,11 @@ class Mesquite:
             self.next_slot = slot
 
     # Posterior log
+
+    def _clear_trigger(self):
+        self.log_armed = False
+        self.triggered = False
+        self.frozen = False
 
     def _write_log(self, update):
         entry = update.result["log_entry"]
@@ -308,20 +332,70 @@ class Mesquite:
                 self.frozen = True
 
 
-# Closed loop with the equalizer emulation
+# Fabric registers
+# Every write sends all five registers to the core, and a write while a transfer waits replaces it,
+# so that values written between two loads may never reach the core.
+class Fabric:
+    def __init__(self, core, configuration=None):
+        self.core = core
+        self.registers = Configuration() if configuration is None else replace(configuration)
+        self.rearm_after = None
+        self.core.request(self.registers)
 
-def run_stream(lanes, configuration, valid, raw, tail=None):
+    def write(self, **fields):
+        self.registers = replace(self.registers, **fields)
+        self.core.request(self.registers)
+
+    # Reset the fabric alone
+    # CONTROL returns to 0, and the automatic transfer loads LOG_ARM = 0, which disarms and keeps a frozen log.
+    def reset(self):
+        self.registers = Configuration()
+        self.rearm_after = None
+        self.core.request(self.registers)
+
+    # Reset the core alone, after which the fabric sends its registers again by itself
+    def core_reset(self):
+        self.core.core_reset()
+        self.core.request(self.registers)
+
+    # Bring back the software configuration after a fabric reset with LOG_ARM = 0
+    # Restoring LOG_ARM = 1 with ENABLE would be a rising LOG_ARM, which clears a frozen log before it is read.
+    def restore(self, configuration):
+        self.registers = replace(configuration, log_arm=0)
+        self.core.request(self.registers)
+
+    # Re-arm the trigger: load LOG_ARM = 0, and write LOG_ARM = 1 once the core has loaded it
+    # A 0 and a 1 that reach the core as one load with 1 would keep the trigger as it is.
+    def rearm(self):
+        self.write(log_arm=0)
+        self.rearm_after = self.core.loads
+
+    # Take the next step of a re-arm in progress
+    def step(self):
+        if self.rearm_after is not None and self.core.loads != self.rearm_after:
+            self.rearm_after = None
+            self.write(log_arm=1)
+
+
+# Closed loop with the equalizer emulation
+# Each entry of actions is called with the model and the fabric before the cycle that it names.
+
+def run_stream(lanes, configuration, valid, raw, tail=None, actions=None):
     import environment
 
     model = Mesquite(lanes, start_cycle=-2)
-    model.request(configuration)
+    fabric = Fabric(model, configuration)
     equalizer = environment.Equalizer(min(configuration.apply_delay, model.period - 1))
     lines = len(raw)
     end = lines + (tail if tail is not None else 3 * model.period)
     driven = []
+    actions = actions or {}
     while model.now < end:
         now = model.now
+        if now in actions:
+            actions[now](model, fabric)
         outputs = model.evaluate()
+        fabric.step()
         if outputs.cor_valid:
             equalizer.correction(now, outputs.cor_data)
         if 0 <= now < lines and valid[now]:

@@ -39,7 +39,7 @@ module mq_ahb_regs #(
   input  logic         log_error
 );
 
-  localparam logic [31:0] ID_VALUE = {8'h4D, 8'h51, 8'h03, 8'(LANES)};
+  localparam logic [31:0] ID_VALUE = {8'h4D, 8'h51, 8'h05, 8'(LANES)};
 
   localparam logic [4:0] WORD_ID = 5'h00;
   localparam logic [4:0] WORD_CONTROL = 5'h01;

@@ -100,7 +100,8 @@ module mq_log (
   end
 
   // Run the transient trigger on the entry as it arrives
-  // A configuration load in the same cycle acts after the entry, so its arming wins.
+  // Only a load that raises LOG_ARM clears the record, so a load with LOG_ARM held at 1 keeps a frozen log.
+  // An MBIST run overwrites the log, so it clears the record and disarms the trigger for as long as it runs.
   assign above_threshold = post_entry[111:96] > threshold;
 
   always_ff @(posedge clk) begin
@@ -124,10 +125,15 @@ module mq_log (
       end
       if (config_loaded) begin
         armed <= log_arm;
-        if (log_arm) begin
+        if (log_arm && !armed) begin
           triggered <= 1'b0;
           frozen <= 1'b0;
         end
+      end
+      if (bist_mode) begin
+        armed <= 1'b0;
+        triggered <= 1'b0;
+        frozen <= 1'b0;
       end
     end
   end

@@ -12,7 +12,7 @@ module mq_tap (
   output logic        test_mode
 );
 
-  localparam logic [31:0] IDCODE_VALUE = 32'h34D5101F;
+  localparam logic [31:0] IDCODE_VALUE = 32'h54D5101F;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_SCAN = 4'b0010;
   localparam logic [3:0] IR_MBIST = 4'b0011;

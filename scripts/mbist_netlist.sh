@@ -24,7 +24,7 @@ done
 
 # Check the expected identity of the revision
 # It has no default, because a check run against the other revision's value must fail rather than pass on a guess.
-[ -n "${IDCODE:-}" ] || fail "IDCODE is not set: give the revision's expected TAP IDCODE, such as IDCODE=0x34D5101F"
+[ -n "${IDCODE:-}" ] || fail "IDCODE is not set: give the revision's expected TAP IDCODE, such as IDCODE=0x54D5101F"
 [[ $IDCODE =~ ^0x[0-9A-Fa-f]{8}$ ]] || fail "IDCODE=$IDCODE is not 0x followed by 8 hex digits"
 if [ -n "${RESULTS:-}" ]; then
   [ -n "${REVISION:-}" ] || fail "REVISION is not set: name the revision for the tables in $RESULTS, such as REVISION=1.1"

@@ -26,7 +26,7 @@ done
 
 # Check the expected identity of the revision
 # None has a default, because a check run against the other revision's values must fail rather than pass on a guess.
-[ -n "${IDCODE:-}" ] || fail "IDCODE is not set: give the revision's expected TAP IDCODE, such as IDCODE=0x34D5101F"
+[ -n "${IDCODE:-}" ] || fail "IDCODE is not set: give the revision's expected TAP IDCODE, such as IDCODE=0x54D5101F"
 [[ $IDCODE =~ ^0x[0-9A-Fa-f]{8}$ ]] || fail "IDCODE=$IDCODE is not 0x followed by 8 hex digits"
 [ -n "${ID_VERSION:-}" ] || fail "ID_VERSION is not set: give the revision's expected ID register version (bits 15 to 8), such as ID_VERSION=0x02"
 [[ $ID_VERSION =~ ^0x[0-9A-Fa-f]{2}$ ]] || fail "ID_VERSION=$ID_VERSION is not 0x followed by 2 hex digits"

@@ -155,13 +155,13 @@ sources.VSS = [["M9", 20.360, 59.880], ["M9", 20.360, 67.880], ["M9", 20.360, 75
 [[fault]]
 name = "reset_correction_port"
 patch = "tests/faults/reset_correction_port.patch"
-command = "env REVISION=2.0 IDCODE=0x34D5101F ID_VERSION=0x03 scripts/reset_xcheck.sh"
+command = "env REVISION=3.0 IDCODE=0x54D5101F ID_VERSION=0x05 scripts/reset_xcheck.sh"
 says = "unknown: cor_data"
 
 [[fault]]
 name = "scan_sample_break"
 build = "tests/faults/tie_pin.sh tests/checks/scan_sample.v build/faults/scan_sample_break/scan_sample.v f2 SI"
-command = "env IDCODE=0x34D5101F scripts/scan_shift.sh $(tests/faults/pick.sh build/faults/scan_sample_break/scan_sample.v tests/checks/scan_sample.v) tests/checks/scan_sample_chains.txt rtl/mq_tap.sv"
+command = "env IDCODE=0x54D5101F scripts/scan_shift.sh $(tests/faults/pick.sh build/faults/scan_sample_break/scan_sample.v tests/checks/scan_sample.v) tests/checks/scan_sample_chains.txt rtl/mq_tap.sv"
 says = "at scan_out[0]: expected 4 flops"
 
 [[fault]]

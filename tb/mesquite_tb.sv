@@ -20,7 +20,7 @@ module mesquite_tb;
   localparam logic [12:0] REG_LOG = 13'h1000;
 
   // Identification and defaults
-  localparam logic [23:0] ID_PREFIX = 24'h4D5103;
+  localparam logic [23:0] ID_PREFIX = 24'h4D5105;
   localparam int DEFAULT_APPLY_DELAY = 40;
 
   // Control and status bits
@@ -36,7 +36,7 @@ module mesquite_tb;
   localparam logic [3:0] IR_SCAN = 4'b0010;
   localparam logic [3:0] IR_MBIST = 4'b0011;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
-  localparam logic [31:0] IDCODE = 32'h34D5_101F;
+  localparam logic [31:0] IDCODE = 32'h54D5_101F;
 
   localparam logic [95:0] IDENTITY = 96'd1024 | (96'd1024 << 72);
   localparam real HCLK_PERIOD = 5.0;
@@ -637,6 +637,279 @@ module mesquite_tb;
     progress($sformatf("log: %0d entries compared", compared));
   endtask
 
+  // Log trigger across loads and resets
+
+  function automatic string log_fields(input logic [31:0] status);
+    return $sformatf("TRIGGERED %0d FROZEN %0d TRIGGER_ENTRY %0d ENTRIES %0d", status[0], status[1], status[15:8], status[31:16]);
+  endfunction
+
+  // Compare LOG_STATUS under a mask, which leaves out TRIGGER_ENTRY where a clear does not define it
+  task automatic expect_log_status(input logic [31:0] expected, input logic [31:0] mask, input string name);
+    logic [31:0] data;
+    reg_read(REG_LOG_STATUS, data);
+    check((data & mask) == (expected & mask),
+          $sformatf("%s: LOG_STATUS gives %s, expected %s (mask %08h)", name, log_fields(data), log_fields(expected), mask));
+  endtask
+
+  // Write one register and wait until its load has reached the core and a snapshot has followed it
+  task automatic write_loaded(input logic [12:0] address, input logic [31:0] data, input string name);
+    int base;
+    int loads;
+    settle(base);
+    reg_write(address, data);
+    settle(loads);
+    check(loads == ((base + 1) & 255), $sformatf("%s: the write gave %0d loads, expected 1", name, (loads - base) & 255));
+  endtask
+
+  // Run the looping stream for some corrections, then stop it and let the frame in progress end
+  task automatic run_updates(input int count, input string name);
+    bit ok;
+    monitor.restart(1'b0, 1'b0, 1'b0, 0);
+    equalizer.loop_stream = 1'b1;
+    equalizer.start_request = 1'b1;
+    wait_pulses(count, (count + 3) * frame_cycles + 200, ok);
+    check(ok, $sformatf("%s: fewer than %0d corrections", name, count));
+    equalizer.stop();
+    clk_cycles(2 * frame_cycles);
+  endtask
+
+  // Compare entries with the case's log and expect the update count in those written since
+  task automatic compare_entries(input int first, input int last, input int case_entries, input string name);
+    logic [127:0] entry;
+    for (int n = first; n <= last; n++) begin
+      read_entry(8'(n), entry);
+      if (n < case_entries)
+        check(entry == log_word[n], $sformatf("%s: log entry %0d reads %032h, expected %032h", name, n, entry, log_word[n]));
+      else
+        check(entry[127:112] == 16'(n), $sformatf("%s: log entry %0d holds update %0d", name, n, entry[127:112]));
+    end
+  endtask
+
+  // Expect the next correction to trigger the armed log and POST_COUNT more to freeze it
+  // THRESHOLD must be 0, so that any update with a nonzero M triggers.
+  task automatic expect_trigger_next(input int post_count, input string name);
+    logic [31:0] updates;
+    logic [31:0] status;
+    reg_read(REG_UPDATES, updates);
+    reg_read(REG_LOG_STATUS, status);
+    run_updates(post_count + 2, name);
+    expect_log_status({status[31:16] + 16'(post_count + 1), updates[7:0], 8'h03}, 32'hFFFF_FFFF, name);
+  endtask
+
+  // Load over a frozen log with LOG_ARM held at 1, and re-arm with 0 and then 1
+  task automatic frozen_log_loads(input int updates);
+    int base;
+    int loads;
+    int post_count;
+    string name;
+    post_count = params[5][23:16];
+
+    // Keep the log over a NOISE_Q write and over the stream while frozen
+    name = "NOISE_Q written while the log is frozen";
+    progress(name);
+    write_loaded(REG_NOISE_Q, params[3] ^ 32'h0000_0055, name);
+    check_log(name, updates);
+    run_updates(3, name);
+    expect_log_status(params[10], 32'hFFFF_FFFF, $sformatf("%s and 3 corrections", name));
+
+    // Send 0 and 1 behind a pending transfer, which reach the core as two loads with 1
+    name = "LOG_ARM 0 and 1 behind a pending transfer";
+    progress(name);
+    settle(base);
+    master.clear();
+    master.push(1'b1, REG_NOISE_Q, params[3]);
+    master.push(1'b1, REG_CONTROL, params[2] & ~LOG_ARM);
+    master.push(1'b1, REG_CONTROL, params[2]);
+    master.execute();
+    settle(loads);
+    check(loads == ((base + 2) & 255), $sformatf("%s: %0d loads, expected 2", name, (loads - base) & 255));
+    check_log(name, updates);
+
+    // Re-arm with LOG_ARM 0 and then 1, each load confirmed
+    name = "re-arm with LOG_ARM 0 and then 1";
+    progress(name);
+    write_loaded(REG_CONTROL, params[2] & ~LOG_ARM, $sformatf("%s: LOG_ARM 0", name));
+    expect_log_status(params[10], 32'hFFFF_FFFF, $sformatf("%s: LOG_ARM 0", name));
+    write_loaded(REG_TRIGGER, {params[5][31:16], 16'h0}, $sformatf("%s: THRESHOLD 0", name));
+    expect_log_status(params[10], 32'hFFFF_FFFF, $sformatf("%s: THRESHOLD 0", name));
+    write_loaded(REG_CONTROL, params[2], $sformatf("%s: LOG_ARM 1", name));
+    expect_log_status(params[10] & ~32'h3, 32'hFFFF_00FF, $sformatf("%s: LOG_ARM 1", name));
+    expect_trigger_next(post_count, name);
+  endtask
+
+  // Load in the cor_valid cycle of the triggering update, on a run of the case from a core reset
+  // The load point of a continuous stream is the cor_valid cycle, so a write just after update k - 1 loads with update k.
+  // The load restarts capture, so the model puts the next update T + D + 32 cycles later, and the entries after it leave the case.
+  task automatic load_beside_trigger(input logic [31:0] control, input string name);
+    int trigger_index;
+    int post_count;
+    int base;
+    int loads;
+    longint earlier_gap;
+    longint later_gap;
+    post_count = params[5][23:16];
+    trigger_index = -1;
+    for (int n = 0; n < log_lines && trigger_index < 0; n++)
+      if (log_word[n][111:96] > params[5][15:0])
+        trigger_index = n;
+    progress($sformatf("%s, update %0d", name, trigger_index));
+    if (trigger_index < 1) begin
+      check(1'b0, $sformatf("%s: the case has no trigger after update 0", name));
+      return;
+    end
+
+    // Run the case from a core reset, whose automatic transfer arms the trigger
+    write_loaded(REG_CONTROL, params[2], $sformatf("%s: CONTROL before the reset", name));
+    equalizer.stop();
+    core_reset(40.0);
+    equalizer.reset_correction();
+    settle(base);
+    check(base == 1, $sformatf("%s: LOADS reads %0d after the core reset, expected 1", name, base));
+    expect_log_status(32'h0, 32'hFFFF_FFFF, $sformatf("%s: after the core reset", name));
+    wait_tracking(1'b1);
+    equalizer.lines = case_lines;
+    monitor.restart(1'b1, 1'b0, 1'b1, 0);
+    equalizer.loop_stream = 1'b1;
+    equalizer.start_request = 1'b1;
+    wait (equalizer.start_request == 1'b0);
+    monitor.start_cycle = equalizer.start_cycle;
+
+    // Write after update k - 1, then judge only the updates before the load
+    wait (monitor.pulses == trigger_index);
+    reg_write(REG_CONTROL, control);
+    wait (monitor.pulses == trigger_index + 1);
+    monitor.compare = 1'b0;
+    earlier_gap = monitor.last_pulse - monitor.previous_pulse;
+    wait (monitor.pulses == trigger_index + 2);
+    later_gap = monitor.last_pulse - monitor.previous_pulse;
+    check(earlier_gap == frame_cycles && later_gap == frame_cycles + clamp_delay(params[1]) + 32,
+          $sformatf("%s: updates %0d to %0d are %0d and %0d cycles apart, expected %0d and %0d", name, trigger_index - 1,
+                    trigger_index + 1, earlier_gap, later_gap, frame_cycles, frame_cycles + clamp_delay(params[1]) + 32));
+    check(monitor.compared == trigger_index + 1 && monitor.data_errors == 0 && monitor.cycle_errors == 0,
+          $sformatf("%s: %0d updates compared, %0d differ", name, monitor.compared, monitor.data_errors + monitor.cycle_errors));
+    wait (monitor.pulses == trigger_index + post_count + 2);
+    equalizer.stop();
+    clk_cycles(2 * frame_cycles);
+    settle(loads);
+    check(loads == ((base + 1) & 255), $sformatf("%s: %0d loads since the reset, expected 1", name, (loads - base) & 255));
+
+    // Expect the trigger of the case and POST_COUNT entries after it
+    expect_log_status(params[10], 32'hFFFF_FFFF, name);
+    compare_entries(0, trigger_index + post_count, trigger_index + 1, name);
+  endtask
+
+  // Run the case from a core reset and expect the model's frozen log
+  task automatic frozen_case_log(input string name);
+    equalizer.stop();
+    core_reset(40.0);
+    equalizer.reset_correction();
+    stream_case(1'b1, 1'b1, 1'b0, 0);
+    judge_case(name, 1'b1, 1'b1);
+    check_log(name, monitor.pulses);
+  endtask
+
+  // Restore after a fabric reset with LOG_ARM = 0, read the frozen log, and only then set LOG_ARM
+  task automatic fabric_reset_frozen_log();
+    string name;
+    bit ok;
+    int base;
+    int loads;
+    int updates;
+    name = "fabric reset with a frozen log";
+    progress(name);
+    equalizer.stop();
+    load_case("transient", ok);
+    if (!ok)
+      give_up("case transient can't run");
+    configure_case(params[2]);
+    frozen_case_log($sformatf("%s: case run", name));
+    updates = monitor.pulses;
+
+    // Reset the fabric, whose automatic transfer stops the core and disarms
+    settle(base);
+    fabric_reset(4);
+    settle(loads);
+    check(loads == ((base + 1) & 255), $sformatf("%s: %0d loads after the reset, expected 1", name, (loads - base) & 255));
+    expect_reg(REG_CONTROL, 32'h0, 32'h7, $sformatf("%s: CONTROL", name));
+    wait_tracking(1'b0);
+    expect_log_status(params[10], 32'hFFFF_FFFF, $sformatf("%s: after the reset", name));
+
+    // Restore the registers and ENABLE with LOG_ARM = 0, then read the log
+    reg_write(REG_APPLY_DELAY, params[1]);
+    reg_write(REG_NOISE_Q, params[3]);
+    reg_write(REG_NOISE_R, params[4]);
+    reg_write(REG_TRIGGER, params[5]);
+    reg_write(REG_CONTROL, params[2] & ~LOG_ARM);
+    settle(loads);
+    wait_tracking(1'b1);
+    check_log($sformatf("%s: restored with LOG_ARM 0", name), updates);
+
+    // Set LOG_ARM, which clears and arms, and see the next update trigger at THRESHOLD 0
+    write_loaded(REG_CONTROL, params[2], $sformatf("%s: LOG_ARM 1", name));
+    expect_log_status(params[10] & ~32'h3, 32'hFFFF_00FF, $sformatf("%s: LOG_ARM 1", name));
+    write_loaded(REG_TRIGGER, {params[5][31:16], 16'h0}, $sformatf("%s: THRESHOLD 0", name));
+    expect_log_status(params[10] & ~32'h3, 32'hFFFF_00FF, $sformatf("%s: THRESHOLD 0", name));
+    expect_trigger_next(params[5][23:16], $sformatf("%s: armed", name));
+  endtask
+
+  // Freeze the log, run MBIST over it with a load during the run, and arm again afterwards
+  task automatic mbist_frozen_log();
+    string name;
+    logic [3:0] captured;
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] updates;
+    logic [63:0] result;
+    logic [31:0] control;
+    bit ok;
+    int post_count;
+    name = "MBIST over a frozen log";
+    progress(name);
+    post_count = 4;
+    control = params[2] | LOG_ARM;
+    equalizer.stop();
+    write_loaded(REG_CONTROL, params[2] & ~LOG_ARM, $sformatf("%s: LOG_ARM 0", name));
+    write_loaded(REG_TRIGGER, 32'(post_count) << 16, $sformatf("%s: THRESHOLD 0", name));
+    write_loaded(REG_CONTROL, control, $sformatf("%s: LOG_ARM 1", name));
+    expect_trigger_next(post_count, $sformatf("%s: frozen before the run", name));
+    reg_read(REG_LOG_STATUS, status);
+
+    // Expect the trigger cleared while the run lasts, also after a load with LOG_ARM = 1
+    tap.shift_ir(IR_MBIST, captured);
+    poll_reg(REG_STATUS, 32'h1 << MBIST_ACTIVE, 32'h1 << MBIST_ACTIVE, 100, ok, data);
+    check(ok, $sformatf("%s: STATUS.MBIST_ACTIVE never set", name));
+    hclk_cycles(40);
+    expect_log_status(status & ~32'h3, 32'hFFFF_00FF, $sformatf("%s: during the run", name));
+    write_loaded(REG_NOISE_Q, params[3], $sformatf("%s: NOISE_Q during the run", name));
+    reg_read(REG_STATUS, data);
+    check(data[MBIST_ACTIVE], $sformatf("%s: the run ended before its load was seen", name));
+    expect_log_status(status & ~32'h3, 32'hFFFF_00FF, $sformatf("%s: load during the run", name));
+    poll_reg(REG_STATUS, 32'h1 << MBIST_ACTIVE, 32'h0, 2000, ok, data);
+    check(ok, $sformatf("%s: STATUS.MBIST_ACTIVE stays set", name));
+    mbist_wait(result, ok);
+    check(ok && result[9:0] == 10'h0, $sformatf("%s: MBIST status %03h", name, result[11:0]));
+    expect_log_status(status & ~32'h3, 32'hFFFF_00FF, $sformatf("%s: after the run", name));
+
+    // Expect entries but no trigger at THRESHOLD 0 until LOG_ARM is loaded again
+    reg_read(REG_UPDATES, updates);
+    run_updates(3, $sformatf("%s: disarmed", name));
+    reg_read(REG_UPDATES, data);
+    expect_log_status({status[31:16] + 16'(data - updates), 16'h0}, 32'hFFFF_00FF, $sformatf("%s: %0d updates after the run", name, data - updates));
+
+    // Arm on the first load with LOG_ARM = 1, then keep over 1 and re-arm with 0 and 1
+    write_loaded(REG_CONTROL, control, $sformatf("%s: first LOG_ARM 1 after the run", name));
+    expect_trigger_next(post_count, $sformatf("%s: first LOG_ARM 1 after the run", name));
+    reg_read(REG_LOG_STATUS, status);
+    write_loaded(REG_CONTROL, control, $sformatf("%s: LOG_ARM 1 over 1", name));
+    run_updates(2, $sformatf("%s: LOG_ARM 1 over 1", name));
+    expect_log_status(status, 32'hFFFF_FFFF, $sformatf("%s: LOG_ARM 1 over 1", name));
+    write_loaded(REG_CONTROL, control & ~LOG_ARM, $sformatf("%s: LOG_ARM 0", name));
+    expect_log_status(status, 32'hFFFF_FFFF, $sformatf("%s: LOG_ARM 0", name));
+    write_loaded(REG_CONTROL, control, $sformatf("%s: LOG_ARM 1 after 0", name));
+    expect_log_status(status & ~32'h3, 32'hFFFF_00FF, $sformatf("%s: LOG_ARM 1 after 0", name));
+    expect_trigger_next(post_count, $sformatf("%s: LOG_ARM 1 after 0", name));
+  endtask
+
   // Sustained and case runs
 
   task automatic test_case(input string name);
@@ -693,8 +966,13 @@ module mesquite_tb;
     else begin
       judge_case(name, name != "gaps", 1'b1);
       check_status_after(name, monitor.pulses);
-      if (name == "transient")
+      if (name == "transient") begin
         check_log(name, monitor.pulses);
+        frozen_log_loads(monitor.pulses);
+        configure_case(params[2]);
+        load_beside_trigger(params[2] & ~LOG_ARM, "LOG_ARM 0 loaded beside the trigger");
+        load_beside_trigger(params[2], "LOG_ARM 1 loaded beside the trigger");
+      end
     end
     finish_run();
   endtask
@@ -1349,6 +1627,7 @@ module mesquite_tb;
     tap_reset_alone(1);
     tap_reset_alone(2);
     test_mode_reset();
+    fabric_reset_frozen_log();
     finish_run();
   endtask
 
@@ -1789,6 +2068,7 @@ module mesquite_tb;
     equalizer.reset_correction();
     stream_case(1'b1, 1'b1, 1'b0, 0);
     judge_case("workload after MBIST", 1'b1, 1'b1);
+    mbist_frozen_log();
     finish_run();
   endtask
 
@@ -1833,6 +2113,7 @@ module mesquite_tb;
       "reset_sweep": limit = 600.0e3;
       "tap": limit = 100.0e3;
       "mbist": limit = 400.0e3;
+      "transient": limit = 100.0e3;
       default: limit = 30.0e3;
     endcase
     void'($value$plusargs("watchdog_ns=%f", limit));

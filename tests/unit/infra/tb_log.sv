@@ -12,6 +12,7 @@ module tb_log;
   logic [15:0]  threshold = 16'd100;
   logic [7:0]   post_count = 8'd3;
   logic         config_loaded = 1'b0;
+  logic         bist_mode = 1'b0;
   logic         read_request = 1'b0;
   logic [7:0]   read_address = '0;
   logic         read_grant;
@@ -45,7 +46,7 @@ module tb_log;
     .frozen        (frozen),
     .trigger_entry (trigger_entry),
     .entries       (entries),
-    .bist_mode     (1'b0),
+    .bist_mode     (bist_mode),
     .bist_ce       (1'b0),
     .bist_we       (1'b0),
     .bist_addr     (8'd0),
@@ -154,6 +155,8 @@ module tb_log;
     $display("disarm");
     load(1'b0);
     check("TRIGGERED and FROZEN kept", triggered && frozen);
+    load(1'b0);
+    check("TRIGGERED and FROZEN kept by a second LOG_ARM 0", triggered && frozen);
     post(16'd900, 1'b0);
     check("still no writes", entries == 10);
 
@@ -165,14 +168,46 @@ module tb_log;
     post(16'd200, 1'b0);
     check($sformatf("triggered and frozen at entry %0d", trigger_entry), triggered && frozen && trigger_entry == 8'd13 && entries == 11);
 
-    // Load in the cycle of an entry
-    $display("load beside an entry");
+    // Keep the frozen log over a load with LOG_ARM held at 1
+    $display("LOG_ARM 1 over 1");
     load(1'b1);
-    post(16'd900, 1'b1);
-    check("arming wins over the trigger of the same cycle", !triggered && !frozen && entries == 12);
-    post_count = 8'd2;
+    check("TRIGGERED, FROZEN and TRIGGER_ENTRY kept", triggered && frozen && trigger_entry == 8'd13 && entries == 11);
     post(16'd900, 1'b0);
-    check("triggers on the next entry", triggered && trigger_entry == 8'd15);
+    check("still no writes", entries == 11);
+
+    // Re-arm with 0 and then 1
+    $display("re-arm with LOG_ARM 0 and then 1");
+    load(1'b0);
+    check("kept by LOG_ARM 0", triggered && frozen);
+    load(1'b1);
+    check("cleared by LOG_ARM 1 after 0", !triggered && !frozen);
+
+    // Load with LOG_ARM 1 in the cycle in which an entry triggers
+    $display("LOG_ARM 1 over 1 in the trigger cycle");
+    post_count = 8'd2;
+    post(16'd900, 1'b1);
+    check($sformatf("the entry triggers and the load keeps it (entry %0d)", trigger_entry),
+          triggered && !frozen && trigger_entry == 8'd15 && entries == 12);
+    post(16'd0, 1'b0);
+    load(1'b1);
+    check("not frozen one entry after the trigger", triggered && !frozen && entries == 13);
+    post(16'd0, 1'b0);
+    check($sformatf("frozen two entries after the trigger (%0d)", entries), frozen && entries == 14 && trigger_entry == 8'd15);
+
+    // Load with LOG_ARM 0 in the cycle in which an entry triggers
+    $display("LOG_ARM 0 in the trigger cycle");
+    load(1'b0);
+    load(1'b1);
+    check("re-armed", !triggered && !frozen);
+    log_arm = 1'b0;
+    post(16'd900, 1'b1);
+    check($sformatf("the entry triggers and the load disarms (entry %0d)", trigger_entry),
+          triggered && !frozen && trigger_entry == 8'd18 && entries == 15);
+    post(16'd0, 1'b0);
+    post(16'd0, 1'b0);
+    check("frozen two entries after the trigger", triggered && frozen && entries == 17);
+    load(1'b1);
+    check("the next LOG_ARM 1 rises and clears", !triggered && !frozen);
 
     // Read in the write cycle
     $display("read against a write");
@@ -197,6 +232,60 @@ module tb_log;
     check("read data intact", data == posted[3]);
     read_entry(8'd16, data, stalls);
     check("written entry intact", data == posted[16]);
+
+    // Clear and disarm for the whole MBIST run, also over a load
+    $display("MBIST");
+    post(16'd900, 1'b0);
+    post(16'd0, 1'b0);
+    post(16'd0, 1'b0);
+    check($sformatf("frozen before MBIST (entry %0d, %0d entries)", trigger_entry, entries),
+          triggered && frozen && trigger_entry == 8'd22 && entries == 21);
+    @(negedge clk);
+    bist_mode = 1'b1;
+    @(negedge clk);
+    check("TRIGGERED and FROZEN cleared by MBIST", !triggered && !frozen);
+    load(1'b1);
+    repeat (4) @(negedge clk);
+    check("still clear after a load during MBIST", !triggered && !frozen);
+
+    // End the run in the cycle of a load, which must leave the trigger disarmed all the same
+    @(negedge clk);
+    config_loaded = 1'b1;
+    @(negedge clk);
+    config_loaded = 1'b0;
+    bist_mode = 1'b0;
+    post(16'd900, 1'b0);
+    check($sformatf("written but not triggered after MBIST (%0d)", entries), !triggered && !frozen && entries == 22);
+    load(1'b1);
+    post(16'd900, 1'b0);
+    check($sformatf("triggered after the first LOG_ARM 1 (entry %0d)", trigger_entry), triggered && trigger_entry == 8'd26);
+    post(16'd0, 1'b0);
+    post(16'd0, 1'b0);
+    load(1'b1);
+    check("frozen and kept by LOG_ARM 1 over 1", triggered && frozen && entries == 25);
+    load(1'b0);
+    load(1'b1);
+    check("cleared by LOG_ARM 0 and then 1", !triggered && !frozen);
+
+    // Reset with a frozen log
+    $display("reset");
+    post(16'd900, 1'b0);
+    post(16'd0, 1'b0);
+    post(16'd0, 1'b0);
+    check("frozen before the reset", triggered && frozen);
+    @(negedge clk);
+    rst = 1'b1;
+    repeat (2) @(negedge clk);
+    rst = 1'b0;
+    check("TRIGGERED, FROZEN and ENTRIES cleared", !triggered && !frozen && entries == 0);
+    post(16'd900, 1'b0);
+    check("written but not triggered after the reset", !triggered && entries == 1);
+    load(1'b1);
+    post(16'd900, 1'b0);
+    check("triggered after the first LOG_ARM 1", triggered && !frozen && entries == 2);
+    load(1'b0);
+    load(1'b1);
+    check("cleared by LOG_ARM 0 and then 1", !triggered && !frozen);
 
     // Count up to the top and hold there
     $display("ENTRIES at the top");

@@ -131,7 +131,7 @@ module tb_tap;
     // Read IDCODE
     $display("IDCODE after reset");
     shift_dr(32, 32'hFFFFFFFF, dr_out);
-    check($sformatf("IDCODE %08h", dr_out), dr_out == 32'h34D5101F);
+    check($sformatf("IDCODE %08h", dr_out), dr_out == 32'h54D5101F);
 
     // Capture the IR
     $display("instruction capture");
@@ -182,7 +182,7 @@ module tb_tap;
     check("IDCODE selected and test mode low", dut.instruction == 4'b0001 && !test_mode);
     go_idle();
     shift_dr(32, 32'h0, dr_out);
-    check($sformatf("IDCODE %08h", dr_out), dr_out == 32'h34D5101F);
+    check($sformatf("IDCODE %08h", dr_out), dr_out == 32'h54D5101F);
 
     // Reset through TRST_N with the clock stopped
     $display("asynchronous reset");
@@ -198,7 +198,7 @@ module tb_tap;
     tck_running = 1'b1;
     go_idle();
     shift_dr(32, 32'h0, dr_out);
-    check($sformatf("IDCODE %08h", dr_out), dr_out == 32'h34D5101F);
+    check($sformatf("IDCODE %08h", dr_out), dr_out == 32'h54D5101F);
 
     if (errors == 0)
       $display("TAP TEST PASS");

@@ -296,7 +296,7 @@ module tb_top;
 
     // Read the identity and the defaults
     $display("identity and defaults");
-    expect_register(ID, 32'h4D510308, "ID");
+    expect_register(ID, 32'h4D510508, "ID");
     expect_register(APPLY_DELAY, 32'd40, "APPLY_DELAY");
     expect_register(NOISE_Q, {DEFAULT_Q_PHASE, DEFAULT_Q_ANGLE}, "NOISE_Q");
     expect_register(NOISE_R, 32'(DEFAULT_R_MEAS), "NOISE_R");
@@ -317,7 +317,7 @@ module tb_top;
     expect_error(1'b0, 13'hFFC, 3'b010, "read of 0xFFC");
     expect_error(1'b1, LOG, 3'b010, "write to the log window");
     write_register(ID, 32'h0);
-    expect_register(ID, 32'h4D510308, "ID after a write");
+    expect_register(ID, 32'h4D510508, "ID after a write");
 
     // Read a register right behind its write
     $display("read right behind a write");
@@ -494,7 +494,7 @@ module tb_top;
     $display("TAP");
     tap_step(1'b0, 1'b0, value[0]);
     tap_dr(32, value);
-    check($sformatf("IDCODE %08h", value), value == 32'h34D5101F);
+    check($sformatf("IDCODE %08h", value), value == 32'h54D5101F);
 
     // Run MBIST through the TAP
     $display("MBIST");
