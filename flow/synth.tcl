@@ -59,7 +59,9 @@ set handle [open $constraint_file w]
 puts $handle "set_driving_cell BUFx2_ASAP7_75t_[lindex $vt_flavors 0]"
 puts $handle "set_load 3.9"
 close $handle
-abc -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c" -D $synth_period -constr $constraint_file {*}$lib_args {*}$dont_use
+# Balance ahead of the choice computation, because the installed ABC stops on an assertion inside
+# dch's own rewriting (a dangling node left for Aig_ManDupDfs) on the revision 3.0 sources.
+abc -script "+strash;balance;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c" -D $synth_period -constr $constraint_file {*}$lib_args {*}$dont_use
 
 # Tidy the netlist
 splitnets
