@@ -949,6 +949,83 @@ def run_clock_pins(inputs, sinks, probes, work, timeout):
     return power, probe, int(finished.group(1))
 
 
+# Class table
+
+def source_state():
+    """Name the commit of this script, and say whether it differs from it"""
+    here = Path(__file__).resolve()
+    try:
+        commit = subprocess.run(["git", "-C", str(here.parent), "rev-parse", "HEAD"], capture_output=True,
+                                text=True, check=True).stdout.strip()
+        changed = subprocess.run(["git", "-C", str(here.parent), "status", "--porcelain", "--", here.name, TCL.name],
+                                 capture_output=True, text=True, check=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError):
+        return "outside git"
+    return f"commit {commit}" + (" with local changes" if changed else "")
+
+
+def write_classes(path, rows, instances, cells, classes, units, clock_pin, all_sinks, tree, drivers, loads,
+                  activity):
+    def input_net(name):
+        instance = instances[name]
+        cell = cells[instance["cell"]]
+        if name in all_sinks:
+            return instance["pins"].get(all_sinks[name]), all_sinks[name]
+        pin = next(pin for pin in instance["pins"] if pin_direction(cell, pin) == "input")
+        return instance["pins"][pin], pin
+
+    def output_pin(name):
+        return cells[instances[name]["cell"]]["outputs"][0]
+
+    def density(key):
+        return f"{activity[key][0]:.6g}" if key in activity else "-"
+
+    # Follow each hold buffer through further hold buffers to the registers it feeds
+    fed = {}
+    for name in rows:
+        if classes[name] != "hold":
+            continue
+        found = set()
+        queue = [name]
+        seen = {name}
+        while queue:
+            current = queue.pop()
+            net = instances[current]["pins"].get(output_pin(current))
+            for load, pin in loads.get(net, []):
+                if load == "port":
+                    continue
+                if classes.get(load) == "hold":
+                    if load not in seen:
+                        seen.add(load)
+                        queue.append(load)
+                elif load in all_sinks and pin != all_sinks[load]:
+                    found.add(load)
+        fed[name] = ";".join(sorted(found)) or "-"
+
+    lines = [f"# scripts/power_split.py, {source_state()}",
+             "instance\tcell\tclass\tunit\tinternal_w\tswitching_w\tleakage_w\ttotal_w\tclock_pin_w\t"
+             "clock_driver\tclock_density\toutput_density\tenable_duty\tfed_registers"]
+    for name, row in rows.items():
+        driver = clock_density = output_density = duty = "-"
+        if name in all_sinks or name in tree:
+            net, pin = input_net(name)
+            source = drivers.get(net)
+            driver = "-" if source is None else (f"port {source[1]}" if source[0] == "port" else source[0])
+            clock_density = density(f"{name}.{pin}")
+            if classes[name] in ("icg", "clock_tree"):
+                output_density = density(f"{name}.{output_pin(name)}")
+            if classes[name] == "icg":
+                duty = f"{activity[f'{name}.ENA'][1]:.6g}" if f"{name}.ENA" in activity else "-"
+            if classes[name] == "sram":
+                duty = f"{activity[f'{name}.ce_in'][1]:.6g}" if f"{name}.ce_in" in activity else "-"
+        fields = [name, row["cell"], classes[name], units.get(name, UNPRICED_UNIT)]
+        fields += [repr(row[key]) for key in ("internal", "switching", "leakage", "total")]
+        fields += [repr(clock_pin[name]) if name in clock_pin else "-", driver, clock_density, output_density, duty,
+                   fed.get(name, "-")]
+        lines.append("\t".join(fields))
+    path.write_text("\n".join(lines) + "\n")
+
+
 # Report
 
 def table(headers, rows, align=None):
@@ -1110,6 +1187,8 @@ def main():
     # Check the clock pin by hand
     wanted = {f"{name}.{pin}" for name in (check_flop, check_sram) for pin in instances[name]["pins"]}
     wanted |= {f"{name}.ce_in" for name in rows if classes[name] == "sram"}
+    for name in set(all_sinks) | tree:
+        wanted |= {f"{name}.{pin}" for pin in instances[name]["pins"]}
     activity = read_activity(inputs["activity"], wanted)
     checks = {}
     for name in (check_flop, check_sram):
@@ -1140,6 +1219,9 @@ def main():
     if abs(unit_sum / power_mw - 1) > CLASS_SUM_TOLERANCE:
         fail(f"the units add up to {unit_sum:.3f} mW against power_mw {power_mw:.3f}")
     say(f"units add up to {unit_sum:.3f} mW")
+    write_classes(work / "classes.tsv", rows, instances, cells, classes, units, clock_pin, all_sinks, tree, drivers,
+                  loads, activity)
+    say(f"class table of {len(rows)} instances written to {work / 'classes.tsv'}")
 
     # Compare with sign-off's own groups
     signoff_clock = {name for name in signoff_clock_group}

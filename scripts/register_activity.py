@@ -658,7 +658,7 @@ def read_trace(path, layout, design):
 def measure(design, layout, edges, watched=()):
     # Place each domain's slices in the global numbering
     results = {name: {"cycles": 0, "loads": 0, "changes": 0, "used": 0, "change_edges": 0, "load_times": [],
-                      "use_times": []} for name in design.groups}
+                      "use_times": [], "load_bits": 0, "use_bits": 0} for name in design.groups}
     events = []
     offsets = {}
     for entry in layout["domains"]:
@@ -694,6 +694,7 @@ def measure(design, layout, edges, watched=()):
                 result["cycles"] += 1
                 if load & group_masks[name]:
                     result["loads"] += 1
+                    result["load_bits"] |= 1 << position
                     if name in watched:
                         result["load_times"].append(moment)
                 if position + 1 < len(rows):
@@ -748,6 +749,7 @@ def measure(design, layout, edges, watched=()):
             for name, mask in info["groups"]:
                 if pending & mask:
                     results[name]["used"] += 1
+                    results[name]["use_bits"] |= 1 << index
                     if name in watched:
                         results[name]["use_times"].append(moment)
             pending &= ~info["slices"]
@@ -799,6 +801,7 @@ def structural_liveness(design):
 def netlist_flops(path):
     # Count the flops of each register in the netlist, spares apart
     counts = {}
+    names = {}
     spares = 0
     total = 0
     pattern = re.compile(r"^\s*((?:DFF|SDF|ASYNC_DFF)\w*_ASAP7_\w+)\s+(\S+)\s*\(")
@@ -817,9 +820,10 @@ def netlist_flops(path):
                 fail(f"unparsed flop name {name} in {path}")
             key = re.sub(r"(\[\d+\])+$", "", parsed.group(1))
             counts[key] = counts.get(key, 0) + 1
+            names.setdefault(key, []).append(name.lstrip("\\"))
     if total == 0:
         fail(f"no flops found in {path}")
-    return counts, spares, total
+    return counts, spares, total, names
 
 
 def percent(value, total):
@@ -857,7 +861,7 @@ def main():
 
     # Check against the netlist before the run, so that a mismatch stops early
     say(f"reading the flops of {netlist}")
-    counts, spares, total = netlist_flops(netlist)
+    counts, spares, total, flop_names = netlist_flops(netlist)
     reach = structural_liveness(design)
     unmatched = sorted(set(counts) - set(design.groups))
     if unmatched:
@@ -945,6 +949,46 @@ def main():
                  workload_counts, mbist_counts, checks, (len(boundaries), frames, start, end), dead_lanes,
                  netlist)
     say(f"report written to {OUT}/register_activity.rst")
+    write_tables(design, results, counts, flop_names, workload_counts, mbist_counts, netlist)
+    say(f"tables written to {OUT}/register_activity.tsv and {OUT}/macro_activity.tsv")
+
+
+def source_state():
+    # Name the commit of the script, and whether the script or its inputs differ from it
+    files = [str(Path(__file__)), str(TCL), str(WRAPPER)]
+    try:
+        commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True,
+                                check=True).stdout.strip()
+        changed = subprocess.run(["git", "status", "--porcelain", "--"] + files, capture_output=True, text=True,
+                                 check=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError):
+        return "outside git"
+    return f"commit {commit}" + (" with local changes" if changed else "")
+
+
+def write_tables(design, results, counts, flop_names, workload_counts, mbist_counts, netlist):
+    # Bit i of a cycle set stands for edge i of the group's clock in the window
+    state = source_state()
+    lines = [f"# scripts/register_activity.py, {state}, netlist {netlist}",
+             "group\tclock\tgate\tflops\trtl_bits\tcycles\tloads\tchanges\tchange_edges\tuses\t"
+             "load_cycles\tuse_cycles\tflop_names"]
+    for name in sorted(design.groups):
+        group = design.groups[name]
+        result = results[name]
+        gate = group["gate"].rsplit(".", 1)[0] if group["gate"] else "none"
+        lines.append("\t".join([
+            name, group["domain"], gate, str(counts.get(name, 0)), str(len(group["positions"])),
+            str(result["cycles"]), str(result["loads"]), str(result["changes"]), str(result["change_edges"]),
+            str(result["used"]), format(result["load_bits"], "x"), format(result["use_bits"], "x"),
+            ";".join(sorted(flop_names.get(name, []))) or "-"]))
+    (OUT / "register_activity.tsv").write_text("\n".join(lines) + "\n")
+
+    lines = [f"# scripts/register_activity.py, {state}",
+             "macro\trun\tcycles\treads\twrites\tmbist"]
+    for run, run_counts in (("workload", workload_counts), ("mbist", mbist_counts)):
+        for name, values in sorted(run_counts.items()):
+            lines.append("\t".join([name, run] + [str(value) for value in values]))
+    (OUT / "macro_activity.tsv").write_text("\n".join(lines) + "\n")
 
 
 def write_report(design, design_list, results, counts, spares, total, removed, reach, edges, layout,
