@@ -97,7 +97,7 @@ route-timing: route
 # Repair the last hold misses on extracted wires, timing every mode at both corners before and after
 # The timing runs one session a thread, about 2 GB each.
 eco: route
-	flow/stage.sh $(BUILD)/eco $(BUILD)/eco/eco.odb $(BUILD)/route/routed.odb $(SETTINGS_ROUTE) $(SDC) flow/eco.sh flow/eco.tcl flow/eco_parasitics.tcl flow/eco_timing.tcl -- \
+	flow/stage.sh $(BUILD)/eco $(BUILD)/eco/eco.odb $(BUILD)/route/routed.odb $(SETTINGS_ROUTE) $(SDC) flow/eco.sh flow/eco.tcl flow/eco_hold.tcl flow/eco_parasitics.tcl flow/eco_timing.tcl -- \
 	  env STAGE_DIR=$(BUILD)/eco INPUT=$(BUILD)/route/routed.odb THREADS=$(ECO_THREADS) flow/eco.sh
 
 # Fill, write the final database, DEF and netlist, and stream the GDS with the platform's layer map
@@ -164,7 +164,7 @@ REVISION_ID := REVISION=3.0 IDCODE=0x54D5101F ID_VERSION=0x05 DESIGN=design.json
 
 checks: check-log-proof check-rearm-proof check-resets check-mbist check-scan check-random-start layout-metrics ir-drop
 
-.PHONY: check-rearm-proof
+.PHONY: check-rearm-proof check-log-mutants
 
 # Simulate the resets in four states on the RTL, the synthesized netlist and the final netlist, and tabulate the runs
 check-resets:
@@ -193,6 +193,10 @@ check-log-proof:
 # Prove the keep and re-arm rules of the log trigger
 check-rearm-proof:
 	tests/formal/run.sh --proof log_rearm rtl/mq_log.sv
+
+# Run the ten hand mutants of the log trigger against the top bench, the log unit bench and the re-arm proof
+check-log-mutants:
+	RESULTS=runs/test_results/log_hand_mutants.rst tests/mutants/log_hand.sh
 
 # Measure utilization, SLVT share, hold-buffer area, chain balance, spares and decap on the final database
 layout-metrics:

@@ -80,14 +80,32 @@ fi
 # Time the repaired database
 time_database "$out/eco.odb" "$out/after"
 
+# Repair the hold misses that the full route left, with every other wire held, and time the result
+# The full route lays every clock and signal wire anew, which can move a hold slack by several ps after it was planned.
+hold_target=5.0
+final=$out/after
+rm -f "$out/eco_route.odb"
+if awk -v target=$hold_target '$8 < target { found = 1 } END { exit !found }' "$out/after/summary.txt"; then
+  echo "eco: repairing hold on the routed database"
+  mv "$out/eco.odb" "$out/eco_route.odb"
+  env STAGE_DIR="$out" INPUT="$out/eco_route.odb" TIMING="$out/after" openroad -no_init -no_splash -exit -threads "$threads" flow/eco_hold.tcl > "$out/eco_hold.log" 2>&1 || eco_status=1
+  grep '^eco_hold:' "$out/eco_hold.log" || true
+  if [ ! -f "$out/eco.odb" ]; then
+    tail -30 "$out/eco_hold.log"
+    echo "eco: no database written by the hold repair, see $out/eco_hold.log" >&2
+    exit 1
+  fi
+  time_database "$out/eco.odb" "$out/final"
+  final=$out/final
+fi
+
 # Compare worst slack before and after, and fail on any miss
 status=$eco_status
-hold_target=5.0
 printf "%-8s %-3s %12s %12s %12s %12s\n" mode corner setup_before setup_after hold_before hold_after | tee "$out/summary.txt"
 for corner in $corners; do
   for mode in $modes; do
     read -r _ _ _ setup_before _ _ _ hold_before _ _ < "$out/before/${mode}_${corner}.txt"
-    read -r _ _ _ setup_after _ _ _ hold_after _ _ < "$out/after/${mode}_${corner}.txt"
+    read -r _ _ _ setup_after _ _ _ hold_after _ _ < "$final/${mode}_${corner}.txt"
     printf "%-8s %-3s %12s %12s %12s %12s\n" $mode $corner $setup_before $setup_after $hold_before $hold_after | tee -a "$out/summary.txt"
     if awk -v setup="$setup_after" -v hold="$hold_after" -v target=$hold_target 'BEGIN { exit !(setup < 0 || hold < target) }'; then
       echo "eco: $mode at $corner misses setup 0 or hold $hold_target ps after the ECO" >&2
