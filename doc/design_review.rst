@@ -474,7 +474,8 @@ IDCODE versions go to 4) was read against the requirements, the released
 RTL, interface, flow, the project's checks and the sign-off rules before
 work started. No requirement was eased. The outcomes are from the runs
 named in ``runs/revision_2_1.rst`` and the complete run named in the
-README.
+README. The make targets and ``eco/eco2/`` files named below are at the
+release 2.1 commit (3bc719e).
 
 .. list-table::
    :header-rows: 1

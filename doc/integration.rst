@@ -100,7 +100,7 @@ The tracking case drops more at lower power, because its activity
 gathers in the lanes' error logic near the north edge. Of the 3% limit on
 each rail, the block uses 1.65%, so the package and bump network may take
 the other 1.35% at the block's sites. These figures come from ``make
-ir-drop`` and ``make ir-drop-2.1`` on the revision 2.0 and 2.1 layouts, which give the same figures. They rest on the SRAMs' assumed
+ir-drop`` on the revision 2.0 and 2.1 layouts, which give the same figures. They rest on the SRAMs' assumed
 power, so they are estimates. The decap is not counted, since the kit
 gives it no capacitance and the analysis is static.
 
@@ -115,7 +115,8 @@ released layout chains 0 to 22 hand scan_in to scan_out unchanged and
 chain 23 inverts it.
 
 The TAP follows IEEE 1149.1 and has no boundary-scan register. IDCODE is
-0x44D5101F in revision 2.1, 0x34D5101F in revision 2.0, 0x24D5101F in
+0x54D5101F in revision 3.0, which is not yet released, 0x44D5101F in
+revision 2.1, 0x34D5101F in revision 2.0, 0x24D5101F in
 revision 1.1 and 0x14D5101F in release 1.0. Its instructions
 are in the interface document (Mesquite-PPT interface, section TAP).
 
@@ -167,8 +168,9 @@ gives the block's clock pin. The arcs of ``rst_n``, ``trst_n``,
 latency that their delay bounds ignore, so they suit the functional mode
 only.
 
-``make readback`` and ``make readback-eco2`` compare every port of the
-SS, TT and FF models with flat timing of each final layout
+``make readback`` (and, at the release 2.1 commit, ``make readback-eco2``)
+compares every port of the SS, TT and FF models with flat timing of each
+final layout
 (``runs/liberty_readback.rst``). In the release 2.1 complete run both
 passed: every one of the 525 ports is within 0.01 ps for setup and hold at
 SS, TT and FF, so the 30 ps margin that earlier releases asked for at the
@@ -184,7 +186,7 @@ Hand-off views
 Revision 2.1 is the current hand-off. It is a metal-only change of the
 revision 2.0 mask set: the base layers, the outline, the pins and the pin
 order are those of 2.0, and only the masks in the list below are made
-again. ``make release`` rebuilds both revisions from a clean checkout,
+again. At the release 2.1 commit (3bc719e), ``make release`` rebuilds both revisions from a clean checkout,
 signs both off and writes the views below into ``build/eco2/views/``
 (revision 2.1) and ``build/flow/views/`` (revision 2.0), with the mask
 list in ``build/eco2/masks/mesquite_masks.txt``. Use the 2.1 netlist for
@@ -239,6 +241,7 @@ because a later metal-only change reconnects them. The
 decap and fill cells are in the GDS and the DEF but not in the netlist.
 
 The scan, MBIST, TAP and reset simulation results on the final netlists
-are in ``runs/test_results/rev2_1/`` (revision 2.1) and
-``runs/test_results/`` (revision 2.0). The results of releases 1.0 and 1.1
+are in ``runs/test_results/rev2_1/`` (revision 2.1). ``runs/test_results/``
+holds those of the current sources (revision 3.0, not released), and the
+revision 2.0 results are at the release 2.1 commit. The results of releases 1.0 and 1.1
 are at their release commits (539098b and 1a3c7d8).

@@ -11,12 +11,13 @@ reaches scan and the memory test through the TAP. The schedule behind the
 port timing is in the specification (Mesquite-PPT specification, sections
 Update frame and Capture span and lag).
 
-This document describes revision 2.1, a metal-only change of the revision
-2.0 mask set. It changes when a configuration load re-arms the log trigger,
-and an MBIST run clears and disarms the trigger. Software tells the
-revisions apart by the version field of the ID register, and the tester by
-the version field of the TAP IDCODE. The values of each revision and the
-changes are listed in section Differences between revisions.
+This document describes revision 3.0, a new mask set on all layers. It has
+the function of revision 2.1, in which a configuration load re-arms the log
+trigger only when LOG_ARM rises and an MBIST run clears and disarms the
+trigger. Software tells the revisions apart by the version field of the ID
+register, and the tester by the version field of the TAP IDCODE. The values
+of each revision and the changes are listed in section Differences between
+revisions.
 
 Ports
 =====
@@ -606,7 +607,7 @@ register.
 ==========  ===========  ==================================================
 IR          Instruction  Data register
 ==========  ===========  ==================================================
-0001        IDCODE       32 bits, 0x44D5101F, selected after a TAP reset
+0001        IDCODE       32 bits, 0x54D5101F, selected after a TAP reset
 0010        SCAN         BYPASS, and the test mode is raised while current
 0011        MBIST        12-bit MBIST status, and a run starts at Update-IR
 1111        BYPASS       1 bit, captures 0
@@ -724,34 +725,40 @@ it is a new mask set that the tester and software must tell apart. Revision
 2.1 changes the log trigger in the last two rows and raises both version
 fields again, as the Revision 2.1 change request asks. It is built as a
 metal-only change of the revision 2.0 layout, with the spare cells placed
-in that layout. The ports, the register map, the reset rules, the SRAMs and
-the port budgets are those of revision 1.0 in every revision.
+in that layout. Revision 3.0 is a new mask set with the function of
+revision 2.1, so only its version fields change. The ports, the register
+map, the reset rules, the SRAMs and the port budgets are those of revision
+1.0 in every revision.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 15 15 15 19 21
+   :widths: 13 13 13 13 16 12 20
 
    * - Item
      - Revision 1.0
      - Revision 1.1
      - Revision 2.0
      - Revision 2.1
+     - Revision 3.0
      - Reason
    * - ID version [15:8]
      - 0x01 (ID 0x4D510108 at 8 lanes, 0x4D510104 at 4)
      - 0x02 (ID 0x4D510208 at 8 lanes, 0x4D510204 at 4)
      - 0x03 (ID 0x4D510308 at 8 lanes, 0x4D510304 at 4)
      - 0x04 (ID 0x4D510408 at 8 lanes, 0x4D510404 at 4)
+     - 0x05 (ID 0x4D510508 at 8 lanes, 0x4D510504 at 4)
      - Software must tell each revision from the others.
    * - TAP IDCODE version [31:28]
      - 0x1 (0x14D5101F)
      - 0x2 (0x24D5101F)
      - 0x3 (0x34D5101F)
      - 0x4 (0x44D5101F)
+     - 0x5 (0x54D5101F)
      - The tester must tell each mask set from the others.
    * - APPLY_DELAY reset value
      - 16
      - 40, in the fabric register and in the core's own copy
+     - 40, as revision 1.1
      - 40, as revision 1.1
      - 40, as revision 1.1
      - The production equalizer applies a new tap set 40 cycles after it
@@ -759,6 +766,7 @@ the port budgets are those of revision 1.0 in every revision.
    * - LOG_STATUS.ENTRIES
      - counts modulo 65536
      - stops at 65535
+     - stops at 65535, as revision 1.1
      - stops at 65535, as revision 1.1
      - stops at 65535, as revision 1.1
      - The count wrapped after 65,536 updates (about 13 ms at 4 lanes and
@@ -770,6 +778,7 @@ the port budgets are those of revision 1.0 in every revision.
      - as revision 1.0
      - Only a rising LOG_ARM clears and arms. A load over LOG_ARM = 1
        keeps TRIGGERED, FROZEN and TRIGGER_ENTRY.
+     - as revision 2.1
      - Software could write no RW register (to retune NOISE_Q or NOISE_R,
        say) while a frozen log waited to be read.
    * - Trigger during an MBIST run
@@ -778,5 +787,6 @@ the port budgets are those of revision 1.0 in every revision.
      - as revision 1.0
      - TRIGGERED and FROZEN are cleared, and the trigger stays disarmed
        until a load with LOG_ARM = 1.
+     - as revision 2.1
      - The run overwrites the log, so a log frozen before it no longer
        holds the entries that TRIGGER_ENTRY points to.

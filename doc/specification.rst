@@ -15,21 +15,23 @@ one flat block (``mesquite``) in ASAP7, closed at 800 MHz at SS
 The ports, registers and bit layouts are in the interface document
 (Mesquite-PPT interface).
 
-This specification describes revision 2.1, a metal-only change of the
-revision 2.0 layout. It has the function of revision 2.0 except for the
-log trigger, which only a rising LOG_ARM re-arms and which an MBIST run
-clears and disarms (section Log trigger), and both version fields are
-raised to 4, as the Revision 2.1 change request asks. The RTL in ``rtl/``
-stays at revision 2.0, and the 2.1 function is the patch
-``eco/eco2/rtl.patch``, applied to a copy of it.
+This specification describes revision 3.0, the next mask set on all
+layers. It has the function of revision 2.1, in which only a rising LOG_ARM
+re-arms the log trigger and an MBIST run clears and disarms it (section Log
+trigger), with both version fields raised to 5. Revision 3.0 will also cut
+the workload power by gating the clocks of the SRAM macros and of the
+register groups that hold their values on a free clock (section Clock
+gating plan). That work has not started in the RTL. The sources in
+``rtl/`` are revision 2.1's with the new version fields, and the layout is
+built by the revision 2.0 flow.
 
 Revision 2.0, the production mask set, has the function of revision 1.1 (a
 reset value of 40 for APPLY_DELAY and a LOG_STATUS.ENTRIES count that stops
-at 65535) with both version fields raised to 3, as the revision 2.0 change
-request asks after RTL freeze. The values and reasons of every revision are
-in the interface document (Mesquite-PPT interface, section Differences
-between revisions). The 2.0 layout is the base that metal-only changes
-start from, so it carries spare cells and decap (sections Spare cells and
+at 65535). Revision 2.1 is a metal-only change of the 2.0 layout made on its
+spare cells (section Metal-only ECO). The values and reasons of every
+revision are in the interface document (Mesquite-PPT interface, section
+Differences between revisions). A layout built by this flow carries spare
+cells and decap for later metal-only changes (sections Spare cells and
 Decap and fill).
 
 Units
@@ -798,8 +800,8 @@ Log trigger
 The trigger rules and the software sequences are in the interface document
 (Mesquite-PPT interface, section Log). In ``mq_log`` the flop ``armed``
 already holds the LOG_ARM of the last configuration load, and the core
-reset clears it. Revision 2.1 adds no register and changes the next state
-of ``armed``, ``triggered`` and ``frozen`` in two ways:
+reset clears it. Since revision 2.1 the next state of ``armed``,
+``triggered`` and ``frozen`` follows two rules, with no register added:
 
 * A load clears ``triggered`` and ``frozen`` only when it carries
   LOG_ARM = 1 and ``armed`` is 0.
@@ -816,9 +818,8 @@ LOG_ARM = 0 keeps it and disarms the trigger. In the full block the two
 never meet in one cycle. A running frame reaches its load point in the
 ``cor_valid`` cycle, which is also the cycle of its log entry, and
 ``config_loaded`` follows the load by one cycle, so the load acts one cycle
-after the entry, with the same outcome. The ID and IDCODE constants carry
-version 4. The change is ``eco/eco2/rtl.patch`` (Revision 2.1 change
-request).
+after the entry, with the same outcome. The rules come from the Revision
+2.1 change request, and revision 3.0 keeps them.
 
 Resets
 ======
@@ -1258,14 +1259,18 @@ Metal-only ECO
 ==============
 
 Revision 2.1 changes only wires and vias of the revision 2.0 layout. Its
-function is ``eco/eco2/rtl.patch`` on a copy of ``rtl/``, and
-``make eco2`` builds it from the 2.0 final database in three stages, each
-with its own database:
+RTL change was a patch on a copy of the 2.0 ``rtl/``, and ``make eco2``
+built it from the 2.0 final database. The patch, its patch table, the make
+targets and the sign-off level ``mesquite_eco2`` with its limits are kept
+at the release 2.1 commit, from which release 2.1 rebuilds. The method's
+scripts stay in ``eco/`` for the next metal-only change, and run in three
+stages, each with its own database:
 
-1. ``eco/spare_patch.tcl`` reads the patch table ``eco/eco2/patch.tcl``.
-   The table gives each new gate's spare role, the 2.0 nets on its inputs
+1. ``eco/spare_patch.tcl`` reads a patch table (``eco/eco2/patch.tcl`` in
+   revision 2.1).
+   The table gives each new gate's spare role, the base layout's nets on its inputs
    and the pins that its output takes over, the pins that move to a
-   cluster's tie, and pins that move to another 2.0 net. The script puts
+   cluster's tie, and pins that move to another base net. The script puts
    each group of connected gates in the nearest cluster that has the roles
    free, clears dont_touch on the used gates and on the ties and tie nets
    of the clusters it uses, and nothing else, and reconnects them. It then
@@ -1280,7 +1285,7 @@ with its own database:
    net's DEF entry, pins and wires, before and after, and fails on any
    difference.
 3. ``eco/metal_finish.tcl`` traces the chains, checks antennas and writes
-   the final database, DEF, netlist and GDS as the 2.0 finish does. The
+   the final database, DEF, netlist and GDS as the flow's finish does. The
    free spares keep their dont_touch from the base database.
 
 The first attempt held the other nets by the DEF special-net method
@@ -1294,9 +1299,9 @@ violations after 20 passes). Routing on the database itself lets the
 router see every rule, and the held-wire comparison gives the same
 guarantee (``runs/revision_2_1.rst``).
 
-The patch maps the change onto spare gates as follows. Nets are named as
-in the 2.0 database, and equivalence with the resynthesized patched RTL
-proves each function.
+Revision 2.1 mapped its change onto spare gates as follows. Nets are named
+as in the 2.0 database, and equivalence with the resynthesized patched RTL
+proved each function.
 
 =========================  =============================  ================================================
 Change                     Spare cells                    Function
@@ -1316,24 +1321,23 @@ IDCODE bits 28 and 29      tie, two pin moves             Capture-DR no longer l
 IDCODE bit 30              AO22 (cluster 4)               Capture-DR under IDCODE loads 1
 =========================  =============================  ================================================
 
-The cone comparison (``make eco2-changed``) takes both revisions through
+The cone comparison (``eco/cone_diff.py``) takes both revisions through
 synthesis without mapping and lists the registers and outputs whose next
-state differs: ``u_log.armed``, ``u_log.triggered``, ``u_log.frozen``,
+state differs, for revision 2.1 ``u_log.armed``, ``u_log.triggered``, ``u_log.frozen``,
 ``u_tap.dr_shift[28]`` to ``[30]`` and ``ahb_hrdata[8]`` to ``[10]``. The
-patched copy is synthesized with the released settings (``make
-eco2-synth``) only as the reference of the equivalence check. The spares
-are LVT, the new paths are short and the timing of every mode at SS, TT
-and FF is judged by sign-off on the 2.1 layout.
+patched copy was synthesized with the released settings only as the
+reference of the equivalence check. The spares are LVT, the new paths are
+short, and sign-off judged the timing of every mode at SS, TT and FF on
+the 2.1 layout.
 
 Old wires of a changed net are removed whole and the net is routed again,
 so the changed nets that had M4 segments in 2.0 lose them with their V3
 cuts. The guides keep the new wires on M1 to M3, but the router may leave
 a guide at a cost, and it laid a few short pieces on M4. The 2.1 GDS
 therefore differs from 2.0 on M1 (the pads of new V1 cuts), V1, M2, V2,
-M3, V3 and M4, and the sign-off level ``mesquite_eco2`` holds V4 and
-everything above with [frozen] ``layers``.
-``make eco2-masks`` writes the mask list by a flat XOR of every drawing
-layer of the two GDS files.
+M3, V3 and M4, and the sign-off level ``mesquite_eco2`` held V4 and
+everything above with [frozen] ``layers``. ``flow/mask_list.py`` writes
+the mask list by a flat XOR of every drawing layer of two GDS files.
 
 Verification
 ============
@@ -1492,7 +1496,7 @@ and that it never wraps to 0. A cover shows an accepted write at 65535.
 The proof runs by k-induction (yices) and by PDR (ABC) from any state, with
 the RAM wrappers and the clock gate as black boxes and the module's own
 assertion removed, since it is not inductive alone. It reads
-``rtl/mq_log.sv``, passes on revision 2.0 and fails on the release 1.0
+``rtl/mq_log.sv``, passes on revision 1.1 and later and fails on the release 1.0
 ``mq_log``, which wraps.
 The ``mq_log`` unit bench (``tests/unit/infra``) also counts ENTRIES to
 65535 and checks that it holds there.
@@ -1509,15 +1513,15 @@ Log re-arm proof
 ----------------
 
 ``tests/formal/run.sh --proof log_rearm`` proves the trigger rules of
-revision 2.1 on the patched ``mq_log`` (``make check-rearm-proof``, in CI
+section Log trigger on ``rtl/mq_log.sv`` (``make check-rearm-proof``, in CI
 and ``make checks``), with the same solvers, black boxes and cover as the
 count proof. Its assertions compare every step with the next state that
 the rules give: a rising load clears TRIGGERED and FROZEN and arms, a load
 with LOG_ARM = 1 over 1 keeps them with TRIGGER_ENTRY and the remaining
 count, a load with 0 disarms and keeps them, a load in the cycle an entry
 triggers keeps the trigger, and ``bist_mode`` clears and disarms. It
-prints the source it reads, passes on the patched copy and fails on the
-2.0 ``mq_log`` (keep and MBIST assertions).
+prints the source it reads, passes on revision 2.1 and later and fails on
+the 2.0 ``mq_log`` (keep and MBIST assertions).
 
 The sign-off draw on the revision 2.1 sources puts one mutant in
 ``mq_log`` and none on the new conditions, so ten were made by hand: the

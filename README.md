@@ -524,18 +524,20 @@ Measured in the release 1.0 run at commit 539098b.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks of revisions 2.0 and 2.1, both log proofs, the flow through placement, `signoff --early` on the placed database, and the floorplan check |
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, both log proofs, the flow through placement, `signoff --early` on the placed database, and the floorplan check |
 | `make reports` | Synthesis, floorplan, power grid, placement with the spare clusters, and timing reports at SS and FF in every mode |
-| `make finish` | Scan stitch, clock trees, global and detailed route, the timing ECO with decap, fill, final netlist and GDS of revision 2.0 |
-| `make eco2` | Revision 2.1 on the 2.0 final database: the patched copy's synthesis and cone comparison, the spare patch, the route of the changed nets and the final netlist and GDS in `build/eco2/final/` |
-| `make signoff` | Rebuilds both levels, runs the whole sign-off command on `mesquite` and `mesquite_eco2` side by side, then the project's own checks (`make checks`); `SIGNOFF_ARGS=--record` and `SIGNOFF_ECO2_ARGS=--record` renew `runs/signoff.csv` |
-| `make checks` | The project's own checks on both revisions: both log proofs, four-state reset, MBIST and TAP and scan shift on the final netlists, the RTL bench from random starts, layout metrics (with spares, the spare use table and decap) and IR drop; writes `runs/test_results/` and `runs/test_results/rev2_1/` |
-| `make views`, `make views-eco2` | The hand-off views of each revision in `build/flow/views/` and `build/eco2/views/`: GDS, LEF, netlist, SPEF and an early and a late Liberty model per corner, the SDC of every mode, the pin order, the scan chain order and the spare cells (with their use in 2.1) |
-| `make readback`, `make readback-eco2` | Times every port of the SS, TT and FF models against flat timing of each final layout |
-| `make eco2-masks` | The mask list: the drawing layers whose shapes differ between the 2.0 and 2.1 GDS |
-| `make release` | Rebuilds both levels, runs the release bars of both side by side with `make checks`, then the views and read-backs of both, the mask list and the pictures |
-| `make picture`, `make picture-eco2` | The routed layout and spare pictures, and the 2.1 ECO's wires and used spares over the layout |
-| `make check-log-proof`, `make check-rearm-proof` | The SymbiYosys proofs that the ENTRIES count saturates (on `rtl/`) and that the 2.1 trigger keeps and re-arms as specified (on the patched copy) |
+| `make finish` | Scan stitch, clock trees, global and detailed route, the timing ECO with decap and its hold repair on the routed database, fill, final netlist and GDS |
+| `make signoff` | Rebuilds the layout, runs the whole sign-off command on `mesquite`, then the project's own checks (`make checks`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make checks` | The project's own checks: both log proofs, four-state reset, MBIST and TAP and scan shift on the final netlist, the RTL bench from random starts, layout metrics (with spares and decap) and IR drop; writes `runs/test_results/` |
+| `make check-log-mutants` | The ten hand mutants of the log trigger against the top bench, the log unit bench and the re-arm proof (16 minutes); writes `runs/test_results/log_hand_mutants.rst` |
+| `make views` | The hand-off views in `build/flow/views/`: GDS, LEF, netlist, SPEF and an early and a late Liberty model per corner, the SDC of every mode, the pin order, the scan chain order and the spare cells |
+| `make readback` | Times every port of the SS, TT and FF models against flat timing of the final layout |
+| `make release` | Rebuilds the layout, runs the release bars with `make checks` beside them, then the views, the read-back and the pictures |
+| `make picture` | The routed layout and spare pictures |
+| `make check-log-proof`, `make check-rearm-proof` | The SymbiYosys proofs that the ENTRIES count saturates and that the log trigger keeps and re-arms as specified, both on `rtl/` |
+| `python3 scripts/power_split.py RUN NETLIST ...` | Splits the workload power of a sign-off power run by class and by unit (`runs/power_baseline.rst` gives the command lines) |
+| `python3 scripts/register_activity.py` | Load, change and use of every register group and the chip enables of every macro in the RTL workload, from a wrapper top |
+| `python3 scripts/gating_estimate.py RUN ...` | The clock gating estimate from a power split and the register activity |
 | `make synth-lanes8` | The eight-lane synthesis count kept for the size record |
 | `python3 model/gen_cases.py` | Regenerates the bench cases in `tests/cases/` |
 | `python3 model/check_model.py` | Checks the reference model and the case files |
@@ -543,11 +545,15 @@ Measured in the release 1.0 run at commit 539098b.
 Stages rerun when the content of their inputs changes. The build folder is
 `build/`.
 
-Releases 1.0 and 1.1 are rebuilt from their release commits: check out
-539098b or 1a3c7d8 in a clone of its own, beside the locked limits, and run
-`make release` there. At 1a3c7d8 that builds both layouts (release 1.0 and
-its revision 1.1 ECO, `make eco1`) and signs both off. The make targets
-that the release 1.0 and 1.1 sections below name exist at those commits.
+Releases are rebuilt from their release commits: check out 539098b
+(1.0), 1a3c7d8 (1.1), 8a09bcc (2.0) or 3bc719e (2.1) in a clone of its
+own, beside the locked limits, and run `make release` there. At 1a3c7d8
+that builds release 1.0 and its revision 1.1 ECO (`make eco1`), and at
+3bc719e the 2.0 layout and its revision 2.1 ECO (`make eco2`), and signs
+both levels off. The make targets, patches and sign-off levels that the
+release sections below name exist at those commits. The sign-off level of
+revision 2.1 (`signoff/mesquite_eco2.toml` with its limits) is kept at
+3bc719e only, since its limits have left the lock.
 
 The all-layer ECO scripts of revision 1.1 (`eco/cones.tcl`,
 `eco/place.tcl`, `eco/refill.tcl`) stay for later functional changes that
@@ -555,7 +561,7 @@ spare cells cannot carry. They sweep only the cells that an edit makes
 dead, never a spare, and list decap with the fill and put it back, with a
 second detailed route after the refill (`runs/eco_scripts_spares.rst`).
 They were tried on a stand-in made from the release 1.0 database and have
-not been run on a revision 2.0 database. Revision 2.1 uses
+not been run on a revision 2.0 database. Revision 2.1 used
 `eco/cone_diff.py`, `eco/generic_synth.tcl` and `scripts/eco_source.sh`
 with the metal-only scripts (`eco/spare_patch.tcl`, `eco/metal_route.tcl`,
 `eco/held_wires.py`, `eco/metal_finish.tcl`).
