@@ -97,7 +97,7 @@ route-timing: route
 # Repair the last hold misses on extracted wires, timing every mode at both corners before and after
 # The timing runs one session a thread, about 2 GB each.
 eco: route
-	flow/stage.sh $(BUILD)/eco $(BUILD)/eco/eco.odb $(BUILD)/route/routed.odb $(SETTINGS_ROUTE) $(SDC) flow/eco.sh flow/eco.tcl flow/eco_hold.tcl flow/eco_parasitics.tcl flow/eco_timing.tcl -- \
+	flow/stage.sh $(BUILD)/eco $(BUILD)/eco/eco.odb $(BUILD)/route/routed.odb $(SETTINGS_ROUTE) $(SDC) flow/eco.sh flow/eco.tcl flow/eco_repair.tcl flow/eco_parasitics.tcl flow/eco_timing.tcl -- \
 	  env STAGE_DIR=$(BUILD)/eco INPUT=$(BUILD)/route/routed.odb THREADS=$(ECO_THREADS) flow/eco.sh
 
 # Fill, write the final database, DEF and netlist, and stream the GDS with the platform's layer map

@@ -80,19 +80,20 @@ fi
 # Time the repaired database
 time_database "$out/eco.odb" "$out/after"
 
-# Repair the hold misses that the full route left, with every other wire held, and time the result
+# Repair the hold misses and the slews over their limit that the full route left, with every other wire held, and time the result
 # The full route lays every clock and signal wire anew, which can move a hold slack by several ps after it was planned.
 hold_target=5.0
 final=$out/after
 rm -f "$out/eco_route.odb"
-if awk -v target=$hold_target '$8 < target { found = 1 } END { exit !found }' "$out/after/summary.txt"; then
-  echo "eco: repairing hold on the routed database"
+if awk -v target=$hold_target '$8 < target { found = 1 } END { exit !found }' "$out/after/summary.txt" || \
+   [ -n "$(cat "$out"/after/*_slew.txt)" ]; then
+  echo "eco: repairing hold and slew on the routed database"
   mv "$out/eco.odb" "$out/eco_route.odb"
-  env STAGE_DIR="$out" INPUT="$out/eco_route.odb" TIMING="$out/after" openroad -no_init -no_splash -exit -threads "$threads" flow/eco_hold.tcl > "$out/eco_hold.log" 2>&1 || eco_status=1
-  grep '^eco_hold:' "$out/eco_hold.log" || true
+  env STAGE_DIR="$out" INPUT="$out/eco_route.odb" TIMING="$out/after" openroad -no_init -no_splash -exit -threads "$threads" flow/eco_repair.tcl > "$out/eco_repair.log" 2>&1 || eco_status=1
+  grep '^eco_repair:' "$out/eco_repair.log" || true
   if [ ! -f "$out/eco.odb" ]; then
-    tail -30 "$out/eco_hold.log"
-    echo "eco: no database written by the hold repair, see $out/eco_hold.log" >&2
+    tail -30 "$out/eco_repair.log"
+    echo "eco: no database written by the repair, see $out/eco_repair.log" >&2
     exit 1
   fi
   time_database "$out/eco.odb" "$out/final"
@@ -109,6 +110,10 @@ for corner in $corners; do
     printf "%-8s %-3s %12s %12s %12s %12s\n" $mode $corner $setup_before $setup_after $hold_before $hold_after | tee -a "$out/summary.txt"
     if awk -v setup="$setup_after" -v hold="$hold_after" -v target=$hold_target 'BEGIN { exit !(setup < 0 || hold < target) }'; then
       echo "eco: $mode at $corner misses setup 0 or hold $hold_target ps after the ECO" >&2
+      status=1
+    fi
+    if [ -s "$final/${mode}_${corner}_slew.txt" ]; then
+      echo "eco: $mode at $corner has $(wc -l < "$final/${mode}_${corner}_slew.txt") pins over their slew limit after the ECO" >&2
       status=1
     fi
   done

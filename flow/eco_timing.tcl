@@ -98,6 +98,25 @@ foreach end [sta::find_timing_paths -path_delay max -group_path_count 10000 -end
 }
 close $handle
 
+# List the pins over their slew limit, as sign-off's electrical check reads them
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set slews [dict create]
+foreach line [split $text \n] {
+  if {[regexp {^(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+([-0-9.e]+) \(VIOLATED\)$} $line -> pin limit slew slack]} {
+    dict set slews $pin [list $limit $slew]
+  } elseif {[string match "*VIOLATED*" $line]} {
+    error "eco_timing: cannot read the slew report line '$line'"
+  }
+}
+set handle [open $out/${mode}_${corner}_slew.txt w]
+dict for {pin values} $slews {
+  puts $handle [join [list $pin {*}$values] " "]
+}
+close $handle
+puts "eco_timing: $mode $corner has [dict size $slews] pins over their slew limit"
+
 # Write the worst paths
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $out/${mode}_${corner}_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $out/${mode}_${corner}_hold.rpt

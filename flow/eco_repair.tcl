@@ -1,0 +1,274 @@
+# Mesquite hold and slew repair on the routed database
+
+source flow/common.tcl
+set out $::env(STAGE_DIR)
+set timing $::env(TIMING)
+read_db $::env(INPUT)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Load the slow and fast corners
+source $platform_dir/liberty_suppressions.tcl
+define_corners slow fast
+foreach file [liberty_files SS] {
+  read_liberty -corner slow $file
+}
+foreach file [liberty_files FF] {
+  read_liberty -corner fast $file
+}
+
+# Read the worst slack of each listed endpoint over every mode and corner
+proc read_slacks {pattern} {
+  set worst [dict create]
+  set files [lsort [glob -nocomplain $pattern]]
+  if {[llength $files] == 0} {
+    error "eco_repair: no endpoint lists match $pattern"
+  }
+  foreach file $files {
+    set handle [open $file]
+    while {[gets $handle line] >= 0} {
+      lassign $line pin slack
+      if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
+        dict set worst $pin $slack
+      }
+    }
+    close $handle
+  }
+  return $worst
+}
+set hold_slacks [read_slacks $timing/*_hold.txt]
+set setup_slacks [read_slacks $timing/*_setup.txt]
+
+# Read the pins over their slew limit in any mode and corner
+set slew_pins [dict create]
+foreach file [lsort [glob -nocomplain $timing/*_slew.txt]] {
+  set handle [open $file]
+  while {[gets $handle line] >= 0} {
+    lassign $line pin limit slew
+    dict set slew_pins $pin $slew
+  }
+  close $handle
+}
+
+# Plan delay cells by the rules of the first pass
+set hold_target 5.0
+set hold_guard 3.0
+set delay_cell BUFx2_ASAP7_75t_R
+set cell_hold_delay 10.0
+set cell_setup_delay 45.0
+set setup_margin 20.0
+set setup_listed 400.0
+set longest_chain 8
+set plan {}
+set unfixed {}
+foreach pin [lsort [dict keys $hold_slacks]] {
+  set slack [dict get $hold_slacks $pin]
+  if {$slack >= $hold_target} {
+    continue
+  }
+  set cells [expr {int(ceil(($hold_target + $hold_guard - $slack) / $cell_hold_delay))}]
+  set room [expr {[dict exists $setup_slacks $pin] ? [dict get $setup_slacks $pin] : $setup_listed}]
+  set allowed [expr {min($longest_chain, max(0, int(($room - $setup_margin) / $cell_setup_delay)))}]
+  if {[string first / $pin] < 0} {
+    lappend unfixed [format "%s hold %.1f ps: a port, whose net the ECO does not buffer" $pin $slack]
+  } elseif {$cells > $allowed} {
+    lappend unfixed [format "%s hold %.1f ps: needs %d delay cells, setup slack %.0f ps and the chain limit allow %d" \
+      $pin $slack $cells $room $allowed]
+  } else {
+    lappend plan $pin $cells
+    puts [format "eco_repair: %s hold %.1f ps, setup %.1f ps, %d delay cells" $pin $slack $room $cells]
+  }
+}
+puts "eco_repair: [expr {[llength $plan] / 2}] endpoints to repair, [llength $unfixed] that delay cells cannot repair"
+
+# Plan a buffer for each net over its slew limit, driving the loads far from the driver from halfway along
+# A long net from a weak driver is the usual cause, and splitting the wire cuts the slew at both ends.
+set slew_buffer BUFx4_ASAP7_75t_R
+set far_reach [expr {round(20.0 * $dbu)}]
+set slew_plan {}
+set slew_nets {}
+foreach pin [lsort [dict keys $slew_pins]] {
+  set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+  if {$net eq "NULL" || [$net getName] in $slew_nets} {
+    continue
+  }
+  lappend slew_nets [$net getName]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq ""} {
+    lappend unfixed "[$net getName] over its slew limit at $pin: no driving cell, which the ECO does not buffer"
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_reach} {
+      lappend far $iterm
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if {[llength $far] == 0} {
+    lappend unfixed "[$net getName] over its slew limit at $pin: no load farther than 20 um from its driver"
+    continue
+  }
+  set x [expr {($driver_x + $sum_x / [llength $far]) / 2}]
+  set y [expr {($driver_y + $sum_y / [llength $far]) / 2}]
+  lappend slew_plan [$net getName] $far $x $y
+  puts [format "eco_repair: %s from %s, %d of %d loads farther than 20 um, buffer at (%.1f, %.1f) um" [$net getName] \
+    [[$driver getInst] getName] [llength $far] [llength $loads] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+puts "eco_repair: [expr {[llength $slew_plan] / 4}] nets over their slew limit to buffer"
+set handle [open $out/unfixed.txt w]
+puts -nonewline $handle [join [concat $unfixed {""}] \n]
+close $handle
+if {[llength $unfixed]} {
+  foreach line $unfixed {
+    puts "eco_repair: cannot repair $line"
+  }
+}
+if {[llength $plan] == 0 && [llength $slew_plan] == 0} {
+  error "eco_repair: nothing to repair"
+}
+
+# Clear the decap and fill around each new cell's place, so that the legalizer finds sites there
+# The cleared sites are filled again by the finish stage with plain fill only, whose cells carry no shapes beside the routed pins.
+set reach_x [expr {round(3.0 * $dbu)}]
+set reach_y [expr {round(0.6 * $dbu)}]
+set spacers [concat $decap_cells $fill_cells]
+set cleared 0
+set cleared_decap 0
+proc clear_spacers {x y} {
+  global block spacers decap_cells reach_x reach_y cleared cleared_decap
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $spacers} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] < $x - $reach_x || [$box xMin] > $x + $reach_x || [$box yMax] < $y - $reach_y || [$box yMin] > $y + $reach_y} {
+      continue
+    }
+    if {$master in $decap_cells} {
+      incr cleared_decap
+    }
+    odb::dbInst_destroy $inst
+    incr cleared
+  }
+}
+foreach {pin cells} $plan {
+  set box [[sta::sta_to_db_pin [get_pins $pin]] getBBox]
+  clear_spacers [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+foreach {name far x y} $slew_plan {
+  clear_spacers $x $y
+}
+puts "eco_repair: $cleared decap and fill cells cleared ($cleared_decap decap)"
+
+# Lock every placed cell, so that legalization moves only the new ones
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+# Start the incremental global route on the routed guides
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
+global_route -start_incremental
+
+# Insert the delay cells at the endpoints
+set touched {}
+set inserted {}
+foreach {pin cells} $plan {
+  set sta_pin [get_pins $pin]
+  set iterm [sta::sta_to_db_pin $sta_pin]
+  set box [$iterm getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2 / double($dbu)}] [expr {([$box yMin] + [$box yMax]) / 2 / double($dbu)}]]
+  for {set i 0} {$i < $cells} {incr i} {
+    lappend touched [[$iterm getNet] getName]
+    set buffer [insert_buffer -buffer_cell $delay_cell -load_pins $sta_pin -location $location -buffer_name hold -net_name net]
+    set inst [sta::sta_to_db_inst $buffer]
+    if {$inst eq "NULL"} {
+      error "eco_repair: insert_buffer gave no cell at $pin"
+    }
+    lappend inserted $inst
+    lappend touched [[$iterm getNet] getName]
+  }
+}
+puts "eco_repair: [llength $inserted] delay cells inserted"
+
+# Insert the slew buffers
+set buffers 0
+foreach {name far x y} $slew_plan {
+  set load_pins {}
+  foreach pin [get_pins -of_objects [get_nets $name]] {
+    if {[sta::sta_to_db_pin $pin] in $far} {
+      lappend load_pins $pin
+    }
+  }
+  if {[llength $load_pins] != [llength $far]} {
+    error "eco_repair: found [llength $load_pins] of the [llength $far] far loads of $name in the timer"
+  }
+  lappend touched $name
+  set buffer [insert_buffer -buffer_cell $slew_buffer -load_pins $load_pins -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name slew -net_name net]
+  set inst [sta::sta_to_db_inst $buffer]
+  if {$inst eq "NULL"} {
+    error "eco_repair: insert_buffer gave no cell on $name"
+  }
+  incr buffers
+  lappend touched [[[$inst findITerm Y] getNet] getName]
+}
+puts "eco_repair: $buffers slew buffers inserted"
+
+# Legalize the new cells, then unlock the rest
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Destroy the wires of every net whose pins changed, and route those nets among the held wires
+set touched [lsort -unique $touched]
+foreach name $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco_repair: net $name vanished"
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco_repair: [llength $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $out/repair_congestion.rpt
+detailed_route -output_drc $out/repair_route_drc.rpt -droute_end_iter $route_iterations -drc_report_iter_step 10 -verbose 1
+
+# Check antennas, unrouted nets and violations as the route stage does
+set antenna_violations [check_antennas -report_file $out/repair_antenna.rpt]
+if {$antenna_violations} {
+  error "eco_repair: $antenna_violations antenna violations and no diode to repair them"
+}
+if {![design_is_routed]} {
+  error "eco_repair: nets are left unrouted"
+}
+set violations [expr {[file exists $out/repair_route_drc.rpt] ? [regexp -all {violation type} [read [open $out/repair_route_drc.rpt]]] : 0}]
+puts "eco_repair: $violations violations left by the router"
+write_db $out/eco.odb
+puts "eco_repair: written $out/eco.odb"
+if {$violations} {
+  error "eco_repair: $violations violations left by the router, see $out/repair_route_drc.rpt"
+}
