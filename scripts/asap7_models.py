@@ -51,8 +51,14 @@ def main():
         for body in cells:
             lines.append("`celldefine")
             lines.append(body.replace("_ASAP7_75t_R ", f"_ASAP7_75t_{flavor} ", 1) + "`endcelldefine")
+    # Replace the file in one step, and only when it changes
+    # The checks run side by side and share this file, so a rewrite in place could be read half written.
     output.parent.mkdir(parents=True, exist_ok=True)
-    output.write_text("\n".join(lines) + "\n")
+    text = "\n".join(lines) + "\n"
+    if not output.exists() or output.read_text() != text:
+        temporary = output.with_name(f"{output.name}.{os.getpid()}")
+        temporary.write_text(text)
+        os.replace(temporary, output)
     print(f"asap7_models: {len(cells)} cells in {len(FLAVORS)} flavours, {len(primitives)} primitives -> {output}")
 
 
