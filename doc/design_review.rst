@@ -572,3 +572,173 @@ release 2.1 commit (3bc719e).
        ``spare_08_nor2/A is not tied to its cluster's tie`` when that row
        is removed (``metrics_spare_use`` fault); both proofs print the
        source they read
+
+Review of the revision 3.0 change request
+=========================================
+
+Revision 3.0 is an all-layer mask set with the function of revision 2.1,
+the ID version raised to 5, and a lower workload power from clock gating.
+It comes in two parts, and the testbench is locked between them. Part one
+folds the 2.1 function into the sources, signs off their layout and
+measures where the workload power goes. Part two gates the clocks. A
+first draft of the change request recovered leakage by swapping LVT cells
+for RVT by slack. It was read against the requirements, the released flow
+and the kit's Liberty before work started and withdrawn (H1 to H6). The
+request that replaced it was read against the requirements, the released
+RTL, flow, constraints, the kit's SRAM models and the sign-off rules
+(J1 to J6). No requirement was eased. The outcomes of part one are from
+the runs named in ``runs/revision_3_0.rst``, ``runs/power_baseline.rst``
+and the README, and an outcome marked "part two" is carried into the
+clock gating plan (specification, section Clock gating plan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - Item
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - H1
+     - The draft deleted the 2.1 level's files while its limits were
+       still locked, so the lock check of ``make ci`` would fail on every
+       landing.
+     - serious
+     - The 2.1 level's limits left the lock before the fold, and the fold
+       removes the level whole: ``eco/eco2/``, its make targets and
+       ``signoff/mesquite_eco2.toml`` with its limits. Release 2.1
+       rebuilds from its release commit.
+     - sign-off's lock check in ``make ci``
+     - fixed: CI (``make ci``, whose lock check passed 2 of 2) passed on
+       clean clones after the fold, with ``mesquite`` as the only level
+   * - H2
+     - Bars taken from the 2.1 layout fail on a fresh build of the same
+       method, which passes at 0 ps of setup and +5.0 ps of hold in its
+       ECO stage, before any change is made.
+     - serious
+     - Bars are taken endpoint by endpoint from the database just before
+       the change.
+     - the clock gating plan's timing rules
+     - part two. The part one layout is that database
+   * - H3
+     - The swap stage undid a batch only for setup at SS, while RVT flops
+       need up to 7 ps more hold at FF, and the SRAM clock copies sit
+       outside the tree builder.
+     - serious
+     - Withdrawn with the Vt swap. Every change is timed for hold at FF
+       in every mode, and every clock buffer counts as the tree.
+     - the power split's clock tree class, the plan's timing rules
+     - carried: the power split counts the 10 SRAM clock copies, 13
+       delay buffers and the ``tck`` inverter as the tree
+   * - H4
+     - A slack-room estimate that credits one path's slack to every cell
+       on it sets the target too high.
+     - serious
+     - A target comes from a measurement or a trial of the change
+       itself.
+     - ``scripts/gating_estimate.py``, the plan's placed trial
+     - carried: the estimate prices each gate from measured cells and
+       measured activity, and part two places a trial before the
+       complete run
+   * - H5
+     - Standard-cell leakage is negligible in this kit (0.74 mW at SS for
+       every cell as a leaky LVT flop), and the SRAMs' 1.29 mW comes from
+       a typical-only Liberty read at every corner.
+     - serious
+     - The leakage job was dropped. SRAM figures are marked as
+       estimates wherever they are reported.
+     - ``runs/power_baseline.rst``
+     - fixed: the power split shows the SRAM rows as estimates, with the
+       SRAM leakage of 1.29 mW next to every other cell's 0.03 mW at TT
+   * - H6
+     - The own checks and two faults held the 2.0 identity. The kit has
+       no Liberty for decap, tap and fill. A unit split of a flat netlist
+       needs a rule. Spare flops and the tree are fixed LVT cells.
+     - minor
+     - The identity is raised with the fold everywhere it is held. The
+       power report names the classes it cannot price and states its
+       attribution rule.
+     - the faults ``reset_correction_port`` and ``scan_sample_break`` in
+       sign-off, ``make check-scan-sample``, ``make checks``, the power
+       split
+     - fixed: ID 0x4D5105xx and IDCODE 0x54D5101F in the RTL, the bench, the
+       unit benches, the Makefile's expected identity,
+       ``check-scan-sample`` and both faults, which sign-off's faults
+       check ran on the HEAD layout (12 of 12); the power split names 42,747 decap,
+       4,855 tap and 39,211 fill cells as unpriced and states its rule
+   * - J1
+     - The draft took 33 mW of the 48.18 mW as cells and clock. The SRAM
+       models charge 1.345 pJ per clock edge whatever the chip enable,
+       and every macro clock hangs on the free tree, so the ten macros
+       take about 21.5 mW of clock energy.
+     - serious
+     - The baseline reads the split from sign-off's own figures first.
+       Each macro gets a clock gate enabled by its wrapper's chip enable,
+       MBIST's included, built into the tree with the SRAM input hold in
+       view. Every SRAM figure is marked as an estimate.
+     - ``scripts/power_split.py`` on both layouts, the plan
+     - fixed: on the HEAD layout the SRAM clock pins take 21.5 mW of
+       48.20 mW (estimate); the plan gates all ten macros
+   * - J2
+     - An idle measure from enable duty sees nothing in registers that
+       load in every cycle (the lanes, the capture write register), and a
+       gate enabled by ``capture_open`` itself is one cycle late.
+     - serious
+     - Idle counts the cycles whose loaded value is never used, and each
+       enable is the next state of the condition.
+     - ``scripts/register_activity.py``, the plan
+     - fixed: the activity run finds the lanes used in 64.0 and the capture
+       write register in 32.0 of 160 cycles; the plan's enables are the
+       next state of their conditions
+   * - J3
+     - The floorplan sizes the core from the synthesized area, and with
+       1,160 to 1,450 hold multiplexers gone the die snaps under the
+       locked minimum.
+     - serious
+     - Revision 3.0 keeps the released die, pins and bump feed points.
+       Utilization is reported as measured.
+     - the floorplan log of the HEAD build, the plan
+     - fixed for part one: the HEAD floorplan gave the released die
+       (124.416 µm by 185.760 µm) from 10,530 µm² of synthesized cells.
+       Part two takes the die from the released outline
+   * - J4
+     - The worst path needed LVT swaps in 2.0, gating puts its launch and
+       capture registers behind different gates, and gating renames
+       endpoints.
+     - serious
+     - The gated RTL is timed at placement and after the tree before the
+       complete run. SLVT may be used within the 28% cap. Slack is
+       compared between registers matched by name, with the worst
+       register-to-register setup at SS and hold at FF each at least
+       +5 ps.
+     - the plan's timing rules
+     - part two
+   * - J5
+     - A saving subtracted from 2.1's 48.18 mW does not hold for a
+       rebuilt layout, and the estimate left out balancing and hold
+       buffers.
+     - serious
+     - The goal is set from part one's own sign-off figure less the
+       estimate with a stated allowance, and the estimate counts the
+       balancing and hold buffers.
+     - ``runs/signoff.csv``, ``scripts/gating_estimate.py``
+     - fixed: HEAD power_mw 48.20 mW in ``runs/signoff.csv``; estimate
+       19.36 mW, 16.74 mW with the allowance, so part two's goal is at
+       most 31.46 mW
+   * - J6
+     - A dump in the bench breaks its rules, the 2.1 instance table had
+       to be written before the level left, and a locked bench cannot
+       answer a new survivor.
+     - minor
+     - Activity comes from a wrapper top, the bench changes only by the
+       2.1 patch and the two identity constants, the 2.1 figures are
+       taken first, and a real survivor is listed and answered in a later
+       revision of the bench.
+     - ``tests/power/activity_top.sv``, the sign-off power run of the 2.1
+       database, the fold commit
+     - fixed: ``tb/`` differs from the release 2.1 patched copy by the ID
+       prefix and IDCODE constants only, and ``tests/cases/`` is
+       unchanged; the 2.1 power run was taken before the fold commit;
+       the three mutant survivors are those of every earlier revision

@@ -131,6 +131,8 @@ through ``mq_clock_gate``. These are the configuration shadows, the
 statistics register, the increment history, the port registers, the log
 entry and the snapshot registers. The filter state and the lane
 accumulators load in every cycle of their phase and are not gated.
+Revision 3.0 will gate most of the rest and the SRAM clocks (section
+Clock gating plan).
 
 Modes and clocks
 ================
@@ -1112,6 +1114,12 @@ endpoint under 10 ps of setup at SS for their LVT twins, which share the
 layout, so no wire moves. It then adds delay cells at the endpoints under
 5 ps of hold. On revision 2.0 it swapped 55 cells, which took the Kalman
 gain update from -4.6 ps to a positive slack, and added 4 delay cells.
+After the decap goes in, the stage routes every net again, which can move
+a hold slack by several ps, so it times every mode once more. Where hold
+at FF is under 5 ps or a pin is over its slew limit, a second pass on the
+routed database adds delay cells at those endpoints and a buffer halfway
+along each net over the limit, in sites cleared of decap and fill, and
+routes only the nets that it touched. The stage fails if a miss remains.
 
 ====================  ============================================================
 Boundary              Constraint
@@ -1147,6 +1155,178 @@ no GDS and stand as black boxes in DRC and LVS.
 
 Long paths are fixed in the RTL until the placed slack at SS, with scan
 flops and clock gates in, is within 5% of the period.
+
+Clock gating plan
+=================
+
+Revision 3.0 cuts the workload power by gating clocks that toggle while
+nothing they clock is used. The measurements behind this plan are in
+``runs/power_baseline.rst``: sign-off's power split of the release 2.1
+and current layouts, the load, change and use of every register group in
+the RTL workload, and the estimate of each gate's saving. The plan is
+carried out in the RTL and the flow as the second part of revision 3.0,
+with the testbench as it stands now.
+
+Where the power goes
+--------------------
+
+Sign-off's workload power of the current layout is 48.2 mW at TT. Split
+by class (``scripts/power_split.py``):
+
+====================================  =======  ====================
+Class                                 mW       Of which clock pins
+====================================  =======  ====================
+SRAM macros, model (estimate)         22.9     21.5
+SRAM macros, 1.5 mW each (estimate)   15.0
+Clock tree buffers and inverters      3.7
+Flops                                 4.1      3.5
+Combinational logic and hold buffers  2.4
+Spares, clock gates, latches, ties    0.1
+====================================  =======  ====================
+
+The SRAM models charge 1.345 pJ on every rising clock edge whatever the
+chip enable does, and every macro clock is a copy of a leaf buffer of the
+free tree (``sram_clock_buffer_N``). A window SRAM is enabled in 38% of
+the workload's cycles and a log SRAM in 2.6%, so most of the largest
+figure is clock energy spent on idle macros. Registers on the free clocks
+take most of the rest of the clock power. Nine gates clock 1,253 of the
+5,078 flops today. The other 3,825 flops get every edge, although most of
+them load in under 10% of the cycles (the filter, the multiplier array,
+the CORDIC and the reciprocal unit), and the capture write register and
+the lanes load in every cycle while their values are used in 32 and 64 of
+the 160 cycles of a frame. Every SRAM figure here is an estimate, because
+the models are abstract and typical only.
+
+Gates
+-----
+
+Each gate is an ``mq_clock_gate`` (ICGx1) in the RTL, as the nine gates
+are today, and every rule below holds for all of them.
+
+* The enable is the condition under which the next edge loads, taken
+  combinationally in the cycle before that edge, which is the same signal
+  that selects the hold multiplexer today. The ICG's latch is open while
+  the clock is low, so the gate passes exactly the edges that load, and
+  the first load of a burst is never lost. A registered copy of the
+  condition would be one cycle late, and the capture stage would write
+  beat 0 of every window from a stale register.
+* Registers that load in every cycle today (the capture write register
+  and the lanes) get an enable from the condition under which their value
+  is used, one stage ahead. For the lanes that is the read window of
+  ``mq_reader`` delayed to each stage, which needs a few flag flops.
+* A register with a synchronous reset must see an edge while the reset
+  is asserted, so its reset term is part of the enable.
+* ``scan_en`` drives the test enable of every gate, so every gate is open
+  in shift. In capture the gates follow their enables from the scanned
+  state, as today's nine do.
+* A macro's gate takes its wrapper's chip enable, which is the MBIST chip
+  enable while MBIST runs, so every MBIST access is clocked. The register
+  gates follow their functional enables in MBIST, where the core is idle.
+* Each gate sits at the root of its own branch. The tree builder drives
+  the registers behind it from the gate's output, as it does for the
+  nine gates today, and the gate's clock pin takes a leaf of the free
+  tree. A macro's gate replaces its ``sram_clock_buffer_N`` at the
+  macro's clock pin.
+
+The gate's clock arrives earlier than the clock at its registers, so the
+enable has less than a period. On the current layout the clock reaches
+the nine gates 95 to 147 ps before it reaches their registers at SS in
+the functional mode, and their enables meet setup with 194 to 4,611 ps to
+spare (``scripts/gate_timing.tcl``). The new enables come from the
+same sequencer states as the hold multiplexer selects that they replace,
+a few gate levels from flops, so this leaves them hundreds of ps.
+
+The macro gate adds the ICG's delay to the macro's clock. Its address,
+data and enable inputs are launched on the free tree, so their hold gains
+that delay and their setup loses it, and read data leaves the macro later.
+On the current layout the macro inputs
+meet hold at FF with +9.1 ps at least (``wd_in[4]`` of window SRAM 6) and
+setup at SS with +354 ps at least. Part two times every macro pin at SS and FF on the placed
+trial below.
+
+Items and savings
+-----------------
+
+Each item is one gate. The saving of an item is the clock-pin power of
+its registers or macro and their share of the leaf buffers, both measured
+by sign-off's power run, times the idle fraction, less the ICG, one
+delay buffer to balance the gated branch against the free ones, and the
+hold buffers that the new skew may need (at the rate measured on today's
+gated flops). A leaf buffer's share is saved only if the tree places it
+below the gate. The idle fraction is 1 less the load fraction for
+registers with a load enable, 1 less the use fraction for registers that
+load in every cycle, and 1 less the chip-enable fraction for a macro.
+
+===================================  ======================================  =======  =======
+Item                                 Enable (next state of)                  Idle %   Net mW
+===================================  ======================================  =======  =======
+Window SRAM 0 to 7, one gate each    the wrapper's chip enable, MBIST's      61.8     1.33
+                                     included
+Log SRAM low and high, one each      the wrapper's chip enable, MBIST's      97.4     2.09
+                                     included
+Capture write register               the beat write enable (use)             80.5     0.29
+Lane 0 to 3, one gate each           the read window at each stage (use)     62.9     0.11
+Statistics accumulators              ``accumulate_valid``                    62.5     0.11
+Multiplier operands                  a Kalman or Jones issue                 90.0     0.19
+Multiplier partial products          ``stage_valid[0]``                      90.0     0.29
+Multiplier products                  ``stage_valid[1]``                      90.0     0.20
+CORDIC stages                        a start or any stage valid              91.8     0.82
+Reciprocal stages                    a start or any stage valid              92.4     0.32
+Kalman engine, nine groups           each group's step of the sequencer      97.1     0.08
+                                                                             to 99.4  to 0.31
+Jones correction, holds, rotation    their steps of the output sequencer     95.3     0.13
+                                                                             to 98.8  to 0.21
+Core and AHB log read registers      a log read                              83.6     0.01
+                                                                             to 95.9  to 0.06
+TAP data register                    Capture-DR or Shift-DR                  100.0    0.002
+===================================  ======================================  =======  =======
+
+The 36 gates save 19.36 mW by this estimate, 14.82 mW of it at the SRAM
+clocks. The total is taken with an allowance: 75% of the register savings,
+which rest on where the tree puts its leaf buffers, one balancing buffer
+per gate and the hold buffer rate, and 90% of the macro savings, which
+rest on the SRAM model's clock energy. That gives 16.74 mW, so the goal
+for revision 3.0 is sign-off's power_mw at most 48.20 less 16.74, that is
+31.46 mW, an estimate because it rests on the SRAM models. The TAP and
+AHB log items save under 0.02 mW each and may be left out. Every item's
+registers, enable signal and costs are in
+``runs/power/gating_estimate_head.rst``.
+
+Timing
+------
+
+Gating puts the launch and capture registers of many paths behind
+different gates. The worst path of revision 2.0 (``product[17]`` of the
+multiplier array to ``gain_phase[10]`` of the Kalman engine) needed LVT
+swaps there, and on the current layout the Kalman state update needed
+them. With the multiplier products and the Kalman gains behind separate
+gates, the skew between the two branches moves their slack by tens of
+ps. Part two closes this as follows.
+
+* The gated RTL is synthesized, placed and given its clock tree in a
+  trial before the complete run, and every mode is timed at SS and FF.
+* Slack is compared per mode and corner between registers matched by
+  name with the layout of part one. Synthesis adds the flop's cell type
+  to its name, and that suffix changes when a hold multiplexer goes, so
+  registers are matched by RTL name and bit. The worst
+  register-to-register setup at SS and hold at FF must each be at least
+  +5 ps.
+* Paths that miss are first taken by the ECO stage's LVT swaps, and SLVT
+  may be used within the cap of 28% of cells.
+* Every change is timed for hold at FF in every mode, and every clock
+  buffer counts as the tree.
+
+Die and floorplan
+-----------------
+
+Revision 3.0 keeps the released die (124.416 µm by 185.760 µm), the pins
+and their order and the bump feed points, which the chip floorplan
+relies on. Gating removes the hold multiplexers of about 2,400 bits, and
+the floorplan script sizes the core from the synthesized area, so with
+them gone it would shrink the die below the locked minimum. Part two
+therefore takes the die from the released outline, and reports the
+utilization as measured, which must stay within the specification's
+window.
 
 Spare cells
 ===========
@@ -1524,14 +1704,19 @@ prints the source it reads, passes on revision 2.1 and later and fails on
 the 2.0 ``mq_log`` (keep and MBIST assertions).
 
 The sign-off draw on the revision 2.1 sources puts one mutant in
-``mq_log`` and none on the new conditions, so ten were made by hand: the
+``mq_log`` and none on the new conditions, so ten were made by hand
+(``tests/mutants/log_hand/``, run by ``make check-log-mutants`` against
+the top testbench, the ``mq_log`` unit bench and the re-arm proof): the
 2.0 condition back, ``armed`` in place of ``!armed``, LOG_ARM dropped,
 ``log_arm != armed``, the MBIST block removed or keeping each of the three
 flops, the MBIST block ahead of the load, and the three flops without
 reset. The top testbench kills nine of them. The one that puts the MBIST
 clear ahead of the load differs only when a load falls in the last cycle
 of an MBIST run, which the testbench cannot time, so only the ``mq_log``
-unit bench and the proof catch it.
+unit bench and the proof catch it. On the revision 3.0 sources the result
+is the same (``runs/test_results/log_hand_mutants.rst``). The testbench
+is locked for the second part of revision 3.0, so this survivor is to be
+answered in a later revision of the testbench.
 
 Mutants left alive
 ------------------
@@ -1541,7 +1726,7 @@ bench catches all 30 and 17 of the 20 (commit c26f060). The three that live
 change nothing at the ports or registers under legal inputs. The draw on
 the revision 1.1 sources has the same three survivors and catches the
 rest (30 of 30 and 17 of 20), and so do the draws on the revision 2.0
-RTL and on the revision 2.1 sources.
+RTL, on the revision 2.1 sources and on the revision 3.0 sources.
 
 .. list-table::
    :header-rows: 1

@@ -39,3 +39,7 @@ r21_spacing_tries,2026-12-26,9373d8c,eco,,,,0,166,7446,"scratch route with wider
 r21_working,2026-12-26,9373d8c,eco,,,,0,0,7446,"changed nets routed on the patched database with M1 to M3 guides: 80, 4, 0 violations; 59,226 held nets unchanged by DEF comparison; 24 nets rerouted, no cell added, removed, moved or resized"
 r21_record,2026-12-26,9373d8c,sign-off,,,5.2,0,0,7446,"signoff run signoff/mesquite_eco2.toml --record in the working build: SIGNOFF PASS mesquite_eco2 30 passed (frozen 16/16, goals 13/13, slack 84/84); runs/signoff.csv row added"
 release_2_1,2026-12-26,3bc719e,release,,,5.2,0,0,7446,"make release in a fresh clone of 1cd1b9a from an empty build folder (126 min): 2.0 final MD5 854017a1 (the release 2.0 database), 2.1 final MD5 bbed8a08; SIGNOFF PASS mesquite_eco2 31 passed; mesquite 29 passed with the spare tie fault failing, fixed in 3bc719e and SIGNOFF PASS mesquite 30 passed there on the same layout; make checks all pass on both; both read-backs pass within 0.01 ps; 19 views each; masks M1 to M4 and V1 to V3"
+r30_synth_abc,2026-12-26,e2fc087,synthesis,,,,,,,"folded sources at ID version 5: ABC stopped on an assertion in dch (Aig_ManDupDfs) on every run; 2.0 and 2.1 sources pass; balance ahead of dch in f0b644d"
+r30_eco_hold,2026-12-26,f0b644d,eco,0.0,0.0,1.9,0,0,,"fresh clone, empty build: placement +1.75 ps, route 0 violations; ECO stage swapped 16 cells (setup -5.5 ps) and added one delay cell, then its full route moved scan_in[17] to u_mbist.fail[8] from +11.5 to +1.9 ps at FF and the stage failed; second pass on the routed database in 0852bc9"
+r30_signoff_slew,2026-12-26,0852bc9,sign-off,,,8.6,0,0,7447,"make signoff --record: SIGNOFF FAIL mesquite, 28 passed, electrical failed on 4 pins of one net over the 320 ps slew limit at SS (346.8 ps, a 93 um load of u_track.u_recip.mantissa[13]); power 48.2 mW; slew repair in the ECO pass in 100ee63"
+r30_complete,2026-12-26,100ee63,sign-off,0.0,0.0,8.6,0,0,7447,"fresh clone: stages to route built from an empty folder at f0b644d, ECO and finish at 100ee63 (final MD5 ad1f181d): ECO pass on the routed database added 1 delay cell and 1 slew buffer (102 decap and fill cells cleared); make signoff --record: SIGNOFF PASS mesquite 29 passed, power 48.2 mW, setup between flops +19.4 ps SS, hold +8.6 ps FF; first make checks failed the reset check on a shared model file race, fixed in af1340f"

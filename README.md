@@ -16,8 +16,112 @@ straps hidden: the window SRAMs in two rows of facing pairs at the
 north-west, with M6 routes over them, and the two log SRAMs at the
 south-east. Revision 2.1 differs from it only in the wires of its ECO.
 
+## Revision 3.0, in progress
+
+The sources in `rtl/` are revision 3.0, which is not released. It will be
+the next mask set on all layers, with the function of revision 2.1 and a
+lower workload power from clock gating. The work comes in two parts, and
+the testbench is locked between them. Part one is done: the 2.1 function
+is folded into `rtl/`, `tb/`, `model/` and the unit benches, both version
+fields are raised to 5 (ID 0x4D510504 at 4 lanes, IDCODE 0x54D5101F), the
+2.1 sign-off level has left the sources, and the layout of these sources
+is signed off. Part two, the gating itself, follows its plan
+(specification, section Clock gating plan). Release 2.1 stays the
+current hand-off.
+
+The figures below come from the complete run in a fresh clone whose
+build folder started empty (`runs/revision_3_0.rst`): `make finish`
+with the layout at commit 100ee63, then `make signoff
+SIGNOFF_ARGS=--record`, which renewed `runs/signoff.csv`. Later commits
+change no input of the layout. Two stages of the flow had to change on the
+way, because the released flow did not complete on these sources:
+
+- ABC stopped on an internal assertion in synthesis, so `flow/synth.tcl`
+  now balances the network ahead of `dch`.
+- The timing ECO stage's full route left one hold slack at +1.9 ps, and
+  sign-off found one net over its slew limit, so the stage now repairs
+  both on the routed database with every other wire held.
+
+| Run | Verdict |
+|---|---|
+| `signoff run signoff/mesquite.toml --record` | `SIGNOFF PASS mesquite: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record` |
+| `make checks` | @CHECKS@ |
+| `make check-log-mutants` | the top bench kills 9 of the 10 hand mutants of the log trigger, the log unit bench and the re-arm proof kill all 10 |
+
+Where the workload power goes (`runs/power_baseline.rst`, sign-off's
+power run at TT split by `scripts/power_split.py`; SRAM figures are
+estimates from an abstract, typical-only model):
+
+| Class | 2.1 (mW) | HEAD (mW) |
+|---|---|---|
+| SRAM models (10), of which 21.5 mW clock energy | 22.9 | 22.9 |
+| SRAM, the specification's 1.5 mW each, added by sign-off | 15.0 | 15.0 |
+| Clock tree buffers and inverters | 3.66 | 3.69 |
+| Flops, of which 3.54 mW at their clock pins | 4.08 | 4.09 |
+| Combinational logic and hold buffers | 2.43 | 2.41 |
+| Spares, clock gates, latches | 0.10 | 0.10 |
+| Sign-off power_mw | 48.18 | 48.20 |
+
+The clock gating plan's estimate from these measurements
+(`scripts/gating_estimate.py`): 36 gates (one per SRAM, 26 on register
+groups of the free clocks) save 19.36 mW, 14.82 mW of it at the SRAM clocks, and 16.74 mW after the
+allowance, so part two's goal is a sign-off power_mw of at most 31.46 mW
+(an estimate, since it rests on the SRAM models).
+
+Open in revision 3.0:
+
+- The gating itself (part two), with its placed trial, its timing rules
+  and the power goal above.
+- The flow changes above change the mapping and the last repair of any
+  source, so a rebuild of revision 2.0 or 2.1 must use its release
+  commit. The assertion is an internal consistency check of the
+  installed ABC, which is built with assertions on.
+- The second ECO pass puts its cells where it clears decap, and the
+  finish fills the cleared sites with plain fill, so a little decap is
+  lost (50 cells in this run).
+- The activity's use rule is structural, so it counts a use where a
+  multiplexer deselects a value or an enable term matters only with
+  another. Idle fractions from it are conservative.
+- The clone built the stages up to the detailed route once, at f0b644d,
+  and found them up to date at 100ee63, where no input of theirs had
+  changed; only the ECO and finish stages were built at 100ee63.
+- The complete run's first `make checks` failed the four-state reset check
+  on a race between checks that share a generated model file. The fix
+  (af1340f) changes no layout input, and the checks passed when run
+  again on the same layout.
+- The hand mutant that puts the MBIST clear ahead of the load still
+  survives the top bench, which is now locked for part two. The ten
+  hand-mutant patches are kept beside their script in
+  `tests/mutants/log_hand/`, not in `tests/cases/`, which holds the
+  bench's locked case data.
+- `runs/signoff.csv` holds the rows of `mesquite` only; the rows of the
+  2.1 level are kept at 3bc719e.
+- The weaknesses of releases 1.0 to 2.1 below stand.
+
+### Targets of revision 3.0, part one
+
+Measured in the complete run of commit 100ee63 on the HEAD layout.
+
+| Target | Specification | Measured | Judged by |
+|---|---|---|---|
+| Update period, latency | 160 cycles at 4 lanes; at most 96 cycles | 160 cycles; 96 cycles | sign-off bench and goals |
+| Setup and hold, every mode, SS TT FF | 0 ps or better | met; worst setup between flops +19.4 ps at SS (sign-off's figure 0 ps is the chain 23 lockup latch, which borrows), hold +8.6 ps at FF | sign-off slack |
+| Slew, capacitance | within the Liberty limits | 25 of 25 | sign-off electrical |
+| Die outline | 22,650 to 23,575 µm², aspect 1.48 to 1.52 | 23,112 µm², 1.4931 (the released die) | sign-off goals |
+| Utilization, SLVT, hold buffers | 54%; at most 28%; under 8% | 54.16% with spares, 53.79% without; 0%; 3.82% | `make layout-metrics` |
+| Scan chains | at most 24, within 2% | 24 of 208 and 209 flops, 0.48% | `make layout-metrics` |
+| Static IR drop, 1.25 x higher case | at most 3% per rail | capture 0.87% VDD, 0.76% VSS (64.9 mW); tracking 1.53%, 1.43% (44.0 mW) | `make ir-drop` |
+| Static IR drop at the workload | at most 3% per rail | 1.17% | sign-off ir |
+| Power at the workload, TT | none (part two's baseline) | 48.20 mW | sign-off power |
+| Equivalence, gate simulation | proven; all runs | 6 of 6; 24 of 24 | sign-off equiv, gatesim |
+| Coverage, mutants | 90%; 85% of 30 and 70% of 20 | 98.2% lines, 95.7% branches; 30 of 30, 17 of 20 | sign-off coverage, mutants |
+| Router and deck DRC, LVS | clean | clean | sign-off routing, drc, lvs |
+
 ## Release 2.1
 
+The figures of this section were judged at the release commit 3bc719e,
+where the make targets, patches and the sign-off level `mesquite_eco2`
+that it names exist.
 Revision 2.1 is the current hand-off. It is the first metal-only ECO on
 the revision 2.0 mask set, as the revision 2.1 change request asks: a load
 with LOG_ARM = 1 clears and re-arms the log trigger only when LOG_ARM
@@ -572,8 +676,11 @@ with the metal-only scripts (`eco/spare_patch.tcl`, `eco/metal_route.tcl`,
   filter, the formats, the floorplan and the clocking.
 - `doc/interface.rst`: ports, registers, TAP and what happens when requests meet.
 - `doc/design_review.rst`: the review of the plan and of the revision
-  1.1, 2.0 and 2.1 change requests, with their outcomes.
+  1.1, 2.0, 2.1 and 3.0 change requests, with their outcomes.
 - `doc/integration.rst`: notes for chip integration, with the power
   connection, the test procedure, the models' limits and the views.
+- `runs/power_baseline.rst`: where the workload power goes, the
+  activity of every register group and macro, and the clock gating
+  estimate, with the full reports in `runs/power/`.
 - `runs/`: the run table (`runs.csv`), a record of each run that decided
   something, and the test results on the final netlist (`test_results/`).
