@@ -1232,17 +1232,18 @@ The gate's clock arrives earlier than the clock at its registers, so the
 enable has less than a period. On the current layout the clock reaches
 the nine gates 95 to 147 ps before it reaches their registers at SS in
 the functional mode, and their enables meet setup with 194 to 4,611 ps to
-spare (``scripts/gate_timing.tcl``). The new enables come from the
-same sequencer states as the hold multiplexer selects that they replace,
-a few gate levels from flops, so this leaves them hundreds of ps.
+spare (``scripts/gate_timing.tcl``). The new enables come from the same
+sequencer states as the hold multiplexer selects that they replace, a few
+gate levels from flops, so this should leave them hundreds of ps. The
+placed trial measures them.
 
 The macro gate adds the ICG's delay to the macro's clock. Its address,
 data and enable inputs are launched on the free tree, so their hold gains
 that delay and their setup loses it, and read data leaves the macro later.
-On the current layout the macro inputs
-meet hold at FF with +9.1 ps at least (``wd_in[4]`` of window SRAM 6) and
-setup at SS with +354 ps at least. Part two times every macro pin at SS and FF on the placed
-trial below.
+On the current layout the macro inputs meet hold at FF with +9.1 ps at
+least (``wd_in[4]`` of window SRAM 6) and setup at SS with +354 ps at
+least. Part two times every macro pin at SS and FF on the placed trial
+below.
 
 Items and savings
 -----------------

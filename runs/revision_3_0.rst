@@ -162,4 +162,11 @@ rewrote it::
 The three checks that build netlists each write that file, and did so in
 place. ``scripts/asap7_models.py`` now writes it in one step and only
 when its content changes (commit af1340f), and ``make checks`` ran again
-in the same clone on the same layout: @CHECKS@
+in the same clone on the same layout: every check passed (both log proofs; four-state reset 3 of 3
+with 0 unknown of 7,576 samples; MBIST and TAP 11 of 11 with IDCODE
+0x54D5101F; scan shift through 24 chains of 4,993 flops at three skews;
+36 of 36 runs from random starts; layout metrics with utilization 54.16%
+and 53.79% without spares, SLVT 0%, hold buffers 3.82%, chains of 208 and
+209 flops; IR drop 0.87% and 0.76% in the capture case at 64.9 mW and
+1.53% and 1.43% in the tracking case at 44.0 mW). The result tables are
+in ``runs/test_results/``.

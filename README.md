@@ -45,7 +45,7 @@ way, because the released flow did not complete on these sources:
 | Run | Verdict |
 |---|---|
 | `signoff run signoff/mesquite.toml --record` | `SIGNOFF PASS mesquite: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record` |
-| `make checks` | @CHECKS@ |
+| `make checks` | all pass (second run, after the fix below): both log proofs, four-state reset (3 of 3, 0 unknown of 7,576 samples), MBIST and TAP (11 of 11, IDCODE 0x54D5101F), scan shift (24 chains, 4,993 flops, 3 skews), random starts (36 of 36), layout metrics, IR drop |
 | `make check-log-mutants` | the top bench kills 9 of the 10 hand mutants of the log trigger, the log unit bench and the re-arm proof kill all 10 |
 
 Where the workload power goes (`runs/power_baseline.rst`, sign-off's
@@ -87,8 +87,8 @@ Open in revision 3.0:
   changed; only the ECO and finish stages were built at 100ee63.
 - The complete run's first `make checks` failed the four-state reset check
   on a race between checks that share a generated model file. The fix
-  (af1340f) changes no layout input, and the checks passed when run
-  again on the same layout.
+  (af1340f) changes no layout input, and every check passed when `make
+  checks` ran again on the same layout.
 - The hand mutant that puts the MBIST clear ahead of the load still
   survives the top bench, which is now locked for part two. The ten
   hand-mutant patches are kept beside their script in
