@@ -642,6 +642,7 @@ Measured in the release 1.0 run at commit 539098b.
 | `python3 scripts/power_split.py RUN NETLIST ...` | Splits the workload power of a sign-off power run by class and by unit (`runs/power_baseline.rst` gives the command lines) |
 | `python3 scripts/register_activity.py` | Load, change and use of every register group and the chip enables of every macro in the RTL workload, from a wrapper top |
 | `python3 scripts/gating_estimate.py RUN ...` | The clock gating estimate from a power split and the register activity |
+| `CORNER=SS OUT=DIR INPUT=ODB openroad -exit scripts/gate_timing.tcl` | The clock arrival at each clock gate against its registers, and its enable's setup slack |
 | `make synth-lanes8` | The eight-lane synthesis count kept for the size record |
 | `python3 model/gen_cases.py` | Regenerates the bench cases in `tests/cases/` |
 | `python3 model/check_model.py` | Checks the reference model and the case files |
