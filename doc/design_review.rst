@@ -630,8 +630,8 @@ clock gating plan (specification, section Clock gating plan).
      - Withdrawn with the Vt swap. Every change is timed for hold at FF
        in every mode, and every clock buffer counts as the tree.
      - the power split's clock tree class, the plan's timing rules
-     - carried: the power split counts the 10 SRAM clock copies, 13
-       delay buffers and the ``tck`` inverter as the tree
+     - carried: the power split counts the 10 SRAM clock copies, 14
+       delay buffers and the ``tck`` inverter of the HEAD layout as the tree
    * - H4
      - A slack-room estimate that credits one path's slack to every cell
        on it sets the target too high.
