@@ -162,9 +162,35 @@ signoff: finish
 # Expected identity of the revision for the check benches
 REVISION_ID := REVISION=3.0 IDCODE=0x54D5101F ID_VERSION=0x05 DESIGN=design.json
 
-checks: check-log-proof check-rearm-proof check-resets check-mbist check-scan check-random-start layout-metrics ir-drop
+checks: check-log-proof check-rearm-proof check-lockstep check-lockstep-fault check-gating-unit check-resets check-mbist check-scan check-random-start layout-metrics ir-drop
 
-.PHONY: check-rearm-proof check-log-mutants
+.PHONY: check-rearm-proof check-log-mutants check-lockstep check-lockstep-fault check-gating-unit trial-timing
+
+# Run the part-one RTL (rtl/ at e2fc087, modules renamed) and the gated RTL side by side, and compare every output in every cycle
+check-lockstep:
+	tests/lockstep/run.sh --work build/checks/lockstep --jobs 4
+
+# Show the lockstep check failing on one wrong gate enable
+# A nonzero exit alone is not enough, so that a build error cannot pass for the fault being caught.
+check-lockstep-fault:
+	@mkdir -p build/checks
+	tests/lockstep/run.sh --work build/checks/lockstep_fault --patch tests/faults/lockstep_wrong_enable.patch --tests workload --random-ns 10000 > build/checks/lockstep_fault.log 2>&1; \
+	  status=$$?; cat build/checks/lockstep_fault.log; \
+	  if [ $$status -ne 0 ] && grep -q "LOCKSTEP MISMATCH" build/checks/lockstep_fault.log; then echo "LOCKSTEP FAULT CAUGHT"; else echo "LOCKSTEP FAULT MISSED"; exit 1; fi
+
+# Check the enables of the capture and lane gates against free-running copies of their registers
+check-gating-unit:
+	tests/unit/gating/run.sh
+
+# Time the gates, macros and register paths of the clock tree stage in every mode at SS, TT and FF, for the placed trial
+trial-timing: shift-hold
+	@mkdir -p $(BUILD)/hold/trial
+	for mode in func shift capture mbist; do for corner in SS TT FF; do \
+	  MODE=$$mode CORNER=$$corner OUT=$(BUILD)/hold/trial PARASITICS=placement INPUT=$(BUILD)/hold/hold.odb openroad -no_init -no_splash -exit -threads 2 scripts/trial_timing.tcl > $(BUILD)/hold/trial/$${mode}_$$corner.log 2>&1 & \
+	done; wait; done
+	for mode in func shift capture mbist; do for corner in SS TT FF; do \
+	  test -s $(BUILD)/hold/trial/trial_$${mode}_$$corner.tsv || { echo "trial-timing: no result for $$mode at $$corner"; exit 1; }; \
+	done; done
 
 # Simulate the resets in four states on the RTL, the synthesized netlist and the final netlist, and tabulate the runs
 check-resets:
@@ -210,7 +236,7 @@ ir-drop:
 # The goals, which include the die outline, are judged by the complete run, since only its layout checks measure the die.
 ci:
 	signoff run signoff/mesquite.toml --only lock,design,bench,coverage,mutants
-	$(MAKE) check-log-proof check-rearm-proof
+	$(MAKE) check-log-proof check-rearm-proof check-lockstep
 	$(MAKE) place
 	signoff run signoff/mesquite.toml --early $(BUILD)/place/placed.odb
 	$(MAKE) check-floorplan

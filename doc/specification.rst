@@ -1222,11 +1222,53 @@ are today, and every rule below holds for all of them.
 * A macro's gate takes its wrapper's chip enable, which is the MBIST chip
   enable while MBIST runs, so every MBIST access is clocked. The register
   gates follow their functional enables in MBIST, where the core is idle.
-* Each gate sits at the root of its own branch. The tree builder drives
-  the registers behind it from the gate's output, as it does for the
-  nine gates today, and the gate's clock pin takes a leaf of the free
-  tree. A macro's gate replaces its ``sram_clock_buffer_N`` at the
-  macro's clock pin.
+* A macro's test enable is tied low. No macro is on a scan chain, and a
+  macro acts only on an edge with its chip enable set, so in shift it
+  gets exactly the edges at which it would act, and the ten macro clocks
+  stay still in the other shift cycles.
+* Each register gate sits at the root of its own branch. The tree builder
+  drives the registers behind it from the gate's output, as it does for
+  the nine gates today, and the gate's clock pin takes a leaf of the free
+  tree.
+
+Macro gates
+-----------
+
+The RTL gate is an ICGx1. Driving a 25 fF macro clock pin it would give
+about 290 ps of slew at SS, far over the clock pin limit, and the tree
+builder leaves clock gates as they are (ICG cells are kept from the
+repair). The flow therefore swaps each macro gate for an LVT
+ICGx8DC, places it beside the macro's clock pin and hangs it on the input
+net of the nearest leaf buffer of the free tree, where
+``sram_clock_buffer_N`` hung before. With 40 ps of input slew and the
+macro pin as load, the Liberty tables give these figures for the gate and
+for the leaf buffer copy (BUFx8) that it replaces:
+
+======  ==============  ==============  =============  =============
+Corner  ICGx8DC delay   BUFx8 delay     ICGx8DC slew   BUFx8 slew
+======  ==============  ==============  =============  =============
+SS      36 ps           49 ps           41 ps          46 ps
+TT      26 ps           37 ps           27 ps          31 ps
+FF      19 ps           29 ps           19 ps          24 ps
+======  ==============  ==============  =============  =============
+
+The macro clock therefore arrives about 10 to 13 ps earlier than in part
+one, and the window for the arrival at every macro clock pin is 25 ps
+earlier to 10 ps later than part one's at SS and FF. A later macro clock
+would take hold from the address, data and enable inputs, which are
+launched on the free tree, and give them setup, and the read data would
+leave later, which takes setup from the read paths (the lane input
+register, the MBIST compare and the core log read). An earlier one does
+the reverse. On the part-one layout the macro inputs meet hold at FF with
++9.1 ps at least (``wd_in[4]`` of window SRAM 6) and setup at SS with
++354 ps at least, so an earlier clock at the macros needs no new hold
+buffers on their inputs by this reckoning. The placed trial measures the
+clock pin slew at TT and SS, the arrival against the window, hold at
+every macro input at FF, the read paths at SS and the hold buffers on the
+macro inputs, which count toward the bar of 8% of cell area.
+
+Enable timing
+-------------
 
 The gate's clock arrives earlier than the clock at its registers, so the
 enable has less than a period. On the current layout the clock reaches
@@ -1236,14 +1278,6 @@ spare (``scripts/gate_timing.tcl``). The new enables come from the same
 sequencer states as the hold multiplexer selects that they replace, a few
 gate levels from flops, so this should leave them hundreds of ps. The
 placed trial measures them.
-
-The macro gate adds the ICG's delay to the macro's clock. Its address,
-data and enable inputs are launched on the free tree, so their hold gains
-that delay and their setup loses it, and read data leaves the macro later.
-On the current layout the macro inputs meet hold at FF with +9.1 ps at
-least (``wd_in[4]`` of window SRAM 6) and setup at SS with +354 ps at
-least. Part two times every macro pin at SS and FF on the placed trial
-below.
 
 Items and savings
 -----------------

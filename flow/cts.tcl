@@ -4,6 +4,7 @@ source flow/common.tcl
 set out $::env(STAGE_DIR)
 read_db $::env(INPUT)
 set block [ord::get_db_block]
+set db [ord::get_db]
 
 # Load the slow and fast corners together, so that repair sees setup and hold at once
 source $platform_dir/liberty_suppressions.tcl
@@ -59,29 +60,41 @@ proc ungated_root {net} {
   return ""
 }
 
-# Take the SRAM clock pins off the clock nets
-# The tree builder would give the macros a tree of their own, clocked well before the registers, and hold repair would pay for it.
-set macro_clocks {}
+# Take the SRAM clock gates off the clock nets
+# Each macro is clocked by its own gate, which the tree builder would hang on a macro tree of its own, clocked well before the registers.
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set pin [$inst findITerm clk]
+  set macro_net [[$inst findITerm clk] getNet]
+  set gate ""
+  foreach iterm [$macro_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    } elseif {[$iterm getInst] ne $inst} {
+      error "cts: the clock of [$inst getName] also drives [[$iterm getInst] getName]"
+    }
+  }
+  if {$gate eq "" || ![string match {ICG*} [[$gate getMaster] getName]]} {
+    error "cts: [$inst getName] is not clocked by a clock gate"
+  }
+  set pin [$gate findITerm CLK]
   set clock [ungated_root [$pin getNet]]
   if {$clock eq ""} {
-    error "cts: [$inst getName] is not clocked from a port"
+    error "cts: the gate of [$inst getName] is not clocked from a port"
   }
-  lappend macro_clocks $pin $clock
+  lappend macro_gates $inst $gate $clock
   $pin disconnect
 }
-puts "cts: [expr {[llength $macro_clocks] / 2}] SRAM clock pins set aside"
+puts "cts: [expr {[llength $macro_gates] / 3}] SRAM clock gates set aside"
 
 # Build the trees of clk, hclk and tck
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable -apply_ndr none -dont_use_dummy_load
 report_clock_skew
 
-# Hang each SRAM clock pin on the register tree, beside the nearest leaf buffer of its clock
-# Each SRAM gets a buffer of its own on the leaf buffer's input, because its 25 fF clock pin would slow a whole leaf.
+# Hang each SRAM clock gate on the register tree, beside the macro's clock pin, from the input of the nearest leaf buffer of its clock
+# The gate takes the place of a leaf buffer, so it is sized like one, because the RTL's ICGx1 would give the 25 fF clock pin about 290 ps of slew at SS.
 proc leaf_buffers {clock} {
   set leaves {}
   foreach net [[ord::get_db_block] getNets] {
@@ -102,11 +115,11 @@ proc leaf_buffers {clock} {
   return $leaves
 }
 set count 0
-foreach {pin clock} $macro_clocks {
+foreach {macro gate clock} $macro_gates {
   if {![info exists leaves($clock)]} {
     set leaves($clock) [leaf_buffers $clock]
   }
-  lassign [$pin getAvgXY] found pin_x pin_y
+  lassign [[$macro findITerm clk] getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 0
   foreach leaf $leaves($clock) {
@@ -118,18 +131,15 @@ foreach {pin clock} $macro_clocks {
     }
   }
   if {$best eq ""} {
-    error "cts: no leaf of the $clock tree for [[$pin getInst] getName]"
+    error "cts: no leaf of the $clock tree for [$macro getName]"
   }
   set parent [[$best findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$best getMaster] "sram_clock_buffer_$count"]
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $parent
-  set net [odb::dbNet_create $block "sram_clock_$count"]
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
+  $gate swapMaster [$db findMaster $macro_gate_cell]
+  $gate setLocation $pin_x $pin_y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm CLK] connect $parent
   incr count
-  puts [format "cts: %s clock from %s beside %s, %.1f um away" [[$pin getInst] getName] [$parent getName] [$best getName] [expr {$best_distance / 1000.0}]]
+  puts [format "cts: %s gate %s clocked from %s beside %s, %.1f um away" [$macro getName] [$gate getName] [$parent getName] [$best getName] [expr {$best_distance / 1000.0}]]
 }
 
 # Legalize the tree

@@ -51,13 +51,13 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cells %.1f um2, scan twins add %.1f um2, macros %.1f um2" $cell_area $scan_growth $macro_area]
 
-# Size a 3:2 core, long edge west, for the target utilization
-set core_area [expr {(($cell_area + $scan_growth) * $place_growth + $macro_area) / $target_utilization}]
-set core_width [snap_up [expr {sqrt($core_area / $core_aspect)}] 0.216]
-set core_height [snap_up [expr {$core_aspect * $core_width}] 2.16]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+# Take the die of release 2.1, whose pins and bump feed points the chip floorplan relies on
+# The core is no longer sized from the synthesized area, because clock gating removed enough hold multiplexers to shrink it below the outline.
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set placed_estimate [expr {(($cell_area + $scan_growth) * $place_growth + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+puts [format "floorplan: expected utilization after placement %.1f%%, target %.1f%%" [expr {100 * $placed_estimate}] [expr {100 * $target_utilization}]]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]

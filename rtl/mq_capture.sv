@@ -5,6 +5,7 @@ module mq_capture #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         sym_valid,
   input  logic [255:0] sym_data,
   input  logic         track_enable,
@@ -40,9 +41,21 @@ module mq_capture #(
   logic       restart;
   logic       early_span;
   logic       span_hit;
+  logic       open_next;
+  logic       beat_clock;
 
-  // Register the beat
-  always_ff @(posedge clk) begin
+  // Clock the beat register while the next cycle can write a beat
+  // The enable predicts write_enable of the next cycle from the next state of capture_open, so that beat 0 of a window is registered in time.
+  // It takes track_enable as it stands unless cfg_load is high, because the shadow register behind it changes only with cfg_load or a reset.
+  // It leaves out sym_valid, because the gate's clock arrives about 200 ps before the registers' and the port's budget leaves too little for the path. Invalid beats of an open span are loaded and never written.
+  mq_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (~rst & (track_enable | cfg_load) & open_next),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
     write_data <= sym_data;
   end
 
@@ -96,6 +109,9 @@ module mq_capture #(
   assign write_enable = beat_valid & capture_open & track_enable & ~mbist_active & ~rst;
   assign write_address = {window_slot, beat_index};
   assign window_completing = write_enable & (beat_index == 5'd31);
+
+  // Predict capture_open after the edge
+  assign open_next = restart | (~frame_begin & ~window_completing & (span_hit | capture_open));
 
   // Track the window state
   always_ff @(posedge clk) begin

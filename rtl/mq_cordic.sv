@@ -3,6 +3,7 @@
 module mq_cordic (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
   input  logic               start,
   input  logic [19:0]        angle,
   output logic               valid,
@@ -59,6 +60,7 @@ module mq_cordic (
   logic signed [19:0]        round_y;
   logic signed [17:0]        out_x;
   logic signed [17:0]        out_y;
+  logic                      stage_clock;
 
   // Track the eleven stages
   always_ff @(posedge clk) begin
@@ -72,6 +74,15 @@ module mq_cordic (
 
   assign valid = stage_valid[10];
 
+  // Clock the stages while a rotation is in flight
+  // Keep the valid of each stage as its load condition, because the gate opens for all stages at once.
+  mq_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (start | (|stage_valid[9:0])),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clock)
+  );
+
   // Split off the nearest quarter turn
   always_comb begin
     offset_angle = angle + 20'h20000;
@@ -79,7 +90,7 @@ module mq_cordic (
     residual = angle[18:0] - {quadrant_in[0], 18'd0};
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock) begin
     if (start) begin
       quadrant[0] <= quadrant_in;
       residual_stored <= {residual[18], residual};
@@ -115,7 +126,7 @@ module mq_cordic (
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clock) begin
       if (stage_valid[s]) begin
         quadrant[s + 1] <= quadrant[s];
       end
@@ -123,7 +134,7 @@ module mq_cordic (
 
     // Keep only the two turns of the first stage, because its x and y take one of four fixed values
     if (s == 0) begin : g_first
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clock) begin
         if (stage_valid[s]) begin
           first_turn <= {$signed(step_z[1]) >= 0, $signed(step_z[0]) >= 0};
         end
@@ -133,7 +144,7 @@ module mq_cordic (
       assign y[1] = start_y(first_turn);
     end
     else begin : g_later
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clock) begin
         if (stage_valid[s]) begin
           x[s + 1] <= step_x[2];
           y[s + 1] <= step_y[2];
@@ -145,7 +156,7 @@ module mq_cordic (
     if (s < 8) begin : g_angle
       logic [22:0] angle_upper;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clock) begin
         if (stage_valid[s]) begin
           angle_upper <= step_z[2][23:1];
         end
@@ -163,7 +174,7 @@ module mq_cordic (
     out_y = round_y[17:0];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock) begin
     if (stage_valid[9]) begin
       case (quadrant[9])
         2'd0: begin

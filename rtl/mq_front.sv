@@ -65,11 +65,14 @@ module mq_front #(
   logic [LANES*11-1:0]        lane_g2;
   logic [LANES*11-1:0]        lane_g3;
   logic [LANES*16-1:0]        lane_err;
+  logic [3:1]                 reading_delayed;
+  logic                       lane_load;
 
   // Capture windows into the ring
   mq_capture #(.LANES(LANES)) u_capture (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .sym_valid         (sym_valid),
     .sym_data          (sym_data),
     .track_enable      (track_enable),
@@ -140,10 +143,32 @@ module mq_front #(
 
   assign bist_rdata = ram_read_data;
 
+  // Follow the read window down the lane stages
+  always_ff @(posedge clk) begin
+    if (rst | cfg_load | mbist_active)
+      reading_delayed <= 3'd0;
+    else
+      reading_delayed <= {reading_delayed[2:1], reading};
+  end
+
+  // Load the lanes while a read passes the input register, the slicer or the terms
+  // At 4 lanes every lane still takes a new symbol in every read cycle, from the SRAM half that upper_select picks, so the lane stages see the same schedule as at 8 lanes.
+  assign lane_load = |reading_delayed;
+
   // Statistics lanes
   for (genvar i = 0; i < LANES; i++) begin : g_lane
+    logic lane_clock;
+
+    // Clock the lane only while a window passes
+    mq_clock_gate u_lane_gate (
+      .clk         (clk),
+      .enable      (lane_load),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clock)
+    );
+
     mq_lane u_lane (
-      .clk      (clk),
+      .clk      (lane_clock),
       .qam16    (qam16),
       .symbol   (lane_data[32*i +: 32]),
       .term_a   (lane_a[6*i +: 6]),

@@ -67,6 +67,9 @@ module mq_jones (
   logic [7:0]               since_read;
   logic                     output_load;
   logic                     output_clock;
+  logic                     hold_clock;
+  logic                     rotation_clock;
+  logic                     correction_clock;
 
   logic [1:0]               issue_level;
   logic                     issue_half;
@@ -175,8 +178,16 @@ module mq_jones (
     end
   end
 
+  // Clock the holds while the four rotations arrive
+  mq_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (running && cordic_valid && step >= 5'(STEP_FIRST_OUTPUT) && step <= 5'(STEP_FIRST_OUTPUT + 3)),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clock)
+  );
+
   // Hold the four rotations until the array takes them
-  always_ff @(posedge clk) begin
+  always_ff @(posedge hold_clock) begin
     for (int k = 0; k < 4; k++) begin
       if (running && cordic_valid && step == 5'(STEP_FIRST_OUTPUT + k)) begin
         hold_cosine[k] <= cordic_cosine;
@@ -264,8 +275,17 @@ module mq_jones (
     norm = 39'(lane_product[0]) + 39'(lane_product[1]) + 39'(lane_product[2]) + 39'(lane_product[3]);
   end
 
+  // Clock the stored rotation at reset, on each update take and in the renormalisation
+  mq_clock_gate u_rotation_gate (
+    .clk         (clk),
+    .enable      (rst | (taking && take_level != 2'd3)
+                  | (renorming && (renorm_step == 3'(RENORM_NORM_TAKE) || renorm_step == 3'(RENORM_DONE)))),
+    .test_enable (scan_en),
+    .gated_clk   (rotation_clock)
+  );
+
   // Stored rotation: two components per half, and the renormalisation
-  always_ff @(posedge clk) begin
+  always_ff @(posedge rotation_clock) begin
     if (rst) begin
       quaternion[0] <= ONE;
       quaternion[1] <= '0;
@@ -283,21 +303,29 @@ module mq_jones (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge rotation_clock) begin
     if (renorming && renorm_step == 3'(RENORM_NORM_TAKE)) begin
       factor <= saturate18(round_shift(39'sh300000000 - norm, 17));
     end
   end
 
+  // Clock the correction in the two takes of the last level
+  mq_clock_gate u_correction_gate (
+    .clk         (clk),
+    .enable      (taking && take_level == 2'd3),
+    .test_enable (scan_en),
+    .gated_clk   (correction_clock)
+  );
+
   // Form W = exp(-i phi) U^H, W11 and W22 from half A, W12 and W21 from half B
-  always_ff @(posedge clk) begin
-    if (taking && take_level == 2'd3 && !take_half) begin
+  always_ff @(posedge correction_clock) begin
+    if (!take_half) begin
       correction[11:0] <= saturate12(39'(correction_part[0]) >>> 22);
       correction[23:12] <= saturate12(39'(correction_part[1]) >>> 22);
       correction[83:72] <= saturate12(39'(correction_part[2]) >>> 22);
       correction[95:84] <= saturate12(39'(correction_part[3]) >>> 22);
     end
-    if (taking && take_level == 2'd3 && take_half) begin
+    else begin
       correction[35:24] <= saturate12(39'(correction_part[0]) >>> 22);
       correction[47:36] <= saturate12(39'(correction_part[1]) >>> 22);
       correction[59:48] <= saturate12(39'(correction_part[2]) >>> 22);

@@ -97,6 +97,15 @@ module mq_kalman (
   logic [19:0]               phi_next;
   logic [18:0]               absolute_sum;
   logic                      history_clock;
+  logic                      statistics_clock;
+  logic                      normalized_clock;
+  logic                      scale_clock;
+  logic                      measurement_clock;
+  logic                      innovation_clock;
+  logic                      gain_clock;
+  logic                      posterior_clock;
+  logic                      variance_clock;
+  logic                      phase_clock;
   logic signed [35:0]        lane_product [4];
 
   function automatic logic at(input logic [4:0] now, input int target);
@@ -170,84 +179,122 @@ module mq_kalman (
     end
   end
 
+  // Clock the statistics input on its strobe
+  mq_clock_gate u_statistics_gate (
+    .clk         (clk),
+    .enable      (stat_valid),
+    .test_enable (scan_en),
+    .gated_clk   (statistics_clock)
+  );
+
   // Take the statistics shifted by one less than the exponent, then round
-  always_ff @(posedge clk) begin
-    if (stat_valid) begin
-      gradient_half[0] <= 25'(stat_g1 >>> (shift_a - 4'd1));
-      gradient_half[1] <= 25'(stat_g2 >>> (shift_a - 4'd1));
-      gradient_half[2] <= 25'(stat_g3 >>> (shift_a - 4'd1));
-      gradient_half[3] <= 25'(stat_g4 >>> (shift_a - 4'd1));
-      stokes_half[0] <= 25'(stat_s1 >>> (shift_a - 4'd1));
-      stokes_half[1] <= 25'(stat_s2 >>> (shift_a - 4'd1));
-      stokes_half[2] <= 25'(stat_s3 >>> (shift_a - 4'd1));
-      noise_shift <= {1'b0, shift_a} + 5'd2;
-      lag <= stat_lag;
-    end
+  always_ff @(posedge statistics_clock) begin
+    gradient_half[0] <= 25'(stat_g1 >>> (shift_a - 4'd1));
+    gradient_half[1] <= 25'(stat_g2 >>> (shift_a - 4'd1));
+    gradient_half[2] <= 25'(stat_g3 >>> (shift_a - 4'd1));
+    gradient_half[3] <= 25'(stat_g4 >>> (shift_a - 4'd1));
+    stokes_half[0] <= 25'(stat_s1 >>> (shift_a - 4'd1));
+    stokes_half[1] <= 25'(stat_s2 >>> (shift_a - 4'd1));
+    stokes_half[2] <= 25'(stat_s3 >>> (shift_a - 4'd1));
+    noise_shift <= {1'b0, shift_a} + 5'd2;
+    lag <= stat_lag;
   end
 
-  always_ff @(posedge clk) begin
-    if (running && at(step, STEP_NORMALIZE)) begin
-      for (int k = 0; k < 4; k++) begin
-        gradient[k] <= normalize(gradient_half[k]);
-      end
-      for (int k = 0; k < 3; k++) begin
-        stokes[k] <= normalize(stokes_half[k]);
-      end
+  // Clock the normalized statistics in the normalize step
+  mq_clock_gate u_normalized_gate (
+    .clk         (clk),
+    .enable      (running && at(step, STEP_NORMALIZE)),
+    .test_enable (scan_en),
+    .gated_clk   (normalized_clock)
+  );
+
+  always_ff @(posedge normalized_clock) begin
+    for (int k = 0; k < 4; k++) begin
+      gradient[k] <= normalize(gradient_half[k]);
+    end
+    for (int k = 0; k < 3; k++) begin
+      stokes[k] <= normalize(stokes_half[k]);
     end
   end
 
   // Sum the last one or two increments
-  always_ff @(posedge clk) begin
-    if (running && at(step, STEP_NORMALIZE)) begin
-      for (int k = 0; k < 4; k++) begin
-        lag_sum[k] <= ((lag != 2'd0) ? 20'(history_new[k]) : 20'sd0) + (lag[1] ? 20'(history_old[k]) : 20'sd0);
-      end
+  always_ff @(posedge normalized_clock) begin
+    for (int k = 0; k < 4; k++) begin
+      lag_sum[k] <= ((lag != 2'd0) ? 20'(history_new[k]) : 20'sd0) + (lag[1] ? 20'(history_old[k]) : 20'sd0);
     end
   end
 
+  // Clock the gains and scaled variances in each of their five steps
+  // Each register keeps its own step condition, because the gate opens in the steps of all of them.
+  mq_clock_gate u_gain_gate (
+    .clk         (clk),
+    .enable      (running && (at(step, STEP_CROSS_TAKE) || at(step, STEP_ANGLE_RECIP + 1) || at(step, STEP_PHASE_RECIP + 1)
+                              || at(step, STEP_ANGLE_GAIN_TAKE) || at(step, STEP_ANGLE_GAIN_TAKE + 1))),
+    .test_enable (scan_en),
+    .gated_clk   (gain_clock)
+  );
+
   // Correlate the phase row
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gain_clock) begin
     if (running && at(step, STEP_CROSS_TAKE)) begin
       cross_term <= saturate18(round_product(36'(48'(lane_product[0]) + 48'(lane_product[1])
                                                  + 48'(lane_product[2])), 17));
     end
   end
 
+  // Clock the scale results as the array returns them
+  mq_clock_gate u_scale_gate (
+    .clk         (clk),
+    .enable      (running && at(step, STEP_SCALE_TAKE)),
+    .test_enable (scan_en),
+    .gated_clk   (scale_clock)
+  );
+
   // Take the noise, the reciprocal in turns and the decorrelated phase gradient
-  always_ff @(posedge clk) begin
-    if (running && at(step, STEP_SCALE_TAKE)) begin
-      logic [35:0] scaled;
-      scaled = 36'(((product[0] >> (noise_shift - 5'd1)) + 36'd1) >> 1);
-      if (scaled[35:16] == 20'd0) begin
-        noise <= NOISE_FLOOR;
-      end
-      else if (scaled[35:31] != 5'd0 || (scaled[30] && scaled[29:0] != 30'd0)) begin
-        noise <= NOISE_CEILING;
-      end
-      else begin
-        noise <= scaled[30:0];
-      end
-      reciprocal_turn <= saturate18(round_product(lane_product[1], 16));
-      gradient_free <= saturate18((48'($signed({30'(gradient[3]), 1'b0, 14'h3fff})) - 48'(lane_product[2])) >>> 15);
+  always_ff @(posedge scale_clock) begin
+    logic [35:0] scaled;
+    scaled = 36'(((product[0] >> (noise_shift - 5'd1)) + 36'd1) >> 1);
+    if (scaled[35:16] == 20'd0) begin
+      noise <= NOISE_FLOOR;
     end
+    else if (scaled[35:31] != 5'd0 || (scaled[30] && scaled[29:0] != 30'd0)) begin
+      noise <= NOISE_CEILING;
+    end
+    else begin
+      noise <= scaled[30:0];
+    end
+    reciprocal_turn <= saturate18(round_product(lane_product[1], 16));
+    gradient_free <= saturate18((48'($signed({30'(gradient[3]), 1'b0, 14'h3fff})) - 48'(lane_product[2])) >>> 15);
   end
+
+  // Clock the pseudo-measurements as the array returns them
+  mq_clock_gate u_measurement_gate (
+    .clk         (clk),
+    .enable      (running && at(step, STEP_MEASURE_TAKE)),
+    .test_enable (scan_en),
+    .gated_clk   (measurement_clock)
+  );
 
   // Form the pseudo-measurements less the lag term
   // The constant 2**14 under the lag sum is the rounding offset.
-  always_ff @(posedge clk) begin
-    if (running && at(step, STEP_MEASURE_TAKE)) begin
-      for (int k = 0; k < 4; k++) begin
-        measured[k] <= saturate18((48'(lane_product[k]) + 48'($signed({28'(-lag_sum[k]), 1'b1, 14'd0}))) >>> 15);
-      end
+  always_ff @(posedge measurement_clock) begin
+    for (int k = 0; k < 4; k++) begin
+      measured[k] <= saturate18((48'(lane_product[k]) + 48'($signed({28'(-lag_sum[k]), 1'b1, 14'd0}))) >>> 15);
     end
   end
 
+  // Clock the innovation variances in the measurement issue step
+  mq_clock_gate u_innovation_gate (
+    .clk         (clk),
+    .enable      (running && at(step, STEP_MEASURE_ISSUE)),
+    .test_enable (scan_en),
+    .gated_clk   (innovation_clock)
+  );
+
   // Innovation variances to the reciprocal unit
-  always_ff @(posedge clk) begin
-    if (running && at(step, STEP_MEASURE_ISSUE)) begin
-      total_angle <= (variance_angle[31] ? 32'd0 : 32'(variance_angle)) + 32'(noise);
-      total_phase <= (variance_phase[31] ? 32'd0 : 32'(variance_phase)) + 32'(noise);
-    end
+  always_ff @(posedge innovation_clock) begin
+    total_angle <= (variance_angle[31] ? 32'd0 : 32'(variance_angle)) + 32'(noise);
+    total_phase <= (variance_phase[31] ? 32'd0 : 32'(variance_phase)) + 32'(noise);
   end
 
   always_comb begin
@@ -268,7 +315,7 @@ module mq_kalman (
                              variance_phase : variance_angle;
 
   // Normalize each variance to the exponent of its innovation variance
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gain_clock) begin
     if (running && at(step, STEP_ANGLE_RECIP + 1)) begin
       shift_angle <= 4'(recip_exponent - 5'd16);
       scaled_angle <= saturate18(48'(variance_selected >>> (recip_exponent - 5'd16)));
@@ -280,7 +327,7 @@ module mq_kalman (
   end
 
   // Gains with 17 fraction bits
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gain_clock) begin
     if (running && at(step, STEP_ANGLE_GAIN_TAKE)) begin
       gain_angle <= saturate18(round_product(lane_product[0], 15));
     end
@@ -293,7 +340,15 @@ module mq_kalman (
   assign delta_product = at(step, STEP_PHASE_UPDATE_TAKE) ? lane_product[1] : lane_product[3];
   assign delta_shift = at(step, STEP_PHASE_UPDATE_TAKE) ? shift_phase : shift_angle;
 
-  always_ff @(posedge clk) begin
+  // Clock the posterior states in the two update take steps
+  mq_clock_gate u_posterior_gate (
+    .clk         (clk),
+    .enable      (running && (at(step, STEP_ANGLE_UPDATE_TAKE) || at(step, STEP_PHASE_UPDATE_TAKE))),
+    .test_enable (scan_en),
+    .gated_clk   (posterior_clock)
+  );
+
+  always_ff @(posedge posterior_clock) begin
     if (running && at(step, STEP_ANGLE_UPDATE_TAKE)) begin
       for (int k = 0; k < 3; k++) begin
         state[k] <= saturate18(round_product(lane_product[k], 17));
@@ -302,16 +357,23 @@ module mq_kalman (
     if (running && at(step, STEP_PHASE_UPDATE_TAKE)) begin
       state[3] <= saturate18(round_product(lane_product[0], 17));
     end
-    if (running && (at(step, STEP_ANGLE_UPDATE_TAKE) || at(step, STEP_PHASE_UPDATE_TAKE))) begin
-      half_delta <= 37'((48'(delta_product) <<< 1) >>> (5'd17 - {1'b0, delta_shift}));
-    end
+    half_delta <= 37'((48'(delta_product) <<< 1) >>> (5'd17 - {1'b0, delta_shift}));
   end
 
   // Predict at frame start, then correct
   // Taking (2P - h) >>> 1 with h = 2 delta >>> shift rounds the correction in the subtractor.
   assign variance_corrected = saturate32(((48'(variance_selected) <<< 1) - 48'(half_delta)) >>> 1);
 
-  always_ff @(posedge clk) begin
+  // Clock the variances at reset, frame start and the two corrections
+  mq_clock_gate u_variance_gate (
+    .clk         (clk),
+    .enable      (rst | frame_start
+                  | (running && (at(step, STEP_ANGLE_UPDATE_TAKE + 1) || at(step, STEP_PHASE_UPDATE_TAKE + 1)))),
+    .test_enable (scan_en),
+    .gated_clk   (variance_clock)
+  );
+
+  always_ff @(posedge variance_clock) begin
     if (rst) begin
       variance_angle <= P0_ANGLE;
       variance_phase <= P0_PHASE;
@@ -416,14 +478,22 @@ module mq_kalman (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the phase outputs at reset and on the posterior
+  mq_clock_gate u_phase_gate (
+    .clk         (clk),
+    .enable      (posterior_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (phase_clock)
+  );
+
+  always_ff @(posedge phase_clock) begin
     if (rst) begin
       phi <= '0;
       phase_word <= '0;
       phase_change <= '0;
       metric <= '0;
     end
-    else if (posterior_valid) begin
+    else begin
       phi <= phi_next;
       phase_word <= phi_next[19:4];
       phase_change <= phi_next[19:4] - phi[19:4];

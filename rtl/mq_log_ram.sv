@@ -14,6 +14,7 @@ module mq_log_ram (
   input  logic [63:0] bist_wdata
 );
 
+  logic        macro_clock;
   logic        macro_ce;
   logic        macro_we;
   logic [7:0]  macro_addr;
@@ -25,12 +26,21 @@ module mq_log_ram (
   assign macro_addr = bist_mode ? bist_addr : addr;
   assign macro_wdata = bist_mode ? bist_wdata : wdata;
 
+  // Clock the macro only when it is enabled
+  // The test enable is tied low because no macro is on a scan chain, so the macro gets edges in shift only when its chip enable is set, the only edges at which it acts.
+  mq_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (macro_ce),
+    .test_enable (1'b0),
+    .gated_clk   (macro_clock)
+  );
+
   fakeram_256x64 u_macro (
     .rd_out  (rdata),
     .addr_in (macro_addr),
     .we_in   (macro_we),
     .wd_in   (macro_wdata),
-    .clk     (clk),
+    .clk     (macro_clock),
     .ce_in   (macro_ce)
   );
 

@@ -3,6 +3,7 @@
 module mq_recip (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [31:0] value,
   output logic [4:0]  exponent,
@@ -46,6 +47,7 @@ module mq_recip (
   logic signed [26:0] correction_low;
   logic signed [26:0] correction_high;
   logic signed [41:0] corrected;
+  logic               stage_clock;
 
   // Track the six stages
   always_ff @(posedge clk) begin
@@ -56,6 +58,15 @@ module mq_recip (
       stage_valid <= {stage_valid[3:0], start};
     end
   end
+
+  // Clock the stages while a reciprocal is in flight
+  // Keep the valid of each stage as its load condition, because the gate opens for all stages at once.
+  mq_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (start | (|stage_valid[4:0])),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clock)
+  );
 
   // Count leading zeros by halving
   always_comb begin
@@ -72,7 +83,7 @@ module mq_recip (
   end
 
   // Stage 1: normalize
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock) begin
     if (start) begin
       exponent <= ~zeros;
       normal <= shift1;
@@ -81,7 +92,7 @@ module mq_recip (
 
   // Stage 2: look up the seed
   // Every seed lies between 0.5 and 1, so only its fraction bits are stored and bit 15 is restored as a constant.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock) begin
     if (stage_valid[0]) begin
       seed_fraction <= SEED[17 * normal[30:24] +: 15];
       divisor <= normal[31:15];
@@ -91,7 +102,7 @@ module mq_recip (
   assign seed = {2'b01, seed_fraction};
 
   // Stages 3 and 4: error 1 - m*r0, scaled by 2**24
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock) begin
     if (stage_valid[1]) begin
       estimate_low <= divisor * seed[8:0];
       estimate_high <= divisor * seed[16:9];
@@ -109,7 +120,7 @@ module mq_recip (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock) begin
     if (stage_valid[2]) begin
       error <= error_next;
       fraction_stage4 <= fraction_stage3;
@@ -117,7 +128,7 @@ module mq_recip (
   end
 
   // Stages 5 and 6: r0 + r0*error, rounded
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock) begin
     if (stage_valid[3]) begin
       correction_low <= $signed({1'b0, seed_stage4}) * $signed({1'b0, error[8:0]});
       correction_high <= $signed({1'b0, seed_stage4}) * $signed(error[17:9]);
@@ -132,7 +143,7 @@ module mq_recip (
                      + 42'($signed({correction_high, 9'd0}))
                      + $signed({{15{correction_low[26]}}, correction_low});
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock) begin
     if (stage_valid[4]) begin
       mantissa <= corrected[40:24];
     end

@@ -6,7 +6,6 @@ module mq_stat_sum #(
   parameter bit SIGNED = 1'b1
 ) (
   input  logic                   clk,
-  input  logic                   accumulate_valid,
   input  logic                   accumulate_first,
   input  logic [LANES*IN_BITS-1:0] operands,
   output logic [IN_BITS+7:0]     total
@@ -42,10 +41,9 @@ module mq_stat_sum #(
   // Start a signed window at minus the offset of its 256 terms, which is the top bit alone
   assign start = accumulate_first ? {SIGNED, {(TOTAL_BITS - 1){1'b0}}} : total;
 
-  // Accumulate the window
+  // Accumulate the window on every edge of the clock, which the parent gates with the load enable
   always_ff @(posedge clk) begin
-    if (accumulate_valid)
-      total <= start + TOTAL_BITS'(row[ROWS-2]) + TOTAL_BITS'(row[ROWS-1]);
+    total <= start + TOTAL_BITS'(row[ROWS-2]) + TOTAL_BITS'(row[ROWS-1]);
   end
 
 endmodule

@@ -38,6 +38,7 @@ module mq_stat_tree #(
   logic [18:0] total_g3;
   logic [23:0] total_err;
 
+  logic        accumulator_clock;
   logic        stat_clk;
   logic [13:0] window_a;
   logic [13:0] window_s1;
@@ -49,74 +50,73 @@ module mq_stat_tree #(
   logic [18:0] window_g4;
   logic [23:0] window_err;
 
+  // Clock the window accumulators on their loads
+  mq_clock_gate u_accumulator_gate (
+    .clk         (clk),
+    .enable      (accumulate_valid),
+    .test_enable (scan_en),
+    .gated_clk   (accumulator_clock)
+  );
+
   // Sum each statistic across the lanes and over the window
   mq_stat_sum #(.LANES(LANES), .IN_BITS(6), .SIGNED(1'b0)) u_sum_a (
-    .clk              (clk),
-    .accumulate_valid (accumulate_valid),
+    .clk              (accumulator_clock),
     .accumulate_first (accumulate_first),
     .operands         (lane_a),
     .total            (total_a)
   );
 
   mq_stat_sum #(.LANES(LANES), .IN_BITS(6), .SIGNED(1'b1)) u_sum_s1 (
-    .clk              (clk),
-    .accumulate_valid (accumulate_valid),
+    .clk              (accumulator_clock),
     .accumulate_first (accumulate_first),
     .operands         (lane_s1),
     .total            (total_s1)
   );
 
   mq_stat_sum #(.LANES(LANES), .IN_BITS(6), .SIGNED(1'b1)) u_sum_s2 (
-    .clk              (clk),
-    .accumulate_valid (accumulate_valid),
+    .clk              (accumulator_clock),
     .accumulate_first (accumulate_first),
     .operands         (lane_s2),
     .total            (total_s2)
   );
 
   mq_stat_sum #(.LANES(LANES), .IN_BITS(6), .SIGNED(1'b1)) u_sum_s3 (
-    .clk              (clk),
-    .accumulate_valid (accumulate_valid),
+    .clk              (accumulator_clock),
     .accumulate_first (accumulate_first),
     .operands         (lane_s3),
     .total            (total_s3)
   );
 
   mq_stat_sum #(.LANES(LANES), .IN_BITS(10), .SIGNED(1'b1)) u_sum_p (
-    .clk              (clk),
-    .accumulate_valid (accumulate_valid),
+    .clk              (accumulator_clock),
     .accumulate_first (accumulate_first),
     .operands         (lane_p),
     .total            (total_p)
   );
 
   mq_stat_sum #(.LANES(LANES), .IN_BITS(10), .SIGNED(1'b1)) u_sum_q (
-    .clk              (clk),
-    .accumulate_valid (accumulate_valid),
+    .clk              (accumulator_clock),
     .accumulate_first (accumulate_first),
     .operands         (lane_q),
     .total            (total_q)
   );
 
   mq_stat_sum #(.LANES(LANES), .IN_BITS(11), .SIGNED(1'b1)) u_sum_g2 (
-    .clk              (clk),
-    .accumulate_valid (accumulate_valid),
+    .clk              (accumulator_clock),
     .accumulate_first (accumulate_first),
     .operands         (lane_g2),
     .total            (total_g2)
   );
 
   mq_stat_sum #(.LANES(LANES), .IN_BITS(11), .SIGNED(1'b1)) u_sum_g3 (
-    .clk              (clk),
-    .accumulate_valid (accumulate_valid),
+    .clk              (accumulator_clock),
     .accumulate_first (accumulate_first),
     .operands         (lane_g3),
     .total            (total_g3)
   );
 
   mq_stat_sum #(.LANES(LANES), .IN_BITS(16), .SIGNED(1'b0)) u_sum_err (
-    .clk              (clk),
-    .accumulate_valid (accumulate_valid),
+    .clk              (accumulator_clock),
     .accumulate_first (accumulate_first),
     .operands         (lane_err),
     .total            (total_err)

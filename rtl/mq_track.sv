@@ -94,6 +94,7 @@ module mq_track (
   mq_recip u_recip (
     .clk      (clk),
     .rst      (rst),
+    .scan_en  (scan_en),
     .start    (recip_start),
     .value    (recip_value),
     .exponent (recip_exponent),
@@ -103,6 +104,7 @@ module mq_track (
   mq_mul_array u_mul_array (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .kalman_issue (kalman_issue),
     .kalman_a     (kalman_a),
     .kalman_b     (kalman_b),
@@ -113,13 +115,14 @@ module mq_track (
   );
 
   mq_cordic u_cordic (
-    .clk    (clk),
-    .rst    (rst),
-    .start  (cordic_start),
-    .angle  (cordic_angle),
-    .valid  (cordic_valid),
-    .cosine (cordic_cosine),
-    .sine   (cordic_sine)
+    .clk     (clk),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .start   (cordic_start),
+    .angle   (cordic_angle),
+    .valid   (cordic_valid),
+    .cosine  (cordic_cosine),
+    .sine    (cordic_sine)
   );
 
   mq_jones u_jones (

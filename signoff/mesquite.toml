@@ -145,6 +145,12 @@ to = ["scan_out"]
 modes = ["func", "capture", "mbist"]
 reason = "scan_out is read by the tester only while the chains shift; in the other modes nothing samples it"
 
+# Workload power of revision 3.0
+# Part one's sign-off figure at HEAD (48.1997 mW) less the clock gating estimate with its allowance (16.74 mW), from runs/power_baseline.rst. An estimate, because the SRAM figures rest on the abstract, typical-only models.
+[[goal]]
+figure = "power_mw"
+max = 31.46
+
 # Supplies
 [power]
 # Bump feed points, written by flow/power_sources.tcl: one 50.0 um grid, VDD and VSS on alternate sites, 16.0 um bumps

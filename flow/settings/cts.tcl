@@ -8,3 +8,7 @@ set repair_slew_margin 20
 set repair_cap_margin 20
 set cts_setup_margin 0
 set cts_hold_margin 15
+
+# SRAM clock gates
+# A leaf-strength gate keeps the macro clock pin within the clock slew limit and arrives about as early as the leaf buffer it replaces.
+set macro_gate_cell ICGx8DC_ASAP7_75t_L

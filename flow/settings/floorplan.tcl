@@ -1,6 +1,8 @@
 # Mesquite floorplan settings
 
 # Floorplan
+set die_width 124.416
+set die_height 185.760
 set target_utilization 0.54
 set core_aspect 1.5
 set core_margin 2.16
