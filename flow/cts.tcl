@@ -89,6 +89,36 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [expr {[llength $macro_gates] / 3}] SRAM clock gates set aside"
 
+# Move each register clock gate to the middle of the registers that it clocks
+# The placer pulls a gate toward the logic of its enable, and a gate far from its registers gives its branch a long first wire and an early clock at the gate.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match {ICG*} [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] eq "NULL"} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      if {[$iterm getInst] ne $inst} {
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    error "cts: clock gate [$inst getName] clocks nothing"
+  }
+  $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+detailed_placement
+puts "cts: $moved register clock gates moved to the middle of their registers"
+
 # Build the trees of clk, hclk and tck
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable -apply_ndr none -dont_use_dummy_load
 report_clock_skew
