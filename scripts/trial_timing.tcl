@@ -134,6 +134,22 @@ proc spread {pins} {
   return [list [llength $arrivals] [lindex $sorted 0] [expr {$total / [llength $arrivals]}] [lindex $sorted end]]
 }
 
+# Return the mean and largest distance in microns from a gate to the registers that it clocks
+proc distances {gate pins} {
+  lassign [[sta::sta_to_db_inst [get_cells $gate]] getLocation] gate_x gate_y
+  set total 0.0
+  set largest 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / 1000.0}]
+    set total [expr {$total + $distance}]
+    if {$distance > $largest} {
+      set largest $distance
+    }
+  }
+  return [list [format %.1f [expr {$total / [llength $pins]}]] [format %.1f $largest]]
+}
+
 # Clock gates: the clock at the gate, the arrivals at what it clocks, and the enable's setup slack
 set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $gates] == 0} {
@@ -154,6 +170,9 @@ foreach gate $gates {
   lassign $figures count early mean late
   set slack [number [get_pins $name/ENA] slack_max]
   row gate $name $count [format %.1f $gate_clock] [format %.1f $early] [format %.1f $late] $slack
+  if {![string match fakeram* [get_property [get_cells -of_objects [lindex $below 0]] ref_name]]} {
+    row gate_place $name $count {*}[distances $name $below]
+  }
 }
 
 # Free registers of each clock, with the spread of their clock arrivals
@@ -209,13 +228,46 @@ foreach macro $macros {
   puts "trial_timing: $name clock $arrival ps slew $slew ps, input hold $input_hold ps ($worst_pin), input setup $input_setup ps, read setup $read_setup ps"
 }
 
-# Hold buffers so far
+# Hold buffers so far, their share of the logic area, and those in front of the macro inputs
+# The share leaves fill, decap, taps and spares out of the area, as the layout metrics do.
 set hold_buffers 0
+set hold_area 0.0
+set logic_area 0.0
+set hold_names [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+  set logic_area [expr {$logic_area + $area}]
   if {[regexp {(^|/)hold\d+$} [$inst getName]]} {
     incr hold_buffers
+    set hold_area [expr {$hold_area + $area}]
+    dict set hold_names [$inst getName] 1
   }
 }
-row hold_buffers all $hold_buffers "" "" "" ""
+set macro_hold 0
+foreach macro $macros {
+  set frontier [get_pins -of_objects $macro -filter "direction == input && name != clk"]
+  set seen [dict create]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach pin $frontier {
+      foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+        set cell [get_full_name [get_cells -of_objects $driver]]
+        if {[dict exists $hold_names $cell] && ![dict exists $seen $cell]} {
+          dict set seen $cell 1
+          lappend next {*}[get_pins -of_objects [get_cells $cell] -filter "direction == input"]
+        }
+      }
+    }
+    set frontier $next
+  }
+  incr macro_hold [dict size $seen]
+}
+row hold_buffers all $hold_buffers [format %.1f $hold_area] [format %.1f $logic_area] [format %.2f [expr {100.0 * $hold_area / $logic_area}]] $macro_hold
+puts [format "trial_timing: %d hold buffers, %.1f um2, %.2f%% of %.1f um2 of logic; %d of them in front of macro inputs" \
+  $hold_buffers $hold_area [expr {100.0 * $hold_area / $logic_area}] $logic_area $macro_hold]
 close $handle
 puts "trial_timing: written $out/trial_${mode}_${corner}.tsv"
