@@ -164,7 +164,7 @@ REVISION_ID := REVISION=3.0 IDCODE=0x54D5101F ID_VERSION=0x05 DESIGN=design.json
 
 checks: check-log-proof check-rearm-proof check-lockstep check-lockstep-fault check-gating-unit check-resets check-mbist check-scan check-random-start layout-metrics ir-drop
 
-.PHONY: check-rearm-proof check-log-mutants check-lockstep check-lockstep-fault check-gating-unit trial-timing
+.PHONY: check-rearm-proof check-log-mutants check-lockstep check-lockstep-fault check-gating-unit check-gating-faults trial-timing
 
 # Run the part-one RTL (rtl/ at e2fc087, modules renamed) and the gated RTL side by side, and compare every output in every cycle
 check-lockstep:
@@ -181,6 +181,10 @@ check-lockstep-fault:
 # Check the enables of the capture and lane gates against free-running copies of their registers
 check-gating-unit:
 	tests/unit/gating/run.sh
+
+# Show the gate enable bench failing on each of its four wrong enables
+check-gating-faults:
+	tests/unit/gating/run.sh --faults
 
 # Time the gates, macros and register paths of the clock tree stage in every mode at SS, TT and FF, for the placed trial
 trial-timing: shift-hold
