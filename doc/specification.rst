@@ -1226,10 +1226,17 @@ are today, and every rule below holds for all of them.
   macro acts only on an edge with its chip enable set, so in shift it
   gets exactly the edges at which it would act, and the ten macro clocks
   stay still in the other shift cycles.
-* Each register gate sits at the root of its own branch. The tree builder
-  drives the registers behind it from the gate's output, as it does for
-  the nine gates today, and the gate's clock pin takes a leaf of the free
+* Each register gate sits at the root of its own branch. Before the tree
+  is built, the flow moves every register gate to the middle of the
+  registers that it clocks, because the placer pulls a gate toward its
+  enable logic. The tree builder then drives the registers behind it from
+  the gate's output, and the gate's clock pin takes a leaf of the free
   tree.
+* The capture beat register's gate leaves ``sym_valid`` out of its
+  enable. Its clock arrives about 200 ps before the registers' clock, and
+  the symbol port's budget of 500 ps left the path from the port +10 ps in
+  the placed trial. The register then also loads the invalid beats of an
+  open capture span, which are never written.
 
 Macro gates
 -----------
@@ -1252,9 +1259,12 @@ TT      26 ps           37 ps           27 ps          31 ps
 FF      19 ps           29 ps           19 ps          24 ps
 ======  ==============  ==============  =============  =============
 
-The macro clock therefore arrives about 10 to 13 ps earlier than in part
-one, and the window for the arrival at every macro clock pin is 25 ps
-earlier to 10 ps later than part one's at SS and FF. A later macro clock
+The gate alone therefore brings the macro clock about 10 to 13 ps
+earlier than the leaf copy did. The whole tree moves when the gated
+branches are added, so the window is set against the registers. The
+clock at every macro clock pin must arrive within 35 ps of the mean clock
+arrival at the free registers of ``clk``, at SS and at FF. On part one's
+clock tree stage the macros were 3 to 27 ps later than that mean. A later macro clock
 would take hold from the address, data and enable inputs, which are
 launched on the free tree, and give them setup, and the read data would
 leave later, which takes setup from the read paths (the lane input
