@@ -105,10 +105,11 @@ finish: eco
 	flow/stage.sh $(BUILD)/final $(BUILD)/final/final.gds $(BUILD)/eco/eco.odb $(BUILD)/scan/chains.txt $(SETTINGS) flow/finish.tcl flow/check_chains.tcl flow/stream_gds.py -- \
 	  env STAGE_DIR=$(BUILD)/final INPUT=$(BUILD)/eco/eco.odb CHAINS=$(BUILD)/scan/chains.txt $(OPENROAD) flow/finish.tcl
 
-# Draw the routed layout for the README from the GDS, and the spare cells over a faint copy of it
+# Draw the routed layout for the README from the GDS, and the spare cells and the clock gates over faint copies of it
 picture: finish
 	python3 flow/gds_image.py $(BUILD)/final/final.gds $(BUILD)/final/layout.png 480
 	python3 flow/cell_image.py $(BUILD)/final/final.gds $(BUILD)/final/final.def spare $(BUILD)/final/spares.png 480
+	python3 flow/cell_image.py $(BUILD)/final/final.gds $(BUILD)/final/final.def gate $(BUILD)/final/gates.png 480
 
 # Write the hand-off views from the final layout, with a timing model and SPEF at each corner and the scan chain order
 views: finish

@@ -742,3 +742,78 @@ clock gating plan (specification, section Clock gating plan).
        prefix and IDCODE constants only, and ``tests/cases/`` is
        unchanged; the 2.1 power run was taken before the fold commit;
        the three mutant survivors are those of every earlier revision
+
+Review of the revision 3.0 change request, part two
+====================================================
+
+The order for part two (the gating RTL, a placed trial, the complete run
+on the released die and release 3.0) was read by one reviewer against the
+requirements, the part-one plan and baseline, the flow, the kit's ICG
+and SRAM tables and the sign-off rules before it was filed. No
+requirement was eased. The outcomes are from the runs named in
+``runs/revision_3_0_trial.rst`` and the README's Release 3.0 section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - Item
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - K1
+     - An ICGx1 in place of each ``sram_clock_buffer_N`` gives about
+       230 ps of slew at TT on a 25 fF macro clock pin against the limit
+       of 60 ps, and arrives 45 to 60 ps later at FF, taking the +9.1 ps
+       of hold on the worst macro input and setup from the read paths.
+       Hold buffers on the 484 macro inputs were not in the estimate.
+       The plan had the input hold effect reversed.
+     - serious
+     - The plan's text was corrected first. The flow swaps each macro
+       gate for an LVT ICGx8DC beside the macro's clock pin, hung where
+       the leaf copy hung, with a window of ±35 ps around the free
+       registers' mean clock. The trial reports clock pin slew, input
+       hold, read setup and the hold buffers at macro inputs.
+     - ``runs/revision_3_0_trial.rst``, sign-off slack and electrical,
+       ``make layout-metrics``
+     - fixed in the trial: clock pin slew at most 35.7 ps at SS and
+       24.3 ps at TT, macro clocks −2.3 to +32.6 ps from the free mean,
+       input hold at FF at least +15.7 ps, read setup at SS at least
+       +540.7 ps, 274 hold buffers at macro inputs within 5.17% of the
+       logic area
+   * - K2
+     - A release with SIGNOFF PASS cannot carry the power goal or a
+       mutant survivor in a pending list, and a tb/pending beside
+       signoff/pending stops sign-off.
+     - serious
+     - One list, ``signoff/pending``. A survivor within sign-off's bar
+       goes in the run record and the README, not in the list.
+     - sign-off's mutants and goals checks
+     - fixed: no tb/pending; the mutant survivors of the gated RTL (28
+       of 30 and 16 of 20 caught) are listed in the README
+   * - K3
+     - Part one's endpoint slacks as the trial's bar would stop the
+       complete run on shifts that break no target.
+     - serious
+     - The bar is the worst register-to-register setup at SS and hold
+       at FF, per mode, at least +5 ps on the routed database, and on
+       the trial with an allowance measured on part one's own stages.
+     - ``runs/revision_3_0_trial.rst``
+     - fixed: allowance setup +18.0 ps and hold −6.3 ps from part one's
+       clock tree stage to its final database; the second trial met the
+       bar in every mode
+   * - K4
+     - ``runs/signoff.csv`` holds part one's 48.20 mW, so a fresh-clone
+       release fails its record check unless a 3.0 run is recorded
+       first; the floorplan check's placed window may read under 50% on
+       the fixed die.
+     - minor
+     - The complete run in the working build records before the release
+       commit, the tree is built through every gate, and the
+       specification states the placed and final utilization of the
+       fixed die.
+     - ``make signoff SIGNOFF_ARGS=--record``, ``make check-floorplan``,
+       ``make layout-metrics``
+     - placed utilization 50.9% on the fixed die (check passes)

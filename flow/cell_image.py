@@ -28,10 +28,22 @@ text = open(def_file).read()
 match = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
 if match:
     units = int(match.group(1))
-for match in re.finditer(r"^\s*- (\S+) \S+ .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text, re.M):
+# With the prefix "gate", mark the register clock gates and, as wires, the SRAM clock gates
+gate_places = []
+for match in re.finditer(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text, re.M):
     name = match.group(1).replace("\\", "")
-    if (used and name in used) or (not used and name.startswith(prefix + "_")):
-        places.append((int(match.group(2)), int(match.group(3))))
+    master = match.group(2)
+    location = (int(match.group(3)), int(match.group(4)))
+    if prefix == "gate":
+        if master.startswith("ICG") and ".u_clock_gate." in name:
+            gate_places.append(location)
+        elif master.startswith("ICG"):
+            places.append(location)
+    elif (used and name in used) or (not used and name.startswith(prefix + "_")):
+        places.append(location)
+for x, y in gate_places:
+    segments.append((x - 1500, y, x + 1500, y))
+    segments.append((x, y - 1500, x, y + 1500))
 if changed:
     start = text.index("\nNETS ")
     for entry in re.finditer(r"\n    - (\S+) (.*?);", text[start:text.index("\nEND NETS", start)], re.S):
@@ -39,7 +51,7 @@ if changed:
             continue
         for x1, y1, x2, y2 in re.findall(r"M\d \( (-?\d+) (-?\d+) \) \( (\*|-?\d+) (\*|-?\d+) \)", entry.group(2)):
             segments.append((int(x1), int(y1), int(x1 if x2 == "*" else x2), int(y1 if y2 == "*" else y2)))
-if units is None or not places or (changed and not segments):
+if units is None or not places or (changed and not segments) or (prefix == "gate" and not gate_places):
     sys.exit(f"cell_image: no units, no marked cells or no changed wires in {def_file}")
 
 # Show the signal metals faintly and each new cell as a solid 2 um square
