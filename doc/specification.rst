@@ -1094,6 +1094,13 @@ count as active in both cases, which alone gives 1.25 x 15 mW = 18.75 mW of
 the design case before the logic is added. The project's own IR script
 computes that case, and sign-off judges the drop at the workload's power.
 
+Neither case takes credit for clock gating. The script annotates the
+activity of flops, ports and nets only, and OpenSTA gives every pin of a
+clock network its clock's full rate, gated branches and macro clock pins
+included, so every gate counts as open in both cases. On the placed
+trial of revision 3.0, a window SRAM priced at 2.16 mW of internal power
+in the capture case, its full clock energy.
+
 Vt and timing plan
 ==================
 

@@ -17,3 +17,6 @@ set spare_pitch 22.0
 set spare_snap 10.0
 set spare_clocks {clk hclk}
 set spare_clock_votes 16
+
+# Ties
+set tie_separation 0.5
