@@ -45,12 +45,12 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 # Place globally
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -density $place_density -pad_left 1 -pad_right 1
-estimate_parasitics -placement
 
 # Give every load of a constant a tie cell of its own beside it
 # Synthesis maps each constant to one tie cell, whose net reaches the clock gates of all ten SRAMs and spans the die.
 repair_tie_fanout -separation $tie_separation [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation $tie_separation [lindex $tie_high 0]/[lindex $tie_high 1]
+estimate_parasitics -placement
 
 # Repair slews, loads and setup
 repair_design
