@@ -53,6 +53,10 @@ foreach file [lsort [glob -nocomplain $timing/*_slew.txt]] {
 # Plan delay cells by the rules of the first pass
 set hold_target 5.0
 set hold_guard 3.0
+
+# Take pins up to 1 ps above the target too
+# Routing the repaired nets again moves their neighbours' hold slack by a fraction of a ps, and took wd_in[14] of window SRAM 7 from 5.05 to 4.77 ps.
+set reroute_allowance 1.0
 set delay_cell BUFx2_ASAP7_75t_R
 set cell_hold_delay 10.0
 set cell_setup_delay 45.0
@@ -63,7 +67,7 @@ set plan {}
 set unfixed {}
 foreach pin [lsort [dict keys $hold_slacks]] {
   set slack [dict get $hold_slacks $pin]
-  if {$slack >= $hold_target} {
+  if {$slack >= $hold_target + $reroute_allowance} {
     continue
   }
   set cells [expr {int(ceil(($hold_target + $hold_guard - $slack) / $cell_hold_delay))}]
