@@ -940,12 +940,14 @@ Floorplan
 
 The outline is a 3:2 rectangle with the long edge west, sized for 54%
 utilization of standard cells, taps and macros over the core area on the
-final placement. The floorplan script sizes the core from the synthesized
-netlist (cell area, the growth of the scan flops, a 10% allowance for the
-clock tree and repair, and the macros). At 4 lanes it gives a core of
-120.1 µm by 181.4 µm, which matches the plan's 120 µm by 180 µm, so the
-numbers below stand. The die outline is frozen with the RTL, and it
-shrank by 0.648 µm in width with the RTL change that followed the freeze.
+final placement. Up to revision 2.1 the floorplan script sized the core
+from the synthesized netlist (cell area, the growth of the scan flops, a
+10% allowance for the clock tree and repair, and the macros). At 4 lanes
+that gave a core of 120.1 µm by 181.4 µm, which matches the plan's 120 µm
+by 180 µm, so the numbers below stand. The die outline is frozen with the
+RTL, and it shrank by 0.648 µm in width with the RTL change that followed
+the freeze. From revision 3.0 the script takes the released die as it
+stands (section Clock gating plan, Die and floorplan).
 
 ===================  ===========================================
 Outline              Size
@@ -1373,12 +1375,18 @@ Die and floorplan
 
 Revision 3.0 keeps the released die (124.416 µm by 185.760 µm), the pins
 and their order and the bump feed points, which the chip floorplan
-relies on. Gating removes the hold multiplexers of about 2,400 bits, and
-the floorplan script sizes the core from the synthesized area, so with
-them gone it would shrink the die below the locked minimum. Part two
-therefore takes the die from the released outline, and reports the
-utilization as measured, which must stay within the specification's
-window.
+relies on. Gating removes the hold multiplexers of about 2,400 bits, so
+a core sized from the synthesized area would shrink the die below the
+outline's minimum. The floorplan script therefore takes the die from the
+released outline (``flow/settings/floorplan.tcl``) and reports the
+utilization that it gives. On the gated netlist the placed utilization is
+50.9%, against 51.8% for part one's netlist on the same die. The
+synthesized cell area fell from 6,402 µm² to 6,216 µm². Both read under
+the target of 54% at placement, because the outline was sized with an
+allowance for the tree, the repairs and the hold buffers that come after
+placement. The placement check keeps
+its window of 54% ± 4 points, and the final utilization, with the tree,
+the repairs and the hold buffers, must stay within 50% to 58%.
 
 Spare cells
 ===========

@@ -208,6 +208,16 @@ if {[$block findBTerm $scan_port_clock] eq "NULL" || [[$block findBTerm $scan_po
   error "scan: no net on the port clock $scan_port_clock"
 }
 set lockups 0
+
+# Clock each lockup latch from its clock's port net, not from the flop's own net
+# A flop behind a clock gate would put the latch on the gated branch, whose tree lies near the gate's registers and not where the latch stands (75 ps of clock slew at TT on chain 22). The gates are open in shift, so both nets give the same edges.
+proc free_clock_net {clock} {
+  set bterm [[ord::get_db_block] findBTerm $clock]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "scan: no net on the clock port $clock"
+  }
+  return [$bterm getNet]
+}
 set handle [open $out/chains.txt w]
 puts $handle "# Mesquite scan chains, written by flow/scan_stitch.tcl from the placed database"
 puts $handle "# chain NAME flops N lockups L scan_in PORT scan_out PORT inverted P"
@@ -268,7 +278,7 @@ foreach cells $chains {
     set previous [$flop findITerm QN]
     set previous_name "scan_chain_${chain}_$position"
     set previous_clock $clock
-    set previous_clock_net [[$flop findITerm CLK] getNet]
+    set previous_clock_net [free_clock_net $clock]
   }
 
   # End a chain that leaves the port clock with a lockup latch, because the tester samples scan_out against that clock

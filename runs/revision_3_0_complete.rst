@@ -38,3 +38,94 @@ detailed route ended with 0 violations, the ECO stage's LVT swap pass
 found nothing under 10 ps of setup at SS, and hold at FF went from
 −8.3 ps after routing (window SRAM 7 data inputs) to +5.1 ps with 19
 delay cells and 2 more in the second pass.
+
+Second attempt: hold after the second ECO pass
+----------------------------------------------
+
+The second attempt (2bae9ea) routed with 0 violations and stopped in the
+timing ECO stage on its own hold target of 5 ps at FF::
+
+    func     FF          21.6          5.2         -7.5          4.8
+    eco: func at FF misses setup 0 or hold 5.0 ps after the ECO
+
+The first pass took hold at FF from −7.5 ps (window SRAM 7 data inputs)
+to +3.0 ps and met setup and slew. The second pass repaired the two
+endpoints under 5 ps (``wd_in[11]`` and ``wd_in[2]`` of window SRAM 7)
+and routed their four nets again, which took the neighbouring
+``wd_in[14]`` from +5.05 ps to +4.77 ps. The tie nets were clean: no pin
+was over its slew limit. The second pass now takes every endpoint up to
+1 ps above the target (8048469), and both builds were restarted from
+the ECO stage. The endpoint is a macro data input, not a register; the
+sign-off limit for hold is 0 ps after 8 ps of uncertainty.
+
+A mistake during the second attempt started a second ECO stage in the
+clone's build folder beside the running one. It was stopped after it had
+written only the timing of the routed database, which the first had
+written identically, and both builds then ran the ECO stage afresh.
+
+Third attempt: layout built, sign-off fails one clock pin
+---------------------------------------------------------
+
+The third attempt (8048469) completed in both builds, and their final
+databases are identical (MD5 06f72aac). The ECO stage ended with setup
+met at SS, hold at FF from −7.5 ps to +6.1 ps, and no pin over its slew
+limit. Sign-off (``signoff run signoff/mesquite.toml --record``) passed
+every check but one, with the power goal met::
+
+    PASS  slack        84 of 84 items passed
+    PASS  electrical   25 of 25 items passed
+    PASS  power        5 of 5 items passed
+    PASS  goals        9 of 9 items passed
+    FAIL  clocks       40 of 44 items passed
+            fail slew/func/TT: 75.205 ps (at most 60), scan_lockup_22_0/CLK; 1 of 5193 pins over
+
+The scan stage clocked each lockup latch from the net of the flop before
+it. On chain 22 that flop is a register of the reciprocal unit, which is
+now behind its clock gate, so the latch joined the gated branch. The
+latch stands 94 µm south of that branch's buffers, where the chain meets
+the AHB registers, and the tree builder hung it on a second-level net
+of the branch. The scan stage now clocks every lockup latch from its
+clock's port net (``flow/scan_stitch.tcl``). The gates are open in
+shift, so the latch sees the same edges, and it joins the free tree
+where it stands. On the same placement the change puts all four latches
+on ``clk`` and ``hclk``.
+
+Own measurements on this layout (``scripts/trial_timing.tcl`` on the
+final database with extracted wires, functional mode):
+
+=================================  ====================================================================
+Figure                             Value
+=================================  ====================================================================
+Register to register, setup at SS  +28.4 ps
+Register to register, hold at FF   +8.4 ps
+Worst gate enable setup at SS      +153.7 ps (capture beat gate)
+Macro clock pin slew at SS         34.7 ps at most
+Macro clock less the free mean     +1.0 to +30.5 ps at SS, −4.2 to +23.6 ps at FF
+Macro input hold at FF             +6.1 ps at least
+Read path setup at SS              +540.8 ps at least
+Hold buffers                       5,198, 5.19% of the logic area, 299 at macro inputs
+Registers behind a clock gate      4,690 of 5,193 registers and latches (part one 1,253 of 5,078 flops)
+=================================  ====================================================================
+
+Mutant survivors
+----------------
+
+Sign-off's mutants check on the gated RTL catches 28 of 30 mutants of the
+whole design (bar 85%) and 16 of 20 of the control logic (bar 70%), with
+3 and 2 more proved equivalent. The survivors, which the locked bench
+cannot answer in this revision:
+
+* ``rtl/mq_mul_array.sv:28``: bit 0 of the reset value of ``stage_valid``
+  inverted, so the partial products load once after a reset.
+* ``rtl/mq_front.sv:131``: ``read_enable[4]`` inverted in the chip enable
+  of window SRAM 5.
+* ``rtl/mq_kalman.sv:476``: ``history_old`` loaded without the reset term.
+* ``rtl/mq_reader.sv:119``: ``reading`` stuck at 1 in the odd-cycle read
+  enable.
+* ``rtl/mq_core_regs.sv:189``: ``log_state == LOG_IDLE`` stuck at 1 in the
+  log address hold.
+* ``rtl/mq_kalman.sv:475``: ``history_new`` loaded whatever the state.
+
+The second survivor changes which cycles window SRAM 5 is read in, which
+the bench should see in the statistics. It is listed for the next
+revision of the bench, as are the others.

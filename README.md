@@ -19,15 +19,57 @@ south-east. Revision 2.1 differs from it only in the wires of its ECO.
 ## Revision 3.0, in progress
 
 The sources in `rtl/` are revision 3.0, which is not released. It will be
-the next mask set on all layers, with the function of revision 2.1 and a
-lower workload power from clock gating. The work comes in two parts, and
-the testbench is locked between them. Part one is done: the 2.1 function
-is folded into `rtl/`, `tb/`, `model/` and the unit benches, both version
-fields are raised to 5 (ID 0x4D510504 at 4 lanes, IDCODE 0x54D5101F), the
-2.1 sign-off level has left the sources, and the layout of these sources
-is signed off. Part two, the gating itself, follows its plan
-(specification, section Clock gating plan). Release 2.1 stays the
-current hand-off.
+the next mask set on all layers, with the function of revision 2.1 (ID
+0x4D510504 at 4 lanes, IDCODE 0x54D5101F) and a lower workload power from
+clock gating. Release 2.1 (commit 3bc719e) stays the current hand-off
+and the last metal-only base. The work comes in two parts, and the
+testbench is locked between them.
+
+### Part two: clock gating (not signed off yet)
+
+Part two gates the clocks as the plan says (specification, section Clock
+gating plan):
+
+- Each of the ten SRAMs has a clock gate on its wrapper's chip enable,
+  MBIST's included, with the test enable tied low because no macro is on
+  a chain. The flow swaps it for an LVT ICGx8DC beside the macro's clock
+  pin, where `sram_clock_buffer_N` hung.
+- 23 register groups have gates on the next state of their load or use
+  condition: the capture beat register, the four lanes, the
+  accumulators, the multiplier's operands, partial products and products,
+  the CORDIC, the reciprocal unit, nine Kalman and three Jones groups. The
+  core and AHB log read registers and the TAP data register stay ungated,
+  since the estimate gave each under 0.06 mW.
+- The floorplan takes the die, pins and bump feed points of release 2.1.
+  The placement splits tie nets, and the tree stage moves every register
+  gate to the middle of its registers.
+
+| Run | Result |
+|---|---|
+| Locked bench, coverage, mutants (`make ci`, clean clone of 2bae9ea, empty HOME) | 17 of 17; 98.2% lines, 95.5% branches; 28 of 30 and 16 of 20 caught |
+| `make check-lockstep` | `LOCKSTEP CHECK PASS: 13 tests, current rtl/ matches rtl/ at e2fc087 on every output`; the wrong-enable fault fails it |
+| `tests/unit/gating/run.sh` | `GATING UNIT PASS` at 4 and 8 lanes, 14 scenarios; four wrong enables fail it |
+| Placed trial (`runs/revision_3_0_trial.rst`) | register setup +7.2 ps at SS and hold +14.8 ps at FF at the tree stage, within part one's measured shift to the final database |
+| Complete run, third attempt (`runs/revision_3_0_complete.rst`) | layout identical in the working build and a fresh clone; sign-off passes slack 84 of 84, electrical, power, IR, DRC, LVS, equivalence and the goals, the power goal included, and fails one clock pin: a lockup latch at 75.2 ps of slew at TT against 60 ps |
+
+The scan stage's fix for that latch (every lockup latch on its clock's
+port net) is committed, and the next complete run, its `--record` and
+the fresh-clone `make release` are still to do. Until then revision 3.0
+has no signed-off layout, and `runs/signoff.csv` still holds part one's
+record. The layout picture with the gates marked (register gates as
+squares, SRAM gates as crosses) is from the third attempt:
+
+![Clock gates of revision 3.0](runs/revision_3_0_gates.png)
+
+Open in part two, beyond the complete run and the release: the power by
+class and by unit, each gate's measured idle fraction against the plan
+and the slack per mode against part one are to be written from the
+signed-off run; the mutant survivors of the gated RTL (two of 30 and four
+of 20, within sign-off's bars) are listed in the run records; the capture
+gate also opens for the invalid beats of an open span and during MBIST;
+the lockstep check holds `scan_en` at 0 and runs one random seed.
+
+### Part one: fold and power baseline
 
 The figures below come from the complete run in a fresh clone whose
 build folder started empty (`runs/revision_3_0.rst`): `make finish`
@@ -70,8 +112,6 @@ allowance, so part two's goal is a sign-off power_mw of at most 31.46 mW
 
 Open in revision 3.0:
 
-- The gating itself (part two), with its placed trial, its timing rules
-  and the power goal above.
 - The flow changes above change the mapping and the last repair of any
   source, so a rebuild of revision 2.0 or 2.1 must use its release
   commit. The assertion is an internal consistency check of the
@@ -98,7 +138,7 @@ Open in revision 3.0:
   2.1 level are kept at 3bc719e.
 - The weaknesses of releases 1.0 to 2.1 below stand.
 
-### Targets of revision 3.0, part one
+#### Targets of revision 3.0, part one
 
 Measured in the complete run of commit 100ee63 on the HEAD layout.
 
@@ -632,17 +672,21 @@ Measured in the release 1.0 run at commit 539098b.
 | `make reports` | Synthesis, floorplan, power grid, placement with the spare clusters, and timing reports at SS and FF in every mode |
 | `make finish` | Scan stitch, clock trees, global and detailed route, the timing ECO with decap and its hold repair on the routed database, fill, final netlist and GDS |
 | `make signoff` | Rebuilds the layout, runs the whole sign-off command on `mesquite`, then the project's own checks (`make checks`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make checks` | The project's own checks: both log proofs, four-state reset, MBIST and TAP and scan shift on the final netlist, the RTL bench from random starts, layout metrics (with spares and decap) and IR drop; writes `runs/test_results/` |
+| `make checks` | The project's own checks: both log proofs, the lockstep check and its fault, the gate enable unit bench, four-state reset, MBIST and TAP and scan shift on the final netlist, the RTL bench from random starts, layout metrics (with spares and decap) and IR drop; writes `runs/test_results/` |
+| `make check-lockstep` | Runs `rtl/` at e2fc087 (part one, modules renamed by `tests/lockstep/rename.py`) and the gated `rtl/` side by side on the bench's tests and random AHB-Lite and TAP traffic, and compares every output in every cycle (in `make ci`); `make check-lockstep-fault` shows it failing on a wrong enable |
+| `make check-gating-unit` | The capture and lane gate enables against free-running copies of their registers at 4 and 8 lanes; `make check-gating-faults` shows it failing on four wrong enables |
+| `make trial-timing` | Times the clock tree stage in every mode at SS, TT and FF for the placed trial: register paths, every gate's enable and placement, the macro clocks and inputs, and the hold buffers |
 | `make check-log-mutants` | The ten hand mutants of the log trigger against the top bench, the log unit bench and the re-arm proof (16 minutes); writes `runs/test_results/log_hand_mutants.rst` |
 | `make views` | The hand-off views in `build/flow/views/`: GDS, LEF, netlist, SPEF and an early and a late Liberty model per corner, the SDC of every mode, the pin order, the scan chain order and the spare cells |
 | `make readback` | Times every port of the SS, TT and FF models against flat timing of the final layout |
 | `make release` | Rebuilds the layout, runs the release bars with `make checks` beside them, then the views, the read-back and the pictures |
-| `make picture` | The routed layout and spare pictures |
+| `make picture` | The routed layout, spare and clock gate pictures |
 | `make check-log-proof`, `make check-rearm-proof` | The SymbiYosys proofs that the ENTRIES count saturates and that the log trigger keeps and re-arms as specified, both on `rtl/` |
 | `python3 scripts/power_split.py RUN NETLIST ...` | Splits the workload power of a sign-off power run by class and by unit (`runs/power_baseline.rst` gives the command lines) |
 | `python3 scripts/register_activity.py` | Load, change and use of every register group and the chip enables of every macro in the RTL workload, from a wrapper top |
 | `python3 scripts/gating_estimate.py RUN ...` | The clock gating estimate from a power split and the register activity |
 | `CORNER=SS OUT=DIR INPUT=ODB openroad -exit scripts/gate_timing.tcl` | The clock arrival at each clock gate against its registers, and its enable's setup slack |
+| `python3 scripts/gate_activity.py CLASSES ESTIMATE --out FILE` | Each gate's idle fraction in the power run against the plan's, from the power split's class table |
 | `make synth-lanes8` | The eight-lane synthesis count kept for the size record |
 | `python3 model/gen_cases.py` | Regenerates the bench cases in `tests/cases/` |
 | `python3 model/check_model.py` | Checks the reference model and the case files |
@@ -656,7 +700,9 @@ own, beside the locked limits, and run `make release` there. At 1a3c7d8
 that builds release 1.0 and its revision 1.1 ECO (`make eco1`), and at
 3bc719e the 2.0 layout and its revision 2.1 ECO (`make eco2`), and signs
 both levels off. The make targets, patches and sign-off levels that the
-release sections below name exist at those commits. The sign-off level of
+release sections below name exist at those commits. Revision 3.0's flow
+takes the released die, splits tie nets and moves clock gates, so the
+earlier layouts rebuild only at their own commits. The sign-off level of
 revision 2.1 (`signoff/mesquite_eco2.toml` with its limits) is kept at
 3bc719e only, since its limits have left the lock.
 
