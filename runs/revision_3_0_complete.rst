@@ -79,6 +79,13 @@ every check but one, with the power goal met::
     FAIL  clocks       40 of 44 items passed
             fail slew/func/TT: 75.205 ps (at most 60), scan_lockup_22_0/CLK; 1 of 5193 pins over
 
+Sign-off's workload power is 27.61 mW (12.61 mW of Liberty power in its
+``instances.tsv`` plus the specification's 1.5 mW for each of the ten
+SRAMs), against part one's 48.20 mW and the goal of 31.46 mW. The saving
+of 20.59 mW compares with the estimate's 19.36 mW, or 16.74 mW after its
+allowance. It is an estimate, since most of it is SRAM clock energy from
+the abstract, typical-only models.
+
 The scan stage clocked each lockup latch from the net of the flop before
 it. On chain 22 that flop is a register of the reciprocal unit, which is
 now behind its clock gate, so the latch joined the gated branch. The

@@ -43,3 +43,8 @@ r30_synth_abc,2026-12-26,e2fc087,synthesis,,,,,,,"folded sources at ID version 5
 r30_eco_hold,2026-12-26,f0b644d,eco,0.0,0.0,1.9,0,0,,"fresh clone, empty build: placement +1.75 ps, route 0 violations; ECO stage swapped 16 cells (setup -5.5 ps) and added one delay cell, then its full route moved scan_in[17] to u_mbist.fail[8] from +11.5 to +1.9 ps at FF and the stage failed; second pass on the routed database in 0852bc9"
 r30_signoff_slew,2026-12-26,0852bc9,sign-off,,,8.6,0,0,7447,"make signoff --record: SIGNOFF FAIL mesquite, 28 passed, electrical failed on 4 pins of one net over the 320 ps slew limit at SS (346.8 ps, a 93 um load of u_track.u_recip.mantissa[13]); power 48.2 mW; slew repair in the ECO pass in 100ee63"
 r30_complete,2026-12-26,100ee63,sign-off,0.0,0.0,8.6,0,0,7447,"fresh clone: stages to route built from an empty folder at f0b644d, ECO and finish at 100ee63 (final MD5 ad1f181d): ECO pass on the routed database added 1 delay cell and 1 slew buffer (102 decap and fill cells cleared); make signoff --record: SIGNOFF PASS mesquite 29 passed, power 48.2 mW, setup between flops +19.4 ps SS, hold +8.6 ps FF; first make checks failed the reset check on a shared model file race, fixed in af1340f"
+r30_trial1,2026-12-26,b9771ba,clock tree,0.3,0.0,14.8,,,,"placed trial of the gated RTL, register paths at SS and FF: beat gate enable +10.0 ps from sym_valid, reciprocal gate 88 um from its registers; both fixed (b9771ba, 6fbd543)"
+r30_trial2,2026-12-26,6fbd543,clock tree,7.2,0.0,14.8,,,,"placed trial: worst enable +115.0 ps, macro clock slew 35.7 ps SS, 5,166 hold buffers (5.17%); meets the bar with part one's measured shift"
+r30_part2_run1,2026-12-26,6fbd543,eco,0.0,0.0,5.1,0,0,,"working build and fresh clone identical to global route; ECO stage failed on 20 pins of the single tie net over the 320 ps slew limit at SS after its one slew buffer; tie nets split in placement (2bae9ea)"
+r30_part2_run2,2026-12-26,2bae9ea,eco,0.0,0.0,4.8,0,0,,"ECO stage failed its own 5 ps hold target at FF: second pass moved wd_in[14] of window SRAM 7 from 5.05 to 4.77 ps; pass widened by 1 ps (8048469)"
+r30_part2_run3,2026-12-26,8048469,sign-off,28.4,0.0,8.4,0,0,,"final MD5 06f72aac in both builds; power 27.61 mW; signoff --record: every check passed but clocks (scan_lockup_22_0/CLK 75.2 ps at TT on the reciprocal gated branch); power goal met; setup and hold between registers from scripts/trial_timing.tcl on extracted wires; latch clocks on port nets in f9d14fe"

@@ -50,7 +50,7 @@ gating plan):
 | `make check-lockstep` | `LOCKSTEP CHECK PASS: 13 tests, current rtl/ matches rtl/ at e2fc087 on every output`; the wrong-enable fault fails it |
 | `tests/unit/gating/run.sh` | `GATING UNIT PASS` at 4 and 8 lanes, 14 scenarios; four wrong enables fail it |
 | Placed trial (`runs/revision_3_0_trial.rst`) | register setup +7.2 ps at SS and hold +14.8 ps at FF at the tree stage, within part one's measured shift to the final database |
-| Complete run, third attempt (`runs/revision_3_0_complete.rst`) | layout identical in the working build and a fresh clone; sign-off passes slack 84 of 84, electrical, power, IR, DRC, LVS, equivalence and the goals, the power goal included, and fails one clock pin: a lockup latch at 75.2 ps of slew at TT against 60 ps |
+| Complete run, third attempt (`runs/revision_3_0_complete.rst`) | layout identical in the working build and a fresh clone; sign-off passes slack 84 of 84, electrical, power, IR, DRC, LVS, equivalence and the goals, and fails one clock pin: a lockup latch at 75.2 ps of slew at TT against 60 ps. Workload power 27.61 mW against part one's 48.20 mW and the goal of 31.46 mW (an estimate, from the SRAM models) |
 
 The scan stage's fix for that latch (every lockup latch on its clock's
 port net) is committed, and the next complete run, its `--record` and
