@@ -782,7 +782,9 @@ requirement was eased. The outcomes are from the runs named in
        24.3 ps at TT, macro clocks −2.3 to +32.6 ps from the free mean,
        input hold at FF at least +15.7 ps, read setup at SS at least
        +540.7 ps, 274 hold buffers at macro inputs within 5.17% of the
-       logic area
+       logic area; on the third complete run's final database, slew at
+       most 34.7 ps at SS, input hold +6.1 ps at FF, read setup
+       +540.8 ps, 299 hold buffers at macro inputs within 5.19%
    * - K2
      - A release with SIGNOFF PASS cannot carry the power goal or a
        mutant survivor in a pending list, and a tb/pending beside
@@ -816,4 +818,6 @@ requirement was eased. The outcomes are from the runs named in
        fixed die.
      - ``make signoff SIGNOFF_ARGS=--record``, ``make check-floorplan``,
        ``make layout-metrics``
-     - placed utilization 50.9% on the fixed die (check passes)
+     - open: placed utilization 50.9% on the fixed die (check passes);
+       the record and the fresh-clone release wait for the complete run
+       after the lockup latch fix
