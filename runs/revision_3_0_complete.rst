@@ -78,6 +78,11 @@ every check but one, with the power goal met::
     PASS  goals        9 of 9 items passed
     FAIL  clocks       40 of 44 items passed
             fail slew/func/TT: 75.205 ps (at most 60), scan_lockup_22_0/CLK; 1 of 5193 pins over
+    SIGNOFF FAIL mesquite (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, record
+
+Its record (power_mw 27.6074, hold_slack_ns 0.006106, cell_area_um2
+7382.76, synth_cells 50270) was not committed, so ``runs/signoff.csv``
+keeps part one's figures until a run of the fixed layout records.
 
 Sign-off's workload power is 27.61 mW (12.61 mW of Liberty power in its
 ``instances.tsv`` plus the specification's 1.5 mW for each of the ten
