@@ -141,6 +141,17 @@ origin, which also moves it into its pair channel:
 
 The clean copy printed ``check_floorplan: PASSED``.
 
+The entries ``floorplan_scan_chains`` and ``floorplan_scan_balance`` set
+``scan_chains`` to 25 and 120 in a copy of the scan settings written by
+``tests/faults/scan_setting.sh``, which the check reads through
+``SCAN_SETTINGS``. On a placed database of the current sources (5,004
+chain flops) they failed ``scan chains 25 (limit 24)`` and ``scan chain
+lengths 41 to 42 from 5004 flops, spread 2.44% of the shortest (limit
+2%)``. Note that the stitch cuts lengths that differ by at most one flop,
+so the balance line fails only below 50 flops a chain, and the balance
+entry fails the chain count as well. Neither entry has yet run in a
+sign-off faults check.
+
 Runs by hand
 ------------
 

@@ -263,6 +263,168 @@ foreach net [$block getNets] {
 }
 verdict [expr {$high_wires == 0}] "no signal wire above M7 ($high_wires found)"
 
+# Read a limit, which a variable of the same name may tighten but never relax
+proc limit {name default bound} {
+  if {![info exists ::env($name)]} {
+    return $default
+  }
+  if {$bound eq "max"} {
+    return [expr {min($::env($name), $default)}]
+  }
+  return [expr {max($::env($name), $default)}]
+}
+
+# Read the scan settings in an interpreter of their own
+# The flow's settings are sourced there with SCAN_SETTINGS in place of the scan file, so that a setting the copy lacks is found missing instead of being taken from the settings read above.
+set scan_file [expr {[info exists ::env(SCAN_SETTINGS)] ? $::env(SCAN_SETTINGS) : "flow/settings/scan.tcl"}]
+set scan_reads 0
+proc settings_source {reader file} {
+  global scan_file scan_reads
+  if {$file eq "flow/settings/scan.tcl"} {
+    set file $scan_file
+    incr scan_reads
+  }
+  $reader eval [list tcl_source $file]
+}
+set reader [interp create]
+$reader eval {rename source tcl_source}
+$reader alias source settings_source $reader
+set scan_problems {}
+if {![file readable $scan_file]} {
+  lappend scan_problems "no readable scan settings at $scan_file"
+} elseif {[catch {$reader eval {source flow/settings.tcl}} message]} {
+  lappend scan_problems "reading the settings with $scan_file failed: $message"
+} elseif {$scan_reads != 1} {
+  lappend scan_problems "the flow settings read the scan settings $scan_reads times, expected once"
+}
+
+# Take the settings that decide the chains
+if {[llength $scan_problems] == 0} {
+  foreach name {scan_chains scan_clock_order scan_off_clocks} {
+    if {![$reader eval [list info exists $name]]} {
+      lappend scan_problems "$scan_file sets no $name"
+    } else {
+      dict set scan_settings $name [$reader eval [list set $name]]
+    }
+  }
+}
+interp delete $reader
+if {[llength $scan_problems] == 0} {
+  if {![string is integer -strict [dict get $scan_settings scan_chains]] || [dict get $scan_settings scan_chains] < 1} {
+    lappend scan_problems "scan_chains '[dict get $scan_settings scan_chains]' is no chain count"
+  }
+  if {![string is list [dict get $scan_settings scan_clock_order]] || [llength [dict get $scan_settings scan_clock_order]] == 0} {
+    lappend scan_problems "scan_clock_order '[dict get $scan_settings scan_clock_order]' names no clocks"
+  }
+  if {![string is list [dict get $scan_settings scan_off_clocks]]} {
+    lappend scan_problems "scan_off_clocks '[dict get $scan_settings scan_off_clocks]' is no list of clocks"
+  }
+}
+
+# Find the clock port behind a clock pin, through buffers and clock gates
+proc clock_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set input ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK A}} {
+        set input $iterm
+      }
+    }
+    if {$input eq "" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Count the flops that the stitch puts on chains
+# Spare flops are left out by name and flops of the off clocks by their clock port, as the stitch does.
+if {[llength $scan_problems] == 0} {
+  set chain_flops [dict create]
+  set off_flops 0
+  set spare_flops 0
+  set unclocked {}
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[string match {spare_*} [$inst getName]]} {
+      incr spare_flops
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set clock ""
+    if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+      set clock [clock_root [$clock_pin getNet]]
+    }
+    if {$clock eq ""} {
+      lappend unclocked [$inst getName]
+    } elseif {$clock in [dict get $scan_settings scan_off_clocks]} {
+      incr off_flops
+    } else {
+      dict incr chain_flops $clock
+    }
+  }
+  set total [tcl::mathop::+ 0 {*}[dict values $chain_flops]]
+  puts [format "check_floorplan: %d scan flops for the chains (%s), %d spare and %d on %s left off" $total \
+    [join [lmap {clock count} $chain_flops {format "%d on %s" $count $clock}] ", "] $spare_flops $off_flops [join [dict get $scan_settings scan_off_clocks] {, }]]
+
+  # Fail where the stitch would stop
+  if {[llength $unclocked]} {
+    lappend scan_problems "[llength $unclocked] scan flops have no clock port, first [lindex $unclocked 0]"
+  }
+  foreach clock [dict keys $chain_flops] {
+    if {$clock ni [dict get $scan_settings scan_clock_order]} {
+      lappend scan_problems "$clock has [dict get $chain_flops $clock] scan flops and is not in scan_clock_order"
+    }
+  }
+  foreach clock [dict get $scan_settings scan_clock_order] {
+    if {![dict exists $chain_flops $clock]} {
+      lappend scan_problems "scan_clock_order names $clock, which has no scan flops"
+    }
+  }
+  if {$total < [dict get $scan_settings scan_chains]} {
+    lappend scan_problems "$total scan flops for [dict get $scan_settings scan_chains] chains"
+  }
+}
+
+# Check the chain count and the lengths that the stitch cuts
+set chain_limit [limit CHAINS_MAX 24 max]
+set balance_limit [limit CHAIN_BALANCE_MAX_PCT 2 max]
+if {[llength $scan_problems]} {
+  verdict 0 "scan chains could not be checked: [join $scan_problems {; }] (limit $chain_limit chains within $balance_limit%)"
+} else {
+  set chains [dict get $scan_settings scan_chains]
+  verdict [expr {$chains <= $chain_limit}] [format "scan chains %d (limit %g), set in %s" $chains $chain_limit $scan_file]
+  set lengths {}
+  set start 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set end [expr {($chain + 1) * $total / $chains}]
+    lappend lengths [expr {$end - $start}]
+    set start $end
+  }
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set spread [expr {100.0 * ($longest - $shortest) / $shortest}]
+  verdict [expr {$spread <= $balance_limit}] \
+    [format "scan chain lengths %d to %d from %d flops, spread %.2f%% of the shortest (limit %g%%)" $shortest $longest $total $spread $balance_limit]
+}
+
 if {$failures} {
   puts "check_floorplan: FAILED $failures checks"
   exit 1

@@ -239,3 +239,17 @@ build = "env INPUT=build/flow/place/placed.odb OUTPUT=build/faults/floorplan_win
 command = "env PLACED=$(tests/faults/pick.sh build/faults/floorplan_window_orient/placed.odb build/flow/place/placed.odb) openroad -no_init -no_splash -exit -threads 3 scripts/check_floorplan.tcl"
 says = "FAIL  window RAM 0 R0 (wanted MY)"
 needs = ["build/flow/place/placed.odb"]
+
+[[fault]]
+name = "floorplan_scan_chains"
+build = "tests/faults/scan_setting.sh flow/settings/scan.tcl build/faults/floorplan_scan_chains/scan.tcl scan_chains 25"
+command = "env PLACED=build/flow/place/placed.odb SCAN_SETTINGS=$(tests/faults/pick.sh build/faults/floorplan_scan_chains/scan.tcl flow/settings/scan.tcl) openroad -no_init -no_splash -exit -threads 3 scripts/check_floorplan.tcl"
+says = "FAIL  scan chains 25 (limit 24)"
+needs = ["build/flow/place/placed.odb"]
+
+[[fault]]
+name = "floorplan_scan_balance"
+build = "tests/faults/scan_setting.sh flow/settings/scan.tcl build/faults/floorplan_scan_balance/scan.tcl scan_chains 120"
+command = "env PLACED=build/flow/place/placed.odb SCAN_SETTINGS=$(tests/faults/pick.sh build/faults/floorplan_scan_balance/scan.tcl flow/settings/scan.tcl) openroad -no_init -no_splash -exit -threads 3 scripts/check_floorplan.tcl"
+says = "FAIL  scan chain lengths"
+needs = ["build/flow/place/placed.odb"]
