@@ -167,7 +167,7 @@ checks: check-log-proof check-rearm-proof check-lockstep check-lockstep-fault ch
 
 .PHONY: check-rearm-proof check-log-mutants check-lockstep check-lockstep-fault check-gating-unit check-gating-faults trial-timing
 
-# Run the part-one RTL (rtl/ at e2fc087, modules renamed) and the gated RTL side by side, and compare every output in every cycle
+# Run the part-one RTL (rtl/ at e2fc087, modules renamed, with the later function mends) and the gated RTL side by side, and compare every output in every cycle
 check-lockstep:
 	tests/lockstep/run.sh --work build/checks/lockstep --jobs 4
 

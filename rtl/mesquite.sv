@@ -212,9 +212,10 @@ module mesquite #(
     .out (mbist_running_fabric)
   );
 
-  mq_sync #(.USE_RESET(1'b1)) u_mbist_start_sync (
+  // Keep the start request's synchronizer out of the core reset, so that a request held across a reset stays seen
+  mq_sync u_mbist_start_sync (
     .clk (clk),
-    .rst (core_reset),
+    .rst (1'b0),
     .in  (mbist_start_request),
     .out (mbist_start_core)
   );
@@ -276,6 +277,7 @@ module mesquite #(
     .rst            (core_reset),
     .scan_en        (scan_en),
     .frame_start    (frame_start),
+    .abort          (mbist_running),
     .cor_strobe     (cor_strobe),
     .last_read      (last_read),
     .stat_valid     (stat_valid),

@@ -85,6 +85,9 @@ module mq_ahb_regs #(
   logic         status_pending;
   logic         status_clk;
   logic [171:0] status;
+  logic [171:0] snapshot;
+  logic         config_pending;
+  logic         mbist_shown;
   logic [31:0]  log_word;
   logic [31:0]  register_value;
 
@@ -255,6 +258,12 @@ module mq_ahb_regs #(
       log_word <= log_data;
   end
 
+  // Read the reset values of the crossings from the first cycle of a link reset
+  // The core clears its ends of the handshakes before this side sees its reset, and the registers here clear an edge later.
+  assign snapshot = link_rst ? '0 : status;
+  assign config_pending = config_busy || config_wanted || link_rst;
+  assign mbist_shown = mbist_active && !link_rst;
+
   // Select the read data
   always_comb begin
     case (data_word)
@@ -264,14 +273,14 @@ module mq_ahb_regs #(
       WORD_NOISE_Q:       register_value = noise_q;
       WORD_NOISE_R:       register_value = {16'd0, noise_r};
       WORD_TRIGGER:       register_value = {8'd0, trigger};
-      WORD_CONFIG_STATUS: register_value = {16'd0, status[7:0], 7'd0, config_busy || config_wanted};
-      WORD_STATUS:        register_value = {28'd0, status[9], core_reset, mbist_active, status[8]};
-      WORD_LATENCY:       register_value = {24'd0, status[17:10]};
-      WORD_UPDATES:       register_value = status[49:18];
-      WORD_PHASE:         register_value = status[81:50];
-      WORD_QUAT01:        register_value = status[113:82];
-      WORD_QUAT23:        register_value = status[145:114];
-      WORD_LOG_STATUS:    register_value = {status[171:156], status[155:148], 6'd0, status[147], status[146]};
+      WORD_CONFIG_STATUS: register_value = {16'd0, snapshot[7:0], 7'd0, config_pending};
+      WORD_STATUS:        register_value = {28'd0, snapshot[9], core_reset, mbist_shown, snapshot[8]};
+      WORD_LATENCY:       register_value = {24'd0, snapshot[17:10]};
+      WORD_UPDATES:       register_value = snapshot[49:18];
+      WORD_PHASE:         register_value = snapshot[81:50];
+      WORD_QUAT01:        register_value = snapshot[113:82];
+      WORD_QUAT23:        register_value = snapshot[145:114];
+      WORD_LOG_STATUS:    register_value = {snapshot[171:156], snapshot[155:148], 6'd0, snapshot[147], snapshot[146]};
       default:            register_value = '0;
     endcase
   end

@@ -5,6 +5,7 @@ module mq_jones (
   input  logic                rst,
   input  logic                scan_en,
   input  logic                frame_start,
+  input  logic                abort,
   input  logic                last_read,
   input  logic                cor_strobe,
   input  logic                posterior_valid,
@@ -22,6 +23,7 @@ module mq_jones (
   output logic [3:0][17:0]    array_a,
   output logic [3:0][17:0]    array_b,
   input  logic [3:0][35:0]    product,
+  output logic                issue,
   output logic                cor_valid,
   output logic [95:0]         cor_data,
   output logic                ph_valid,
@@ -59,6 +61,7 @@ module mq_jones (
   logic [2:0]               renorm_step;
   logic                     renorming;
   logic signed [17:0]       quaternion [4];
+  logic signed [17:0]       quaternion_issued [4];
   logic signed [17:0]       factor;
   logic signed [17:0]       hold_cosine [4];
   logic signed [17:0]       hold_sine [4];
@@ -128,7 +131,7 @@ module mq_jones (
 
   // Sequencers
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || abort) begin
       running <= 1'b0;
       step <= '0;
     end
@@ -145,7 +148,7 @@ module mq_jones (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || abort) begin
       renorming <= 1'b0;
       renorm_step <= '0;
     end
@@ -275,22 +278,28 @@ module mq_jones (
     norm = 39'(lane_product[0]) + 39'(lane_product[1]) + 39'(lane_product[2]) + 39'(lane_product[3]);
   end
 
-  // Clock the stored rotation at reset, on each update take and in the renormalisation
+  // Clock the stored rotation at reset, abort, on each update take and in the renormalisation
   mq_clock_gate u_rotation_gate (
     .clk         (clk),
-    .enable      (rst | (taking && take_level != 2'd3)
+    .enable      (rst | abort | (taking && take_level != 2'd3)
                   | (renorming && (renorm_step == 3'(RENORM_NORM_TAKE) || renorm_step == 3'(RENORM_DONE)))),
     .test_enable (scan_en),
     .gated_clk   (rotation_clock)
   );
 
   // Stored rotation: two components per half, and the renormalisation
+  // An abort returns to the rotation of the last issued update.
   always_ff @(posedge rotation_clock) begin
     if (rst) begin
       quaternion[0] <= ONE;
       quaternion[1] <= '0;
       quaternion[2] <= '0;
       quaternion[3] <= '0;
+    end
+    else if (abort) begin
+      for (int i = 0; i < 4; i++) begin
+        quaternion[i] <= quaternion_issued[i];
+      end
     end
     else if (taking && take_level != 2'd3) begin
       quaternion[operand(take_level, take_half, 0)] <= saturate18(39'(first_sum) >>> 16);
@@ -334,7 +343,7 @@ module mq_jones (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || abort) begin
       pending <= 1'b0;
     end
     else if (running && step == 5'(STEP_DONE)) begin
@@ -360,6 +369,7 @@ module mq_jones (
 
   // Port registers, loaded once per update
   assign output_load = cor_strobe & pending;
+  assign issue = output_load;
 
   for (genvar i = 0; i < 4; i++) begin : g_log_quaternion
     assign log_quaternion[i] = saturate16(round_shift(39'(quaternion[i]), 2));
@@ -379,8 +389,15 @@ module mq_jones (
       post_entry <= {80'd0, 16'h4000, 32'd0};
       update_count <= '0;
       latency_cycles <= '0;
+      quaternion_issued[0] <= ONE;
+      quaternion_issued[1] <= '0;
+      quaternion_issued[2] <= '0;
+      quaternion_issued[3] <= '0;
     end
     else begin
+      for (int i = 0; i < 4; i++) begin
+        quaternion_issued[i] <= quaternion[i];
+      end
       cor_data <= correction;
       ph_data <= {phase_change, phase_word};
       post_entry <= {update_count[15:0], metric, log_quaternion[3], log_quaternion[2], log_quaternion[1],

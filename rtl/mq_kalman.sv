@@ -5,6 +5,8 @@ module mq_kalman (
   input  logic               rst,
   input  logic               scan_en,
   input  logic               frame_start,
+  input  logic               abort,
+  input  logic               commit,
   input  logic               stat_valid,
   input  logic signed [25:0] stat_a,
   input  logic signed [25:0] stat_s1,
@@ -77,6 +79,8 @@ module mq_kalman (
   logic signed [17:0]        measured [4];
   logic signed [31:0]        variance_angle;
   logic signed [31:0]        variance_phase;
+  logic signed [31:0]        variance_angle_issued;
+  logic signed [31:0]        variance_phase_issued;
   logic [31:0]               total_angle;
   logic [31:0]               total_phase;
   logic [3:0]                shift_angle;
@@ -95,6 +99,7 @@ module mq_kalman (
   logic signed [17:0]        history_old [4];
   logic [19:0]               phi;
   logic [19:0]               phi_next;
+  logic [19:0]               phi_issued;
   logic [18:0]               absolute_sum;
   logic                      history_clock;
   logic                      statistics_clock;
@@ -150,7 +155,7 @@ module mq_kalman (
 
   // Sequencer
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || abort) begin
       running <= 1'b0;
       step <= '0;
     end
@@ -364,19 +369,24 @@ module mq_kalman (
   // Taking (2P - h) >>> 1 with h = 2 delta >>> shift rounds the correction in the subtractor.
   assign variance_corrected = saturate32(((48'(variance_selected) <<< 1) - 48'(half_delta)) >>> 1);
 
-  // Clock the variances at reset, frame start and the two corrections
+  // Clock the variances at reset, abort, frame start and the two corrections
   mq_clock_gate u_variance_gate (
     .clk         (clk),
-    .enable      (rst | frame_start
+    .enable      (rst | abort | frame_start
                   | (running && (at(step, STEP_ANGLE_UPDATE_TAKE + 1) || at(step, STEP_PHASE_UPDATE_TAKE + 1)))),
     .test_enable (scan_en),
     .gated_clk   (variance_clock)
   );
 
+  // Return to the variances of the last issued update on an abort
   always_ff @(posedge variance_clock) begin
     if (rst) begin
       variance_angle <= P0_ANGLE;
       variance_phase <= P0_PHASE;
+    end
+    else if (abort) begin
+      variance_angle <= variance_angle_issued;
+      variance_phase <= variance_phase_issued;
     end
     else if (frame_start) begin
       variance_angle <= saturate32(48'(variance_angle) + 48'({q_angle, 10'd0}));
@@ -456,9 +466,11 @@ module mq_kalman (
   assign absolute_sum = 19'(18'(state[0][17] ? -state[0] : state[0])) + 19'(18'(state[1][17] ? -state[1] : state[1]))
                         + 19'(18'(state[2][17] ? -state[2] : state[2]));
 
+  // Clock the history and the issued copies as each update is issued
+  // The lag counts issued corrections, and the posterior state holds until the next update's take steps.
   mq_clock_gate u_history_gate (
     .clk         (clk),
-    .enable      (posterior_valid | rst),
+    .enable      (commit | rst),
     .test_enable (scan_en),
     .gated_clk   (history_clock)
   );
@@ -478,10 +490,10 @@ module mq_kalman (
     end
   end
 
-  // Clock the phase outputs at reset and on the posterior
+  // Clock the phase outputs at reset, abort and on the posterior
   mq_clock_gate u_phase_gate (
     .clk         (clk),
-    .enable      (posterior_valid | rst),
+    .enable      (posterior_valid | rst | abort),
     .test_enable (scan_en),
     .gated_clk   (phase_clock)
   );
@@ -493,11 +505,28 @@ module mq_kalman (
       phase_change <= '0;
       metric <= '0;
     end
+    else if (abort) begin
+      phi <= phi_issued;
+    end
     else begin
       phi <= phi_next;
       phase_word <= phi_next[19:4];
       phase_change <= phi_next[19:4] - phi[19:4];
       metric <= 16'(absolute_sum >> 4);
+    end
+  end
+
+  // Copy the variances and the phase of each update as it is issued
+  always_ff @(posedge history_clock) begin
+    if (rst) begin
+      variance_angle_issued <= P0_ANGLE;
+      variance_phase_issued <= P0_PHASE;
+      phi_issued <= '0;
+    end
+    else begin
+      variance_angle_issued <= variance_angle;
+      variance_phase_issued <= variance_phase;
+      phi_issued <= phi;
     end
   end
 

@@ -37,9 +37,10 @@ module mq_mbist (
   logic [9:0] mismatch;
 
   // Detect a new start request
+  // The reset takes any request already up as seen, so a request held by a stopped TCK, or raised during the reset, starts nothing.
   always_ff @(posedge clk) begin
     if (rst)
-      start_previous <= 1'b0;
+      start_previous <= 1'b1;
     else
       start_previous <= start_request;
   end

@@ -5,6 +5,7 @@ module mq_track (
   input  logic               rst,
   input  logic               scan_en,
   input  logic               frame_start,
+  input  logic               abort,
   input  logic               cor_strobe,
   input  logic               last_read,
   input  logic               stat_valid,
@@ -46,6 +47,7 @@ module mq_track (
   logic [3:0][17:0]   jones_b;
   logic [3:0][35:0]   product;
   logic               posterior_valid;
+  logic               issue;
   logic [2:0][17:0]   increment;
   logic [19:0]        phase_angle;
   logic [15:0]        phase_word;
@@ -62,6 +64,8 @@ module mq_track (
     .rst             (rst),
     .scan_en         (scan_en),
     .frame_start     (frame_start),
+    .abort           (abort),
+    .commit          (issue),
     .stat_valid      (stat_valid),
     .stat_a          (stat_a),
     .stat_s1         (stat_s1),
@@ -130,6 +134,7 @@ module mq_track (
     .rst             (rst),
     .scan_en         (scan_en),
     .frame_start     (frame_start),
+    .abort           (abort),
     .last_read       (last_read),
     .cor_strobe      (cor_strobe),
     .posterior_valid (posterior_valid),
@@ -147,6 +152,7 @@ module mq_track (
     .array_a         (jones_a),
     .array_b         (jones_b),
     .product         (product),
+    .issue           (issue),
     .cor_valid       (cor_valid),
     .cor_data        (cor_data),
     .ph_valid        (ph_valid),

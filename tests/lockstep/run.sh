@@ -43,7 +43,7 @@ rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["fi
 [ -n "$rtl" ] || fail "design.json lists no RTL"
 models="tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram7_256x32.sv tb/models/fakeram_256x64.sv"
 bench="tb/mesquite_tb.sv tb/tb_ahb_master.sv tb/tb_checker.sv tb/tb_equalizer.sv tb/tb_tap_driver.sv"
-own="tests/lockstep/rename.py tests/lockstep/lockstep_compare.sv tests/lockstep/lockstep_top.sv tests/lockstep/lockstep_random.sv"
+own="tests/lockstep/rename.py tests/lockstep/reference_mends.patch tests/lockstep/lockstep_compare.sv tests/lockstep/lockstep_top.sv tests/lockstep/lockstep_random.sv"
 for file in $rtl $models $bench $own tests/cases/workload/l4/params.hex tests/cases/workload/l4/stream.hex; do
   [ -f "$file" ] || fail "missing $file"
 done
@@ -54,6 +54,10 @@ mkdir -p "$work/logs"
 
 # Extract and rename the part-one RTL
 python3 tests/lockstep/rename.py --commit "$reference_commit" --out "$work/reference" || fail "cannot make the part-one copy"
+
+# Carry the later function mends into the part-one copy, so that only the gating differs
+patch -p1 --no-backup-if-mismatch -d "$work/reference" < tests/lockstep/reference_mends.patch > "$work/logs/reference_patch.log" 2>&1 \
+  || { cat "$work/logs/reference_patch.log"; fail "tests/lockstep/reference_mends.patch does not apply to the part-one copy"; }
 reference_files=$(cat "$work/reference/files.f")
 
 # Take the current RTL, or a patched copy of it
@@ -143,4 +147,4 @@ for line in "${summary[@]}"; do
   echo "  $line"
 done
 [ -z "$failed" ] || fail "reference $reference_commit, current ${patch_file:-rtl/}, failed:$failed"
-echo "LOCKSTEP CHECK PASS: ${#summary[@]} tests, current ${patch_file:-rtl/} matches rtl/ at $reference_commit on every output"
+echo "LOCKSTEP CHECK PASS: ${#summary[@]} tests, current ${patch_file:-rtl/} matches rtl/ at $reference_commit with the mends of tests/lockstep/reference_mends.patch on every output"

@@ -68,7 +68,7 @@ for file in rtl/*.sv; do
 done
 good=(tb/models/fakeram7_256x32.sv tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv)
 defective=(tb/models/defective/fakeram7_256x32.sv tb/models/defective/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv)
-memories=(rtl/mq_mbist.sv rtl/mq_window_ram.sv rtl/mq_log_ram.sv)
+memories=(rtl/mq_mbist.sv rtl/mq_window_ram.sv rtl/mq_log_ram.sv rtl/mq_clock_gate.sv)
 
 # Test the TAP
 build_bench tap tb_tap tests/unit/infra/tb_tap.sv rtl/mq_tap.sv

@@ -51,6 +51,7 @@ module tb_track;
     .rst            (rst),
     .scan_en        (1'b0),
     .frame_start    (frame_start),
+    .abort          (1'b0),
     .cor_strobe     (cor_strobe),
     .last_read      (last_read),
     .stat_valid     (stat_valid),
