@@ -589,7 +589,7 @@ RTL, flow, constraints, the kit's SRAM models and the sign-off rules
 (J1 to J6). No requirement was eased. The outcomes of part one are from
 the runs named in ``runs/revision_3_0.rst``, ``runs/power_baseline.rst``
 and the README, and an outcome marked "part two" is carried into the
-clock gating plan (specification, section Clock gating plan).
+clock gating plan (specification, section Clock gating).
 
 .. list-table::
    :header-rows: 1

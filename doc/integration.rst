@@ -28,6 +28,12 @@ Reset          Release
 ``trst_n``     any time
 =============  ===============================================
 
+Assert ``trst_n`` at power-up (for example from the chip's power-on
+reset). The TAP has no power-on reset of its own, and without one the
+power-up values of the test mode and of the MBIST start request would
+decide whether the core reset bypasses its synchronizer and whether a
+core reset starts an MBIST run.
+
 ``hresetn`` is taken by the fabric flops without a synchronizer, so you
 must release it on ``hclk`` and meet its 2.0 ns input budget. The minimum
 length of each reset and what a reset of one domain alone does are in the
@@ -138,10 +144,14 @@ Scan test runs as follows.
 5. Stop the clocks and lower ``scan_en``.
 6. Capture with one or two pulses of ``clk`` at 800 MHz and of ``hclk``
    at 200 MHz, then stop the clocks, raise ``scan_en`` and shift out.
+   Under SCAN, ``rst_n`` drives the core flops' reset without its
+   synchronizer, and its hold is not timed in any mode, so change
+   ``rst_n`` only while ``clk`` and ``hclk`` are stopped.
 
 MBIST runs in the functional clocking. With ``clk`` running at 800 MHz,
 load the instruction MBIST (0b0011). Each Update-IR that loads it starts a
-run of all ten SRAMs in parallel, which takes 2,563 ``clk`` cycles (3.2 µs).
+run of all ten SRAMs in parallel, whose length and start are given in the
+interface document (Mesquite-PPT interface, section MBIST results).
 Then read the 12-bit status through the same instruction until done = 1.
 A fail bit marks one macro (Mesquite-PPT interface, section MBIST
 results). The results on the final netlist are in ``runs/test_results``.

@@ -239,9 +239,14 @@ of ``clk``, and a register loaded at edge n shows its value in cycle n. A
 beat driven in cycle m is sampled at edge m+1 and written into the window
 SRAMs at edge m+2. Its write cycle is m+1. No beat is stored while the core
 is in reset or while MBIST runs, and beats outside a capture span are
-dropped. The core reset follows ``rst_n`` through a two-flop synchronizer,
-so the core enters reset two ``clk`` cycles after ``rst_n`` falls, and a beat
-sampled in those two cycles can still be written. Thirty-two beats form a window.
+dropped. Thirty-two beats form a window.
+
+The core reset follows ``rst_n`` through a two-flop synchronizer. Let edge
+c be the first ``clk`` edge that samples a change of ``rst_n``. When
+``rst_n`` falls, the core is in reset from cycle c + 1, so a beat with
+write cycle c or earlier is written and none with a later write cycle.
+When ``rst_n`` rises, the core leaves reset in cycle c + 1, and its
+registers take their first values after reset at edge c + 2.
 
 Correction output
 =================
@@ -314,8 +319,11 @@ APPLY_DELAY tells the block when the equalizer's output carries a new
 correction. With D = APPLY_DELAY and t the cycle in which ``cor_valid`` = 1,
 the equalizer applies the new W to every beat that it drives in cycle
 t + D or later. The first such beat has write cycle t + D + 1, the effect
-point. The legal range of D is 0 to T − 1, and a larger written value is
-stored as T − 1. The reset value (40) is the delay of the production
+point. The legal range of D is 0 to T − 1, and a larger value in bits
+[7:0] of a write is stored as T − 1. A configuration load in the
+``cor_valid`` cycle (load point (b)) takes effect from the next cycle, so
+the correction of that cycle is placed with the D in force before the
+load. The reset value (40) is the delay of the production
 equalizer, so with that equalizer the first frames after a fabric reset
 are right without a write to APPLY_DELAY. The capture span, the lag of
 each window and the restart after a gap are fixed by the effect point
@@ -355,8 +363,7 @@ first ``hclk`` cycle after ``hresetn`` rises is served. A register read that
 directly follows a write to the same register returns the written value.
 
 A log read holds ``ahb_hreadyout`` low while the word crosses from the core
-domain. The number of wait states is not fixed, so your bench must accept
-any count.
+domain, for the number of wait states given in section Crossing times.
 
 Registers
 =========
@@ -375,8 +382,8 @@ Offsets are byte addresses with ``ahb_haddr[12]`` = 0.
    * - 0x000
      - ID
      - RO
-     - [31:24] 0x4D, [23:16] 0x51, [15:8] version 0x04, [7:0] ``LANES``
-     - 0x4D510408 at 8 lanes, 0x4D510404 at 4
+     - [31:24] 0x4D, [23:16] 0x51, [15:8] version 0x05, [7:0] ``LANES``
+     - 0x4D510508 at 8 lanes, 0x4D510504 at 4
    * - 0x004
      - CONTROL
      - RW
@@ -385,7 +392,8 @@ Offsets are byte addresses with ``ahb_haddr[12]`` = 0.
    * - 0x008
      - APPLY_DELAY
      - RW
-     - [7:0] D, stored as the smaller of the written value and T − 1
+     - [7:0] D, stored as the smaller of bits [7:0] of the written value
+       and T − 1
      - 40
    * - 0x00C
      - NOISE_Q
@@ -470,20 +478,24 @@ The RO fields are as follows.
 * CORE_RESET is 1 while the core is in reset, as seen from the fabric.
 * WAITING is 1 while a frame waits for beats.
 * LATENCY reads 96 after the first update.
-* q0 to q3 are the stored rotation as a unit quaternion, signed with
-  1.0 = 16384.
+* q0 to q3 are the rotation of the latest update as a unit quaternion, as
+  in its log entry, signed with 1.0 = 16384.
 
 Every RO field except ID, PENDING, MBIST_ACTIVE and CORE_RESET comes from
 a status snapshot that the core sends to the fabric continuously under a
-toggle handshake. A read returns the latest complete snapshot, which is at
-most about 16 ``hclk`` cycles old. While the core is in reset these fields
-read 0. PENDING, MBIST_ACTIVE and CORE_RESET are formed in the fabric and
-do not wait for a snapshot. While the core is in reset CORE_RESET reads 1,
-and PENDING reads 1 until the automatic transfer after the reset has
-loaded. Each snapshot passes two synchronizer flops before the fabric
-copies it, so a snapshot register read in the first two ``hclk`` cycles
-after ``hresetn`` rises returns 0. The reset values in
-the register table are those of the first snapshot after a core reset.
+toggle handshake. A read returns the latest complete snapshot, which the
+core took at most 6 ``hclk`` cycles (30 ns) before the end of the read's
+data phase. PENDING, MBIST_ACTIVE and CORE_RESET are formed in the fabric
+and do not wait for a snapshot.
+
+While the core is in reset CORE_RESET reads 1 and the snapshot fields read
+0, from the first read in which CORE_RESET is 1. PENDING reads 1 from that
+read, and from the end of either reset, until the automatic transfer after
+the reset has loaded. Each snapshot and MBIST_ACTIVE pass two synchronizer
+flops that a fabric reset clears, so in the first two ``hclk`` cycles after
+``hresetn`` rises the snapshot registers and MBIST_ACTIVE read 0, even
+during an MBIST run. The reset values in the register table are those of
+the first snapshot after a core reset.
 
 Configuration transfers
 =======================
@@ -515,7 +527,11 @@ reset, the fabric starts a transfer of its current registers by itself. The
 core loads configuration only from transfers, and its own copy resets to
 the defaults with ENABLE = 0. A core reset alone therefore keeps the
 software configuration, including a written APPLY_DELAY, and a fabric
-reset alone brings back the defaults (APPLY_DELAY = 40).
+reset alone brings back the defaults (APPLY_DELAY = 40). A write whose
+data phase ends before the automatic transfer starts, which covers every
+write while CORE_RESET reads 1, is carried by that transfer, and the core
+loads once. A later write sets the resend flag as usual, so the core loads
+twice.
 
 Log
 ===
@@ -541,7 +557,9 @@ Bits         Field
 ENTRIES counts log writes since the core reset and stops at 65535, so a
 full log never reads as a part-filled one. The write address comes from
 the update count n, not from ENTRIES. The log SRAMs are not cleared by a
-reset and their contents are undefined after MBIST.
+reset and their contents are undefined after MBIST. The entry of an update
+whose ``cor_valid`` comes in the two ``clk`` cycles before the core enters
+reset may not be written.
 
 The transient trigger fires on the first entry with M > THRESHOLD that is
 written while it is armed. LOG_STATUS.TRIGGERED is then set and
@@ -558,7 +576,9 @@ whether it has fired or not, keeps it armed and keeps TRIGGERED, FROZEN,
 TRIGGER_ENTRY and the remaining post-trigger count. You can therefore
 retune NOISE_Q, NOISE_R or any other RW field with LOG_ARM left at 1 while
 a frozen log waits to be read. A load with LOG_ARM = 0 disarms the trigger
-and keeps TRIGGERED and FROZEN. The trigger is disarmed after a core reset,
+and keeps TRIGGERED, FROZEN, TRIGGER_ENTRY and the remaining post-trigger
+count, so a log that has fired still freezes after its post-trigger
+entries. The trigger is disarmed after a core reset,
 and the automatic transfer after the reset arms it if LOG_ARM is 1.
 
 An MBIST run overwrites the log SRAMs, so it clears TRIGGERED and FROZEN
@@ -625,9 +645,12 @@ core reset directly. Load SCAN before any scan clock runs.
 MBIST results
 =============
 
-Each Update-IR that loads MBIST starts a run, unless one is running. The
-run tests all ten SRAMs in parallel in the ``clk`` domain and takes about
-2,600 ``clk`` cycles. The status register is captured in Capture-DR.
+Each Update-IR that loads MBIST starts a run, unless one is running or the
+core is in reset (section Where requests meet). The run tests all ten SRAMs
+in parallel in the ``clk`` domain and lasts 2,563 ``clk`` cycles. It starts
+at the third ``clk`` edge after the falling ``tck`` edge in Update-IR, so it
+ends 2,566 ``clk`` cycles after that edge. The status register is captured
+in Capture-DR.
 
 =========  ==========  =====================================================
 Bit        Name        Meaning
@@ -642,6 +665,56 @@ Results hold until the next start. Start and status each pass through two
 synchronizer flops, so allow four ``tck`` cycles after Update-IR before the
 first Capture-DR of a new run. Otherwise you may read the previous run's
 results.
+
+Crossing times
+==============
+
+Each figure is the worst case at the nominal clocks (``clk`` 800 MHz,
+``hclk`` 200 MHz, ``tck`` 50 MHz) when every synchronizer resolves at the
+first edge that samples the change. A synchronizer that resolves one edge
+late adds one cycle of its own clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Crossing
+     - Counted from
+     - Worst case
+   * - Configuration write to the core's load, no transfer pending and a
+       load point open
+     - the ``hclk`` edge that ends the write's data phase
+     - 1 ``hclk`` + 3 ``clk`` cycles
+   * - Load to PENDING reading 0, with no resend flag
+     - the ``clk`` edge of the load
+     - 2 ``hclk`` cycles
+   * - Automatic transfer after ``rst_n`` rises, to the core's load
+     - the first ``clk`` edge that samples ``rst_n`` high
+     - 3 ``hclk`` + 4 ``clk`` cycles
+   * - Automatic transfer after ``hresetn`` rises, to the core's load, a
+       load point open
+     - the first ``hclk`` edge that samples ``hresetn`` high
+     - 3 ``clk`` cycles
+   * - CORE_RESET reading 1 after ``rst_n`` falls, and 0 after it rises.
+       PENDING reads 1 from the same read after ``rst_n`` falls.
+     - the first ``clk`` edge that samples the change of ``rst_n``
+     - 1 ``clk`` + 2 ``hclk`` cycles
+   * - PENDING reading 0 after ``rst_n`` rises, with no write after the
+       reset and a load point open
+     - the first ``clk`` edge that samples ``rst_n`` high
+     - 5 ``hclk`` + 4 ``clk`` cycles
+   * - Start of an MBIST run
+     - the falling ``tck`` edge in Update-IR
+     - 3 ``clk`` cycles
+   * - MBIST_ACTIVE after a run starts or ends
+     - the ``clk`` edge at which it starts or ends
+     - 2 ``hclk`` cycles
+   * - MBIST status (done, running and fail) in Capture-DR
+     - the ``clk`` edge at which it changes
+     - captured from the third rising ``tck`` edge on
+   * - Log read
+     - the ``hclk`` edge that ends the address phase
+     - 4 wait states
 
 Where requests meet
 ===================
@@ -682,7 +755,8 @@ Where requests meet
      - The other fields take effect. TRIGGERED, FROZEN and TRIGGER_ENTRY
        are kept, and no entry is written until FROZEN is cleared.
    * - Register read during a core reset
-     - Snapshot registers read 0 and STATUS.CORE_RESET reads 1.
+     - Snapshot registers read 0 and STATUS.CORE_RESET reads 1, from the
+       first read in which CORE_RESET is 1.
    * - Log read during a core reset or an MBIST run
      - ERROR.
    * - Log read waiting when the core reset starts
@@ -699,6 +773,17 @@ Where requests meet
      - The run goes on.
    * - Update-IR of MBIST while a run is in progress
      - Ignored.
+   * - Update-IR of MBIST while the core is in reset, with its falling
+       ``tck`` edge before the second ``clk`` edge that samples ``rst_n``
+       high
+     - Dropped. No run starts, then or when the core leaves reset, also
+       while ``tck`` stays stopped. A later Update-IR of MBIST starts a
+       run.
+   * - Log read waiting when an MBIST run starts
+     - ERROR or the entry, either may come.
+   * - Update in the cycle in which an MBIST run starts, with the log
+       frozen
+     - It may or may not be counted in ENTRIES.
    * - Core reset during an MBIST run
      - The run ends, and the status reads 0 (done, running and every fail
        bit).
@@ -706,11 +791,14 @@ Where requests meet
      - The partial window is discarded and capture restarts at the effect
        point (restart rule).
    * - Beat while ``rst_n`` is low or MBIST runs
-     - Not stored, from the second ``clk`` cycle after ``rst_n`` falls.
+     - Not stored, from write cycle c + 1 after ``rst_n`` falls (section
+       Symbol input).
    * - MBIST run or core reset while a frame runs
      - The frame ends at once and gives no correction. The outputs hold,
-       or show the reset values after a core reset.
-   * - APPLY_DELAY written above T − 1
+       or show the reset values after a core reset. After an MBIST run the
+       filter holds the state of the last issued update (Mesquite-PPT
+       specification, section Starting and stopping).
+   * - APPLY_DELAY written with bits [7:0] above T − 1
      - Stored and read back as T − 1.
    * - Effect point in the first write cycle after a configuration load
      - Window 0 starts at the effect point and is tagged with the
@@ -726,9 +814,9 @@ it is a new mask set that the tester and software must tell apart. Revision
 fields again, as the Revision 2.1 change request asks. It is built as a
 metal-only change of the revision 2.0 layout, with the spare cells placed
 in that layout. Revision 3.0 is a new mask set with the function of
-revision 2.1, so only its version fields change. The ports, the register
-map, the reset rules, the SRAMs and the port budgets are those of revision
-1.0 in every revision.
+revision 2.1, its version fields raised, and the three mends in the last
+rows. The ports, the register map, the SRAMs and the port budgets are
+those of revision 1.0 in every revision.
 
 .. list-table::
    :header-rows: 1
@@ -790,3 +878,29 @@ map, the reset rules, the SRAMs and the port budgets are those of revision
      - as revision 2.1
      - The run overwrites the log, so a log frozen before it no longer
        holds the entries that TRIGGER_ENTRY points to.
+   * - MBIST start request held high (``tck`` stopped after Update-IR)
+       across a core reset
+     - Each core reset starts a new run, which overwrites the log.
+     - as revision 1.0
+     - as revision 1.0
+     - as revision 1.0
+     - No run. An Update-IR during a core reset is dropped.
+     - A core reset must not start a run that nobody asked for.
+   * - MBIST run that starts after the filter has begun a frame's update
+     - The unissued update stays in the filter, and the first update
+       after the run applies it again.
+     - as revision 1.0
+     - as revision 1.0
+     - as revision 1.0
+     - The filter returns to the state of the last issued update.
+     - The lag term counts issued corrections only.
+   * - Reads in the first ``hclk`` cycle of a core reset
+     - STATUS may read TRACKING with CORE_RESET, snapshot registers may
+       read their last values, and PENDING may read 0 once.
+     - as revision 1.0
+     - as revision 1.0
+     - as revision 1.0
+     - Snapshot registers read 0 and PENDING reads 1 from the first read
+       with CORE_RESET = 1.
+     - Software that polls PENDING could take that read for the load of
+       its write.

@@ -18,12 +18,12 @@ The ports, registers and bit layouts are in the interface document
 This specification describes revision 3.0, the next mask set on all
 layers. It has the function of revision 2.1, in which only a rising LOG_ARM
 re-arms the log trigger and an MBIST run clears and disarms it (section Log
-trigger), with both version fields raised to 5. Revision 3.0 will also cut
-the workload power by gating the clocks of the SRAM macros and of the
-register groups that hold their values on a free clock (section Clock
-gating plan). That work has not started in the RTL. The sources in
-``rtl/`` are revision 2.1's with the new version fields, and the layout is
-built by the revision 2.0 flow.
+trigger), with both version fields raised to 5 and three mends: a held
+MBIST start request starts no run at a core reset, an MBIST run leaves the
+filter in the state of the last issued update, and the fabric reads the
+reset values of the crossings from the first cycle of a core reset. It cuts
+the workload power by gating the clocks of the SRAM macros and of most
+register groups (section Clock gating).
 
 Revision 2.0, the production mask set, has the function of revision 1.1 (a
 reset value of 40 for APPLY_DELAY and a LOG_STATUS.ENTRIES count that stops
@@ -126,13 +126,10 @@ and T is 160 cycles. The unit estimates in the table are the plan's; the
 lanes came out at about 1,710 cells each and the filter group at about
 31,000.
 
-Register groups that load once per frame or per configuration are clocked
-through ``mq_clock_gate``. These are the configuration shadows, the
-statistics register, the increment history, the port registers, the log
-entry and the snapshot registers. The filter state and the lane
-accumulators load in every cycle of their phase and are not gated.
-Revision 3.0 will gate most of the rest and the SRAM clocks (section
-Clock gating plan).
+Each SRAM macro and 32 register groups are clocked through
+``mq_clock_gate`` (section Clock gating). The other registers stay on the
+free clocks. They are control that acts in most cycles, the
+synchronizers, and groups whose gate would save little power.
 
 Modes and clocks
 ================
@@ -343,7 +340,12 @@ transfers). The outputs hold their last values.
 
 A core reset or the start of an MBIST run ends the frame in progress at
 once, and that frame gives no correction. While either lasts no beat is
-written. When an MBIST run ends with ENABLE set, capture restarts as at a
+written. An MBIST run leaves the filter in the state of the last issued
+update. The variances, the phase and the stored rotation return to the
+copies taken at that update's issue, so an update that the filter had
+begun is dropped whole, and so are the prediction and the renormalization
+of the aborted frame's cycle 0. The increment history loads at each issue,
+so the lag term counts issued corrections only. When an MBIST run ends with ENABLE set, capture restarts as at a
 tracking start, and window 0 takes the first valid beats from the first
 write cycle after the run.
 
@@ -609,7 +611,7 @@ unit, 2^-20 turn (about 6.0 µrad).
      - 2^-44 turn², held between 2^16 and 2^30
    * - Reciprocal mantissa r
      - 17-bit unsigned
-     - 1.0 = 2^16, value in (0.5, 1.0], with 1/v = r · 2^(−16 − e) and
+     - 1.0 = 2^16, value in [0.5, 1.0], with 1/v = r · 2^(−16 − e) and
        the exponent e beside it
    * - Cosine and sine
      - 18-bit signed
@@ -672,14 +674,15 @@ formed as follows.
    * - Term
      - Fixed-point form
    * - Cross term c
-     - round((s1 g1 + s2 g2 + s3 g3) / 2^17)
+     - round((s1 g1 + s2 g2 + s3 g3) / 2^17), saturated to 18 bits
    * - Decorrelated phase gradient
-     - g4 − round(c · r_a / 2^15)
+     - g4 − round(c · r_a / 2^15), saturated to 18 bits
    * - Reciprocal in turns
      - r_t = round(r_a · 83443 / 2^16), where 83443 = round(2^16 · 4/π)
    * - Pseudo-measurement less the lag term
-     - round(n_k · r_t / 2^15) − L_k, where n_k is the gradient or the
-       decorrelated phase gradient
+     - ν_k = y_k − L_k with y_k = round(n_k · r_t / 2^15), where n_k is
+       the gradient or the decorrelated phase gradient. ν_k saturates to
+       18 bits, and y_k is not saturated before L_k is subtracted.
    * - Noise R
      - round(R_MEAS · r_a / 2^(e_a − 14)), held between 2^16 and 2^30
 
@@ -705,7 +708,7 @@ R is at least 2^16), sh = E − 16, and r the reciprocal mantissa of S.
    * - Gain, 17 fraction bits
      - K = round(ĉ · r / 2^15)
    * - Posterior state
-     - x_k = round(K · ν_k / 2^17), with ν_k = y_k − L_k
+     - x_k = round(K · ν_k / 2^17), with ν_k of section Measurements
    * - Posterior variance
      - P − round(K · ĉ / 2^(17 − sh)), saturated to 32 bits
 
@@ -744,9 +747,10 @@ stage resolves two dependent carries. The
 vector starts at (159188, 0) with 1.0 = 2^18, which removes the gain of 18
 iterations, and each iteration turns by the table angle
 round(2^24 · atan(2^-i) / 2π) in the direction of the sign of the
-residual. The output stage rounds to 1.0 = 2^16 and turns the result by k
+residual. Its shift terms x >> i and y >> i are arithmetic shifts that
+truncate. The output stage rounds to 1.0 = 2^16 and turns the result by k
 quarter turns. It takes 11 cycles and gives one result per cycle, within
-2.2 LSB of 2^-16.
+3.2 LSB of 2^-16 over all 2^20 input angles.
 
 A register that could only ever load a constant is not built, because
 synthesis would tie it off and the netlist would then differ from the RTL
@@ -838,7 +842,10 @@ Reset        Minimum length              What it must clear
                                          the fabric's ends through two ``hclk`` flops
 ``hresetn``  20 ns (4 ``hclk`` cycles)   fabric flops directly, and the core's ends of the
                                          handshakes through two ``clk`` flops
-``trst_n``   20 ns                       TAP flops, asynchronously
+``trst_n``   20 ns, and at power-up      TAP flops, asynchronously. The TAP has no
+                                         power-on reset of its own, so assert
+                                         ``trst_n`` at power-up (for example from
+                                         the chip's power-on reset).
 ===========  ==========================  ================================================
 
 The core reset passes through ``mq_reset_sync`` (two plain flops), which the
@@ -922,10 +929,12 @@ solid 0 and 1 backgrounds:
 
    up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
 
-That is ten operations per address, 2,560 cycles for 256 words, and about
-2,600 cycles with the pipeline. Each macro has its own comparator and fail
+That is ten operations per address, 2,560 cycles for 256 words, and a run
+length with the pipeline as the interface document gives it
+(Mesquite-PPT interface, section MBIST results). Each macro has its own comparator and fail
 bit. While a run is active the SRAMs belong to MBIST, tracking is stopped
-with its state held, and AHB log reads end with ERROR. When the run ends,
+with the filter in the state of the last issued update (section Starting
+and stopping), and AHB log reads end with ERROR. When the run ends,
 tracking restarts as at a tracking start if ENABLE is set. The log contents
 are undefined afterwards, so the run clears TRIGGERED and FROZEN and leaves
 the log trigger disarmed (section Log trigger).
@@ -947,7 +956,7 @@ that gave a core of 120.1 µm by 181.4 µm, which matches the plan's 120 µm
 by 180 µm, so the numbers below stand. The die outline is frozen with the
 RTL, and it shrank by 0.648 µm in width with the RTL change that followed
 the freeze. From revision 3.0 the script takes the released die as it
-stands (section Clock gating plan, Die and floorplan).
+stands (section Clock gating, Die and floorplan).
 
 ===================  ===========================================
 Outline              Size
@@ -1165,22 +1174,21 @@ no GDS and stand as black boxes in DRC and LVS.
 Long paths are fixed in the RTL until the placed slack at SS, with scan
 flops and clock gates in, is within 5% of the period.
 
-Clock gating plan
-=================
+Clock gating
+============
 
-Revision 3.0 cuts the workload power by gating clocks that toggle while
-nothing they clock is used. The measurements behind this plan are in
+Revision 3.0 gates the clocks that toggle while nothing they clock is
+used. The measurements behind the design are in
 ``runs/power_baseline.rst``: sign-off's power split of the release 2.1
-and current layouts, the load, change and use of every register group in
-the RTL workload, and the estimate of each gate's saving. The plan is
-carried out in the RTL and the flow as the second part of revision 3.0,
-with the testbench as it stands now.
+and part-one layouts, the load, change and use of every register group in
+the RTL workload, and the estimate of each gate's saving. The outcome of
+the gated layout is in ``runs/revision_3_0_complete.rst``.
 
 Where the power goes
 --------------------
 
-Sign-off's workload power of the current layout is 48.2 mW at TT. Split
-by class (``scripts/power_split.py``):
+Without gating (the part-one layout, 48.2 mW of workload power at TT),
+sign-off's power splits by class as follows (``scripts/power_split.py``):
 
 ====================================  =======  ====================
 Class                                 mW       Of which clock pins
@@ -1194,40 +1202,38 @@ Spares, clock gates, latches, ties    0.1
 ====================================  =======  ====================
 
 The SRAM models charge 1.345 pJ on every rising clock edge whatever the
-chip enable does, and every macro clock is a copy of a leaf buffer of the
-free tree (``sram_clock_buffer_N``). A window SRAM is enabled in 38% of
-the workload's cycles and a log SRAM in 2.6%, so most of the largest
-figure is clock energy spent on idle macros. Registers on the free clocks
-take most of the rest of the clock power. Nine gates clock 1,253 of the
-5,078 flops today. The other 3,825 flops get every edge, although most of
-them load in under 10% of the cycles (the filter, the multiplier array,
-the CORDIC and the reciprocal unit), and the capture write register and
-the lanes load in every cycle while their values are used in 32 and 64 of
-the 160 cycles of a frame. Every SRAM figure here is an estimate, because
-the models are abstract and typical only.
+chip enable does. A window SRAM is enabled in 38% of the workload's cycles
+and a log SRAM in 2.6%, so most of the largest figure is clock energy spent
+on idle macros. Registers on the free clocks take most of the rest of the
+clock power. Without gating, nine gates clocked 1,253 of the 5,078 flops,
+while most of the others load in under 10% of the cycles (the filter, the
+multiplier array, the CORDIC and the reciprocal unit), and the capture
+write register and the lanes loaded in every cycle while their values are
+used in 32 and 64 of the 160 cycles of a frame. Every SRAM figure here is
+an estimate, because the models are abstract and typical only.
 
 Gates
 -----
 
-Each gate is an ``mq_clock_gate`` (ICGx1) in the RTL, as the nine gates
-are today, and every rule below holds for all of them.
+The RTL holds 42 gates, each an ``mq_clock_gate`` (ICGx1): one for each
+of the ten SRAM macros and 32 for register groups. The following rules
+hold for all of them.
 
 * The enable is the condition under which the next edge loads, taken
-  combinationally in the cycle before that edge, which is the same signal
-  that selects the hold multiplexer today. The ICG's latch is open while
-  the clock is low, so the gate passes exactly the edges that load, and
-  the first load of a burst is never lost. A registered copy of the
+  combinationally in the cycle before that edge. The ICG's latch is open
+  while the clock is low, so the gate passes exactly the edges that load,
+  and the first load of a burst is never lost. A registered copy of the
   condition would be one cycle late, and the capture stage would write
   beat 0 of every window from a stale register.
-* Registers that load in every cycle today (the capture write register
-  and the lanes) get an enable from the condition under which their value
-  is used, one stage ahead. For the lanes that is the read window of
-  ``mq_reader`` delayed to each stage, which needs a few flag flops.
+* Registers that would otherwise load in every cycle (the capture write
+  register and the lanes) take an enable from the condition under which
+  their value is used, one stage ahead. For the lanes that is the read
+  window of ``mq_reader`` delayed to each stage through three flag flops.
 * A register with a synchronous reset must see an edge while the reset
   is asserted, so its reset term is part of the enable.
-* ``scan_en`` drives the test enable of every gate, so every gate is open
-  in shift. In capture the gates follow their enables from the scanned
-  state, as today's nine do.
+* ``scan_en`` drives the test enable of every register gate, so every
+  register gate is open in shift. In capture the gates follow their
+  enables from the scanned state.
 * A macro's gate takes its wrapper's chip enable, which is the MBIST chip
   enable while MBIST runs, so every MBIST access is clocked. The register
   gates follow their functional enables in MBIST, where the core is idle.
@@ -1244,8 +1250,8 @@ are today, and every rule below holds for all of them.
 * The capture beat register's gate leaves ``sym_valid`` out of its
   enable. Its clock arrives about 200 ps before the registers' clock, and
   the symbol port's budget of 500 ps left the path from the port +10 ps in
-  the placed trial. The register then also loads the invalid beats of an
-  open capture span, which are never written.
+  the placed trial. The register therefore also loads the invalid beats
+  of an open capture span, which are never written.
 
 Macro gates
 -----------
@@ -1253,12 +1259,11 @@ Macro gates
 The RTL gate is an ICGx1. Driving a 25 fF macro clock pin it would give
 about 290 ps of slew at SS, far over the clock pin limit, and the tree
 builder leaves clock gates as they are (ICG cells are kept from the
-repair). The flow therefore swaps each macro gate for an LVT
-ICGx8DC, places it beside the macro's clock pin and hangs it on the input
-net of the nearest leaf buffer of the free tree, where
-``sram_clock_buffer_N`` hung before. With 40 ps of input slew and the
+repair). The flow therefore swaps each macro gate for an LVT ICGx8DC,
+places it beside the macro's clock pin and hangs it on the input net of
+the nearest leaf buffer of the free tree. With 40 ps of input slew and the
 macro pin as load, the Liberty tables give these figures for the gate and
-for the leaf buffer copy (BUFx8) that it replaces:
+for the leaf buffer copy (BUFx8) that clocked a macro without gating:
 
 ======  ==============  ==============  =============  =============
 Corner  ICGx8DC delay   BUFx8 delay     ICGx8DC slew   BUFx8 slew
@@ -1268,48 +1273,39 @@ TT      26 ps           37 ps           27 ps          31 ps
 FF      19 ps           29 ps           19 ps          24 ps
 ======  ==============  ==============  =============  =============
 
-The gate alone therefore brings the macro clock about 10 to 13 ps
-earlier than the leaf copy did. The whole tree moves when the gated
-branches are added, so the window is set against the registers. The
-clock at every macro clock pin must arrive within 35 ps of the mean clock
-arrival at the free registers of ``clk``, at SS and at FF. On part one's
-clock tree stage the macros were 3 to 27 ps later than that mean. A later macro clock
-would take hold from the address, data and enable inputs, which are
-launched on the free tree, and give them setup, and the read data would
-leave later, which takes setup from the read paths (the lane input
+The clock at every macro clock pin must arrive within 35 ps of the mean
+clock arrival at the free registers of ``clk``, at SS and at FF. A later
+macro clock takes hold from the address, data and enable inputs, which
+are launched on the free tree, and gives them setup, and the read data
+leaves later, which takes setup from the read paths (the lane input
 register, the MBIST compare and the core log read). An earlier one does
-the reverse. On the part-one layout the macro inputs meet hold at FF with
-+9.1 ps at least (``wd_in[4]`` of window SRAM 6) and setup at SS with
-+354 ps at least, so an earlier clock at the macros needs no new hold
-buffers on their inputs by this reckoning. The placed trial measures the
-clock pin slew at TT and SS, the arrival against the window, hold at
-every macro input at FF, the read paths at SS and the hold buffers on the
-macro inputs, which count toward the bar of 8% of cell area.
+the reverse. The placed trial and the complete run measure the clock pin
+slew, the arrival against the window, hold at every macro input at FF,
+the read paths at SS and the hold buffers on the macro inputs, which count
+toward the bar of 8% of cell area (``runs/revision_3_0_trial.rst`` and
+``runs/revision_3_0_complete.rst``).
 
 Enable timing
 -------------
 
 The gate's clock arrives earlier than the clock at its registers, so the
-enable has less than a period. On the current layout the clock reaches
-the nine gates 95 to 147 ps before it reaches their registers at SS in
-the functional mode, and their enables meet setup with 194 to 4,611 ps to
-spare (``scripts/gate_timing.tcl``). The new enables come from the same
-sequencer states as the hold multiplexer selects that they replace, a few
-gate levels from flops, so this should leave them hundreds of ps. The
-placed trial measures them.
+enable has less than a period. The enables come from the sequencer states
+that selected the hold multiplexers they replace, a few gate levels from
+flops. In the placed trial the worst enable met setup at SS with +115 ps.
 
 Items and savings
 -----------------
 
-Each item is one gate. The saving of an item is the clock-pin power of
-its registers or macro and their share of the leaf buffers, both measured
-by sign-off's power run, times the idle fraction, less the ICG, one
-delay buffer to balance the gated branch against the free ones, and the
-hold buffers that the new skew may need (at the rate measured on today's
-gated flops). A leaf buffer's share is saved only if the tree places it
-below the gate. The idle fraction is 1 less the load fraction for
-registers with a load enable, 1 less the use fraction for registers that
-load in every cycle, and 1 less the chip-enable fraction for a macro.
+Each item of the estimate is one gate. The saving of an item is the
+clock-pin power of its registers or macro and their share of the leaf
+buffers, both measured by sign-off's power run, times the idle fraction,
+less the ICG, one delay buffer to balance the gated branch against the
+free ones, and the hold buffers that the new skew may need (at the rate
+measured on the nine gated groups without gating). A leaf buffer's share
+is saved only if the tree places it below the gate. The idle fraction is
+1 less the load fraction for registers with a load enable, 1 less the use
+fraction for registers that load in every cycle, and 1 less the
+chip-enable fraction for a macro.
 
 ===================================  ======================================  =======  =======
 Item                                 Enable (next state of)                  Idle %   Net mW
@@ -1335,36 +1331,35 @@ Core and AHB log read registers      a log read                              83.
 TAP data register                    Capture-DR or Shift-DR                  100.0    0.002
 ===================================  ======================================  =======  =======
 
-The 36 gates save 19.36 mW by this estimate, 14.82 mW of it at the SRAM
+The 36 items save 19.36 mW by this estimate, 14.82 mW of it at the SRAM
 clocks. The total is taken with an allowance: 75% of the register savings,
 which rest on where the tree puts its leaf buffers, one balancing buffer
 per gate and the hold buffer rate, and 90% of the macro savings, which
 rest on the SRAM model's clock energy. That gives 16.74 mW, so the goal
 for revision 3.0 is sign-off's power_mw at most 48.20 less 16.74, that is
-31.46 mW, an estimate because it rests on the SRAM models. The TAP and
-AHB log items save under 0.02 mW each and may be left out. Every item's
-registers, enable signal and costs are in
+31.46 mW, an estimate because it rests on the SRAM models. The core and
+AHB log read registers and the TAP data register are left ungated, since
+they save under 0.06 mW each, so 33 of the 36 items are built. Every
+item's registers, enable signal and costs are in
 ``runs/power/gating_estimate_head.rst``.
 
 Timing
 ------
 
 Gating puts the launch and capture registers of many paths behind
-different gates. The worst path of revision 2.0 (``product[17]`` of the
+different gates, and the skew between two branches moves a path's slack
+by tens of ps. The worst path of revision 2.0 (``product[17]`` of the
 multiplier array to ``gain_phase[10]`` of the Kalman engine) needed LVT
-swaps there, and on the current layout the Kalman state update needed
-them. With the multiplier products and the Kalman gains behind separate
-gates, the skew between the two branches moves their slack by tens of
-ps. Part two closes this as follows.
+swaps, and so did the Kalman state update on the part-one layout. The
+gated design is held to these rules.
 
 * The gated RTL is synthesized, placed and given its clock tree in a
   trial before the complete run, and every mode is timed at SS and FF.
-* Slack is compared per mode and corner between registers matched by
-  name with the layout of part one. Synthesis adds the flop's cell type
-  to its name, and that suffix changes when a hold multiplexer goes, so
-  registers are matched by RTL name and bit. The worst
-  register-to-register setup at SS and hold at FF must each be at least
-  +5 ps.
+* Slack is compared per mode and corner with the part-one layout between
+  registers matched by RTL name and bit, because synthesis adds the
+  flop's cell type to its name and that suffix changes when a hold
+  multiplexer goes. The worst register-to-register setup at SS and hold
+  at FF must each be at least +5 ps.
 * Paths that miss are first taken by the ECO stage's LVT swaps, and SLVT
   may be used within the cap of 28% of cells.
 * Every change is timed for hold at FF in every mode, and every clock

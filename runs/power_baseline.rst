@@ -5,7 +5,7 @@ This record sets the baseline for the clock gating of revision 3.0. It
 splits sign-off's workload power of two layouts by class and by unit,
 gives the activity of every register group and macro in the RTL workload,
 and estimates what each planned gate saves. The plan itself is in the
-specification (section Clock gating plan). Every figure that includes the
+specification (section Clock gating). Every figure that includes the
 SRAM macros is an estimate, because their models are abstract and typical
 only, and their clock energy does not depend on the chip enable.
 
