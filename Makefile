@@ -165,7 +165,7 @@ REVISION_ID := REVISION=3.0 IDCODE=0x54D5101F ID_VERSION=0x05 DESIGN=design.json
 
 checks: check-log-proof check-rearm-proof check-lockstep check-lockstep-fault check-gating-unit check-resets check-mbist check-scan check-random-start layout-metrics ir-drop
 
-.PHONY: check-rearm-proof check-log-mutants check-lockstep check-lockstep-fault check-gating-unit check-gating-faults trial-timing
+.PHONY: check-rearm-proof check-log-mutants check-top-defects check-lockstep check-lockstep-fault check-gating-unit check-gating-faults trial-timing
 
 # Run the part-one RTL (rtl/ at e2fc087, modules renamed, with the later function mends) and the gated RTL side by side, and compare every output in every cycle
 check-lockstep:
@@ -178,6 +178,10 @@ check-lockstep-fault:
 	tests/lockstep/run.sh --work build/checks/lockstep_fault --patch tests/faults/lockstep_wrong_enable.patch --tests workload --random-ns 10000 > build/checks/lockstep_fault.log 2>&1; \
 	  status=$$?; cat build/checks/lockstep_fault.log; \
 	  if [ $$status -ne 0 ] && grep -q "LOCKSTEP MISMATCH" build/checks/lockstep_fault.log; then echo "LOCKSTEP FAULT CAUGHT"; else echo "LOCKSTEP FAULT MISSED"; exit 1; fi
+
+# Run the top-level tests of the held MBIST start, the MBIST abort and the reads as a core reset starts, at 4 and 8 lanes
+check-top-defects:
+	tests/unit/top/run.sh --work build/checks/top_defects --jobs 4
 
 # Check the enables of the capture and lane gates against free-running copies of their registers
 check-gating-unit:
@@ -237,11 +241,11 @@ layout-metrics:
 ir-drop:
 	ODB=$(BUILD)/final/final.odb python3 scripts/ir_drop.py
 
-# Run the landing checks: sources, bench, coverage and mutants, the log proofs, the flow through placement, constraints and taps, floorplan
+# Run the landing checks: sources, bench, coverage and mutants, the log proofs, lockstep, the top-level defect tests, the flow through placement, constraints and taps, floorplan
 # The goals, which include the die outline, are judged by the complete run, since only its layout checks measure the die.
 ci:
 	signoff run signoff/mesquite.toml --only lock,design,bench,coverage,mutants
-	$(MAKE) check-log-proof check-rearm-proof check-lockstep
+	$(MAKE) check-log-proof check-rearm-proof check-lockstep check-top-defects
 	$(MAKE) place
 	signoff run signoff/mesquite.toml --early $(BUILD)/place/placed.odb
 	$(MAKE) check-floorplan

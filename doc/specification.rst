@@ -1717,6 +1717,24 @@ You run the testbench of each unit group with its own script.
        output timing. With ``--inject`` the script corrupts one expected
        word, and the run must then fail.
 
+Top-level defect tests
+----------------------
+
+``tests/unit/top/run.sh`` (in ``make ci``) drives the block at its ports at
+8 and at 4 lanes with four tests beside the locked testbench. The first
+holds the MBIST start request high across core resets, starts a second run
+during a run, and loads MBIST during a core reset with ``tck`` running and
+stopped. No run may follow, and the log must keep its entries. The second
+runs two copies of the block on one constant stream and starts MBIST in
+copy A after the filter has begun an update (four start cycles from
+R + 12 to T − 6) and in copy B before it (cycles 6 to R), and the first
+four updates after the runs must be equal. The third resets the core 28
+times at varied phases while one copy reads STATUS and a second copy reads
+a snapshot register in every ``hclk`` cycle, and every read with
+CORE_RESET = 1 must show the reset values. The fourth resets the core 10 to
+40 ``clk`` cycles after a configuration write in 16 trials of both toggle
+parities, and PENDING must fall only once, after the reset.
+
 Log count proof
 ---------------
 
