@@ -660,7 +660,8 @@ Measured in the release 1.0 run at commit 539098b.
 ## What you need
 
 - The `signoff` command installed on the machine (the project's sign-off).
-- Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog,
+- Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator 5.046 or later (5.032
+  stops on `rtl/mq_jones.sv` with an internal error), Icarus Verilog,
   SymbiYosys with Yices, KLayout, Python 3 with NumPy, and the
   ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 
@@ -668,12 +669,13 @@ Measured in the release 1.0 run at commit 539098b.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, both log proofs, the flow through placement, `signoff --early` on the placed database, and the floorplan check |
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, both log proofs, the lockstep check, the top-level defect tests, the flow through placement, `signoff --early` on the placed database, and the floorplan check with the scan settings |
 | `make reports` | Synthesis, floorplan, power grid, placement with the spare clusters, and timing reports at SS and FF in every mode |
 | `make finish` | Scan stitch, clock trees, global and detailed route, the timing ECO with decap and its hold repair on the routed database, fill, final netlist and GDS |
 | `make signoff` | Rebuilds the layout, runs the whole sign-off command on `mesquite`, then the project's own checks (`make checks`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make checks` | The project's own checks: both log proofs, the lockstep check and its fault, the gate enable unit bench, four-state reset, MBIST and TAP and scan shift on the final netlist, the RTL bench from random starts, layout metrics (with spares and decap) and IR drop; writes `runs/test_results/` |
-| `make check-lockstep` | Runs `rtl/` at e2fc087 (part one, modules renamed by `tests/lockstep/rename.py`) and the gated `rtl/` side by side on the bench's tests and random AHB-Lite and TAP traffic, and compares every output in every cycle (in `make ci`); `make check-lockstep-fault` shows it failing on a wrong enable |
+| `make check-top-defects` | The top-level tests of the held MBIST start, the MBIST abort and the reads as a core reset starts, at 8 and 4 lanes (`tests/unit/top`, in `make ci`) |
+| `make check-lockstep` | Runs `rtl/` at e2fc087 (part one, modules renamed by `tests/lockstep/rename.py`, with the later mends of `tests/lockstep/reference_mends.patch`) and the gated `rtl/` side by side on the bench's tests and random AHB-Lite and TAP traffic, and compares every output in every cycle (in `make ci`); `make check-lockstep-fault` shows it failing on a wrong enable |
 | `make check-gating-unit` | The capture and lane gate enables against free-running copies of their registers at 4 and 8 lanes; `make check-gating-faults` shows it failing on four wrong enables |
 | `make trial-timing` | Times the clock tree stage in every mode at SS, TT and FF for the placed trial: register paths, every gate's enable and placement, the macro clocks and inputs, and the hold buffers |
 | `make check-log-mutants` | The ten hand mutants of the log trigger against the top bench, the log unit bench and the re-arm proof (16 minutes); writes `runs/test_results/log_hand_mutants.rst` |
