@@ -172,6 +172,67 @@ foreach {macro gate clock} $macro_gates {
   puts [format "cts: %s gate %s clocked from %s beside %s, %.1f um away" [$macro getName] [$gate getName] [$parent getName] [$best getName] [expr {$best_distance / 1000.0}]]
 }
 
+# Move each register that the tree builder left on a branch net to the nearest leaf buffer below that branch
+# Such a register sees the branch's long wire and its load of leaf buffers (70 ps of slew at TT on one run), and a clock one leaf earlier than its neighbours.
+proc leaves_below {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match {clkbuf_*} [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {[string match {clkbuf_leaf_*} [$inst getName]]} {
+      lappend leaves $inst
+    } elseif {$output ne "NULL"} {
+      lappend leaves {*}[leaves_below $output]
+    }
+  }
+  return $leaves
+}
+set moved 0
+foreach net [$block getNets] {
+  set registers {}
+  set branch 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match {clkbuf_*} [$inst getName]]} {
+      set branch 1
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF|DLL)} [[$inst getMaster] getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {!$branch || [llength $registers] == 0} {
+    continue
+  }
+  set branch_leaves [leaves_below $net]
+  if {[llength $branch_leaves] == 0} {
+    error "cts: [$net getName] drives registers and buffers but no leaf buffer"
+  }
+  foreach pin $registers {
+    lassign [[$pin getInst] getLocation] pin_x pin_y
+    set best ""
+    set best_distance 0
+    foreach leaf $branch_leaves {
+      lassign [$leaf getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    set target [[$best findITerm Y] getNet]
+    $pin disconnect
+    $pin connect $target
+    incr moved
+    puts [format "cts: %s moved from branch net %s to leaf net %s, %.1f um away" [[$pin getInst] getName] [$net getName] [$target getName] [expr {$best_distance / 1000.0}]]
+  }
+}
+puts "cts: moved $moved registers from branch nets to leaf nets"
+
 # Legalize the tree
 detailed_placement
 estimate_parasitics -placement

@@ -53,8 +53,9 @@ def build_bench():
         "endmodule\n")
 
     # Build it with SAIF tracing
+    # Verilator's optimizations stay off, because Verilator 5.046 stops in V3Localize with an internal error on this bench with SAIF tracing.
     say("building the bench with SAIF output")
-    command = ["verilator", "--binary", "--timing", "--trace-saif", "-j", THREADS, "--build-jobs", THREADS,
+    command = ["verilator", "--binary", "--timing", "--trace-saif", "-O0", "-j", THREADS, "--build-jobs", THREADS,
                "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT",
                "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "--top-module", "metrics_top",
                "--Mdir", str(BENCH / "obj"), "-o", "bench"] + sources + [str(top)]
