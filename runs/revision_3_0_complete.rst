@@ -1,8 +1,8 @@
 Revision 3.0 complete run
 =========================
 
-The gated RTL went through the complete flow twice in the working build
-and, side by side, in a fresh clone whose build folder started empty.
+The gated RTL went through the complete flow in the working build and,
+side by side, in a fresh clone whose build folder started empty.
 Every stage's database was identical between the two builds up to the
 failure below (same MD5 from synthesis to global route).
 
@@ -118,6 +118,52 @@ Read path setup at SS              +540.8 ps at least
 Hold buffers                       5,198, 5.19% of the logic area, 299 at macro inputs
 Registers behind a clock gate      4,690 of 5,193 registers and latches (part one 1,253 of 5,078 flops)
 =================================  ====================================================================
+
+Fourth attempt: the lockup latch fix
+------------------------------------
+
+The working build of 2943eb1, whose layout inputs are those of the fix
+(f9d14fe), was judged on the two checks that the fix touches
+(``signoff run signoff/mesquite.toml --only clocks,electrical``)::
+
+    PASS  electrical   25 of 25 items passed
+    PASS  clocks       44 of 44 items passed
+    slew/func/TT 37.173 ps (at most 60), u_front.g_lane[1].u_lane.received[0][7]$_DFF_P_/CLK; 0 of 5193 pins over
+
+The four lockup latches were all on ``clk`` and ``hclk``. This layout
+predates the RTL mends of 132c59a (``runs/revision_3_0_defects.rst``), so
+no other check was run on it.
+
+Fifth attempt: the mended RTL, one register on a branch net
+-----------------------------------------------------------
+
+The mended RTL (132c59a) was built in a fresh clone. Sign-off
+(``make signoff SIGNOFF_ARGS=--record``) failed one check::
+
+    FAIL  clocks       40 of 44 items passed
+            fail slew/func/TT: 69.558 ps (at most 60), u_track.u_jones.cor_data[13]$_SDFF_PP0_/CLK; 2 of 5365 pins over
+    SIGNOFF FAIL mesquite (not signed off): 27 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+Every other check passed, with power_mw 27.569. The tree builder had left
+``cor_data[13]`` on ``clknet_2_1_0`` of the output gate's branch, a
+BUFx12 net that also drives 13 leaf buffers across 30 µm, and
+``u_track.u_recip.normal[31]`` on a branch net of the reciprocal gate. The
+output gate now also clocks the issued rotation copies beside the Jones
+unit, which widened its branch. The clock tree stage now moves each
+register left on a net that drives clock buffers to the nearest leaf
+buffer below it (e4e8930), which also gives it its neighbours' clock. On
+the same scan database that moves exactly those two registers, by 2.8
+and 19.6 µm.
+
+``make checks`` passed on that layout (both proofs, reset 3 of 3 with 0
+unknown, MBIST and TAP 11 of 11, scan shift of 24 chains and 5,176 flops
+at 3 skews, random starts 36 of 36, lockstep and its fault, gate enable
+unit bench, layout metrics) except the IR drop check, whose bench build
+stopped in Verilator 5.046 with an internal error under SAIF tracing
+(``V3Localize.cpp:210: AstVarRef not under function``). The same build
+stops on the RTL of 2943eb1, and builds without SAIF tracing or with
+``-O0``, which ``scripts/ir_drop.py`` now uses. Its record was not
+committed.
 
 Mutant survivors
 ----------------

@@ -48,3 +48,5 @@ r30_trial2,2026-12-26,6fbd543,clock tree,7.2,0.0,14.8,,,,"placed trial: worst en
 r30_part2_run1,2026-12-26,6fbd543,eco,0.0,0.0,5.1,0,0,,"working build and fresh clone identical to global route; ECO stage failed on 20 pins of the single tie net over the 320 ps slew limit at SS after its one slew buffer; tie nets split in placement (2bae9ea)"
 r30_part2_run2,2026-12-26,2bae9ea,eco,0.0,0.0,4.8,0,0,,"ECO stage failed its own 5 ps hold target at FF: second pass moved wd_in[14] of window SRAM 7 from 5.05 to 4.77 ps; pass widened by 1 ps (8048469)"
 r30_part2_run3,2026-12-26,8048469,sign-off,28.4,0.0,8.4,0,0,,"final MD5 06f72aac in both builds; power 27.61 mW; signoff --record: every check passed but clocks (scan_lockup_22_0/CLK 75.2 ps at TT on the reciprocal gated branch); power goal met; setup and hold between registers from scripts/trial_timing.tcl on extracted wires; latch clocks on port nets in f9d14fe"
+r30_part2_run4,2026-12-27,2943eb1,sign-off,0.0,0.0,6.8,0,0,,"working build of the lockup latch fix before the RTL mends: signoff --only clocks,electrical: clocks 44 of 44 (worst clock pin slew 37.2 ps at TT, was 75.2), electrical 25 of 25"
+r30_part2_run5,2026-12-27,132c59a,sign-off,0.0,0.0,6.5,0,0,7516,"fresh clone, mended RTL: signoff --record FAIL on clocks only (u_track.u_jones.cor_data[13]/CLK 69.6 ps at TT, a register the tree left on a branch net); 27 passed; power 27.569 mW; make checks all pass but IR drop (Verilator internal error under SAIF tracing); fixes in e4e8930; record not committed"

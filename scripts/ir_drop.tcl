@@ -135,12 +135,18 @@ if {$power_case eq "capture"} {
     }
     close $channel
 
-    # Count the layout's flops of each vector
+    # Count the layout's flops of each vector, with its lowest and highest bit
     set vector_flops [dict create]
+    set vector_low [dict create]
+    set vector_high [dict create]
     foreach inst $flops {
       set register [string map {\\ {}} [regsub {\$.*$} [$inst getName] ""]]
-      if {[regexp {^(.*)\[[0-9]+\]$} $register -> base]} {
+      if {[regexp {^(.*)\[([0-9]+)\]$} $register -> base bit]} {
         dict incr vector_flops $base
+        if {![dict exists $vector_low $base] || $bit < [dict get $vector_low $base]} {
+          dict set vector_low $base $bit
+        }
+        widen vector_high $base $bit
       }
     }
 
@@ -148,7 +154,9 @@ if {$power_case eq "capture"} {
     # Synthesis names two kinds of array by flat bit offset. An array that stays a variable (u_track.u_cordic.x[40]) holds element 0 in its top bits, as an unpacked [0:N-1] array packs. An array mapped as a memory and widened (u_track.u_kalman.stokes[0][40]) holds element 0 in the bottom bits of word 0.
     # A vector with more flops than bits is a state register that synthesis recoded one-hot. Every state change toggles two one-hot flops and at least one bit of the workload's binary code, so twice the code's toggle rate bounds the register's, and it is shared evenly.
     # Spare flops hold their tied data, so only their clock pins toggle. A flop named as a spare whose data is not on a spare tie still needs activity.
-    set matched {name 0 offset 0 state 0}
+    # Any other flop whose data comes from a tie cell holds the tie's value, which synthesis leaves unnamed.
+    # The workload numbers a vector's bits from 0, so a vector declared from a higher bit ([3:1]) is matched by its offset from its lowest bit when the layout holds all of its bits.
+    set matched {name 0 offset 0 state 0 tied 0}
     set unmatched {}
     set recoded [dict create]
     set idle_spares 0
@@ -160,7 +168,26 @@ if {$power_case eq "capture"} {
       }
       set register [string map {\\ {}} [regsub {\$.*$} [$inst getName] ""]]
       set values ""
-      if {[regexp {^(.*)\[[0-9]+\]$} $register -> base] && [dict exists $vector_width $base]
+      set tie ""
+      if {$data ne "NULL"} {
+        foreach iterm [$data getITerms] {
+          if {[$iterm isOutputSignal] && [string match {TIE*} [[[$iterm getInst] getMaster] getName]]} {
+            set tie [[[$iterm getInst] getMaster] getName]
+          }
+        }
+      }
+      if {$tie ne ""} {
+        set values [list 0.0 [expr {[string match {TIEHI*} $tie] ? 1.0 : 0.0}]]
+        set how tied
+      } elseif {[regexp {^(.*)\[([0-9]+)\]$} $register -> base bit] && [dict exists $vector_low $base] && [dict get $vector_low $base] > 0
+          && [dict exists $vector_width $base] && [dict get $vector_flops $base] == [dict get $vector_width $base]
+          && [dict get $vector_high $base] - [dict get $vector_low $base] + 1 == [dict get $vector_width $base]} {
+        set source "$base\[[expr {$bit - [dict get $vector_low $base]}]\]"
+        if {[dict exists $activity $source]} {
+          set values [dict get $activity $source]
+        }
+        set how offset
+      } elseif {[regexp {^(.*)\[[0-9]+\]$} $register -> base] && [dict exists $vector_width $base]
           && [dict get $vector_flops $base] > [dict get $vector_width $base]} {
         if {![dict exists $recoded $base]} {
           set states [dict get $vector_flops $base]
@@ -240,9 +267,9 @@ if {$power_case eq "capture"} {
     }
 
     # Require every flop to be annotated
-    set annotated [expr {[dict get $matched name] + [dict get $matched offset] + [dict get $matched state]}]
+    set annotated [expr {[dict get $matched name] + [dict get $matched offset] + [dict get $matched state] + [dict get $matched tied]}]
     puts "ir_drop: workload activity on $annotated of [llength $flops] flops ([dict get $matched name] by name,\
-      [dict get $matched offset] by flat offset, [dict get $matched state] one-hot) and $ports input ports,\
+      [dict get $matched offset] by offset, [dict get $matched state] one-hot, [dict get $matched tied] on ties) and $ports input ports,\
       $idle_spares spare flops idle with their clocks running"
     if {[llength $unmatched]} {
       set unmatched_file $out/$power_case.unmatched.txt
