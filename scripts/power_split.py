@@ -678,6 +678,14 @@ def unit_of_name(name):
     return None
 
 
+def unit_of_clock(net):
+    # Name the unit of a gated clock net (clknet_4_15__leaf_u_track.u_kalman.statistics_clock)
+    for label, pattern in UNITS:
+        if re.search(pattern, net):
+            return label
+    return None
+
+
 def assign_units(instances, cells, classes, drivers, loads):
     unit_names = [label for label, _ in UNITS]
     units = {}
@@ -690,6 +698,8 @@ def assign_units(instances, cells, classes, drivers, loads):
             units[name] = CLOCK_TREE_UNIT
         elif cell["kind"] in SEQUENTIAL:
             unit = unit_of_name(name)
+            if unit is None and cell.get("clock"):
+                unit = unit_of_clock(instance["pins"].get(cell["clock"], ""))
             if unit is None:
                 fail(f"register {name} matches no unit")
             units[name] = unit
@@ -1444,7 +1454,8 @@ def write_report(arguments, run, report, figures, power_check, rerun_command, in
     text.append("Split by unit\n-------------\n")
     text.append(
         "The netlist is flat, so each cell is given a unit by a rule. A flop, latch, clock gate or SRAM belongs "
-        "to the unit that its hierarchical name begins with (table below, first match). Every other cell, "
+        "to the unit that its hierarchical name begins with (table below, first match), and a register that "
+        "synthesis left unnamed to the unit named in its gated clock net. Every other cell, "
         "hold buffers and ties included, goes to the unit of the registers that its output reaches through "
         "combinational cells, counted as distinct flops, latches, clock gates and SRAMs whose non-clock inputs "
         "it reaches. A tie between units is broken by the registers that feed the cell through combinational "
