@@ -117,8 +117,8 @@ The block has 24 scan chains on ``scan_in[23:0]`` and ``scan_out[23:0]``,
 balanced within 2% and ordered by placement. A chain may invert between its
 input and output, because the scan flops have only an inverted output.
 Take each chain's length and polarity from the scan chain view. In the
-released layout chains 0 to 22 hand scan_in to scan_out unchanged and
-chain 23 inverts it.
+revision 3.0 layout chains 0, 3, 6, 9, 12, 15, 18 and 21 invert, and the
+others hand scan_in to scan_out unchanged.
 
 The TAP follows IEEE 1149.1 and has no boundary-scan register. IDCODE is
 0x54D5101F in revision 3.0, which is not yet released, 0x44D5101F in
@@ -185,7 +185,7 @@ final layout
 passed: every one of the 525 ports is within 0.01 ps for setup and hold at
 SS, TT and FF, so the 30 ps margin that earlier releases asked for at the
 block's ports is no longer needed. A setup check that ends
-on a lockup latch, as ``scan_in[23]`` does at the head of chain 23, is
+on a lockup latch at the head of a chain is
 exact only at the arrival that the functional constraints give the port.
 A later arrival in your design fails in the model where flat timing would
 let the latch borrow more, which errs on the safe side.

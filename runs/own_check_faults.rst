@@ -149,8 +149,9 @@ chain flops) they failed ``scan chains 25 (limit 24)`` and ``scan chain
 lengths 41 to 42 from 5004 flops, spread 2.44% of the shortest (limit
 2%)``. Note that the stitch cuts lengths that differ by at most one flop,
 so the balance line fails only below 50 flops a chain, and the balance
-entry fails the chain count as well. Neither entry has yet run in a
-sign-off faults check.
+entry fails the chain count as well. Both entries were then judged by
+sign-off's faults check in the fifth complete run of revision 3.0
+(``faults 14 of 14 items passed``).
 
 Runs by hand
 ------------
