@@ -259,7 +259,37 @@ foreach name $touched {
 }
 puts "eco_repair: [llength $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $out/repair_congestion.rpt
-detailed_route -output_drc $out/repair_route_drc.rpt -droute_end_iter $route_iterations -drc_report_iter_step 10 -verbose 1
+
+# Route again after taking up the nets of any pin that the router finds no access point for
+# The router can stop on a pin of an untouched net beside the held wires (DRT-1231). Its nets are taken up too, and the route runs again.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $out/repair_route_drc.rpt -droute_end_iter $route_iterations -drc_report_iter_step 10 -verbose 1} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt == 5 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $text -> blocked_name blocked_pin]} {
+    error "eco_repair: detailed route failed: $message"
+  }
+  set blocked [$block findInst $blocked_name]
+  if {$blocked eq "NULL"} {
+    error "eco_repair: the router names $blocked_name, which is not in the database"
+  }
+  set taken 0
+  foreach iterm [$blocked getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr taken
+  }
+  puts "eco_repair: no access point on $blocked_name/$blocked_pin, its $taken signal nets taken up, route attempt [expr {$attempt + 1}]"
+}
 
 # Check antennas, unrouted nets and violations as the route stage does
 set antenna_violations [check_antennas -report_file $out/repair_antenna.rpt]
