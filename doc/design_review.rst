@@ -818,6 +818,7 @@ requirement was eased. The outcomes are from the runs named in
        fixed die.
      - ``make signoff SIGNOFF_ARGS=--record``, ``make check-floorplan``,
        ``make layout-metrics``
-     - open: placed utilization 50.9% on the fixed die (check passes);
-       the record and the fresh-clone release wait for the complete run
-       after the lockup latch fix
+     - open: placed utilization 50.9% and final 54.5% on the fixed die
+       (checks pass, fifth complete run); the record and the fresh-clone
+       release wait for a complete run of the mended RTL that passes
+       sign-off

@@ -165,11 +165,43 @@ stops on the RTL of 2943eb1, and builds without SAIF tracing or with
 ``-O0``, which ``scripts/ir_drop.py`` now uses. Its record was not
 committed.
 
+Sixth attempt: no access point in the ECO stage's second pass
+-------------------------------------------------------------
+
+The working build was rebuilt from the clock tree stage with e4e8930 (the
+two registers moved to leaf nets). Synthesis to global route had the same
+databases as the fresh clone's fifth attempt (MD5 e29699aa at the tree,
+650b5489 at global route). The ECO stage's first pass met setup, and its
+second pass took three endpoints under 6 ps of hold at FF (``wd_in[4]``
+of window SRAM 7 at +4.5 ps, ``wd_in[23]`` of window SRAM 1, the scan
+input of ``u_track.u_mul_array.partial_low[24]``). Routing their six
+nets among the held wires stopped 40% into the first iteration::
+
+    [ERROR DRT-1231] Pin u_track.u_recip.fraction_stage4\[7\]$_DFFE_PP_/SE does not have access point
+
+That pin belongs to none of the six nets, and its cell stands 50 µm and
+more from the new delay cells. Taking up the nets of every cell beside
+the new ones (428 nets) stopped on the same pin. The pass now reads the
+router's message, takes up every signal net of the named cell and routes
+again (ea983d8). Run by hand on the same database, the second attempt
+routed, but left 6 shorts with VDD on M6, all on ``net1921``, a two-pin
+net between hold buffers ``hold1922`` and ``hold6628``::
+
+    violation type: Short
+        srcs: net:VDD net:net1921
+        bbox = (19.8810, 170.3130) - (19.9660, 170.3360) on Layer M6
+    eco_repair: 6 violations left by the router
+
+The stage fails on any violation, so no layout of the mended RTL has
+passed sign-off. Not tried yet: taking up only the blocked pin's net,
+clearing the decap around the blocked cell, or leaving the two
+endpoints between +4.5 and +5 ps to sign-off's own hold check.
+
 Mutant survivors
 ----------------
 
-Sign-off's mutants check on the gated RTL catches 28 of 30 mutants of the
-whole design (bar 85%) and 16 of 20 of the control logic (bar 70%), with
+Sign-off's mutants check on the gated RTL, before and after the mends of
+132c59a, catches 28 of 30 mutants of the whole design (bar 85%) and 16 of 20 of the control logic (bar 70%), with
 3 and 2 more proved equivalent. The survivors, which the locked bench
 cannot answer in this revision:
 
@@ -177,12 +209,14 @@ cannot answer in this revision:
   inverted, so the partial products load once after a reset.
 * ``rtl/mq_front.sv:131``: ``read_enable[4]`` inverted in the chip enable
   of window SRAM 5.
-* ``rtl/mq_kalman.sv:476``: ``history_old`` loaded without the reset term.
+* ``rtl/mq_kalman.sv:488`` (476 before the mends): ``history_old`` loaded
+  without the reset term.
 * ``rtl/mq_reader.sv:119``: ``reading`` stuck at 1 in the odd-cycle read
   enable.
 * ``rtl/mq_core_regs.sv:189``: ``log_state == LOG_IDLE`` stuck at 1 in the
   log address hold.
-* ``rtl/mq_kalman.sv:475``: ``history_new`` loaded whatever the state.
+* ``rtl/mq_kalman.sv:487`` (475 before the mends): ``history_new``
+  loaded whatever the state.
 
 The second survivor changes which cycles window SRAM 5 is read in, which
 the bench should see in the statistics. It is listed for the next

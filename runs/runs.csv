@@ -50,3 +50,4 @@ r30_part2_run2,2026-12-26,2bae9ea,eco,0.0,0.0,4.8,0,0,,"ECO stage failed its own
 r30_part2_run3,2026-12-26,8048469,sign-off,28.4,0.0,8.4,0,0,,"final MD5 06f72aac in both builds; power 27.61 mW; signoff --record: every check passed but clocks (scan_lockup_22_0/CLK 75.2 ps at TT on the reciprocal gated branch); power goal met; setup and hold between registers from scripts/trial_timing.tcl on extracted wires; latch clocks on port nets in f9d14fe"
 r30_part2_run4,2026-12-27,2943eb1,sign-off,0.0,0.0,6.8,0,0,,"working build of the lockup latch fix before the RTL mends: signoff --only clocks,electrical: clocks 44 of 44 (worst clock pin slew 37.2 ps at TT, was 75.2), electrical 25 of 25"
 r30_part2_run5,2026-12-27,132c59a,sign-off,0.0,0.0,6.5,0,0,7516,"fresh clone, mended RTL: signoff --record FAIL on clocks only (u_track.u_jones.cor_data[13]/CLK 69.6 ps at TT, a register the tree left on a branch net); 27 passed; power 27.569 mW; make checks all pass but IR drop (Verilator internal error under SAIF tracing); fixes in e4e8930; record not committed"
+r30_part2_run6,2026-12-27,ea983d8,eco,0.0,0.0,4.5,0,6,,"working build from the clock tree stage with registers moved off branch nets (2 moved): ECO second pass stopped on DRT-1231 (u_track.u_recip.fraction_stage4[7]/SE, no access point); with the cell's nets taken up and routed again (ea983d8, tried on that database by hand) 6 shorts with VDD on M6 were left by net1921 (hold1922 to hold6628); not signed off"

@@ -16,58 +16,91 @@ straps hidden: the window SRAMs in two rows of facing pairs at the
 north-west, with M6 routes over them, and the two log SRAMs at the
 south-east. Revision 2.1 differs from it only in the wires of its ECO.
 
-## Revision 3.0, in progress
+## Revision 3.0, in progress (not signed off)
 
 The sources in `rtl/` are revision 3.0, which is not released. It will be
-the next mask set on all layers, with the function of revision 2.1 (ID
-0x4D510504 at 4 lanes, IDCODE 0x54D5101F) and a lower workload power from
-clock gating. Release 2.1 (commit 3bc719e) stays the current hand-off
-and the last metal-only base. The work comes in two parts, and the
-testbench is locked between them.
+the next mask set on all layers, on the die, pins and bump sites of
+release 2.1, with the function of revision 2.1, three mends and a lower
+workload power from clock gating (specification, sections Clock gating
+and Starting and stopping; interface, section Differences between
+revisions). Release 2.1 (commit 3bc719e) stays the current hand-off and
+the last metal-only base.
 
-### Part two: clock gating (not signed off yet)
+- ID 0x4D510504 at 4 lanes and IDCODE 0x54D5101F.
+- Each of the ten SRAMs and 32 register groups are clocked through a
+  gate. The flow swaps each SRAM gate for an LVT ICGx8DC beside the
+  macro's clock pin, moves each register gate to the middle of its
+  registers before the tree is built, and moves any register that the
+  tree builder leaves on a branch net to a leaf buffer.
+- A held MBIST start request no longer starts a run at each core reset,
+  and an Update-IR of MBIST during a core reset is dropped.
+- An MBIST run leaves the filter in the state of the last issued update.
+- The fabric reads the reset values of the crossings from the first cycle
+  of a core reset (snapshot registers 0, PENDING 1).
 
-Part two gates the clocks as the plan says (specification, section Clock
-gating plan):
+Revision 3.0 has no signed-off layout yet, and `runs/signoff.csv` still
+holds part one's record. The complete runs are in
+`runs/revision_3_0_complete.rst`. The fifth attempt (mended RTL, 132c59a,
+fresh clone) failed sign-off on one check, the clock pin slew of a
+register that the tree builder had left on a branch net (69.6 ps at TT
+against 60 ps), which the clock tree stage now mends. The sixth attempt
+(ea983d8, working build) stopped in the ECO stage's second pass: the
+router found no access point on an untouched scan-enable pin
+(DRT-1231), and after the nets of that cell were taken up and routed
+again, 6 shorts with VDD on M6 were left. That is the open work.
 
-- Each of the ten SRAMs has a clock gate on its wrapper's chip enable,
-  MBIST's included, with the test enable tied low because no macro is on
-  a chain. The flow swaps it for an LVT ICGx8DC beside the macro's clock
-  pin, where `sram_clock_buffer_N` hung.
-- 23 register groups have gates on the next state of their load or use
-  condition: the capture beat register, the four lanes, the
-  accumulators, the multiplier's operands, partial products and products,
-  the CORDIC, the reciprocal unit, nine Kalman and three Jones groups. The
-  core and AHB log read registers and the TAP data register stay ungated,
-  since the estimate gave each under 0.06 mW.
-- The floorplan takes the die, pins and bump feed points of release 2.1.
-  The placement splits tie nets, and the tree stage moves every register
-  gate to the middle of its registers.
-
-| Run | Result |
+| Run | Verdict |
 |---|---|
-| Locked bench, coverage, mutants (`make ci`, clean clone of 2bae9ea, empty HOME) | 17 of 17; 98.2% lines, 95.5% branches; 28 of 30 and 16 of 20 caught |
-| `make check-lockstep` | `LOCKSTEP CHECK PASS: 13 tests, current rtl/ matches rtl/ at e2fc087 on every output`; the wrong-enable fault fails it |
-| `tests/unit/gating/run.sh` | `GATING UNIT PASS` at 4 and 8 lanes, 14 scenarios; four wrong enables fail it |
-| Placed trial (`runs/revision_3_0_trial.rst`) | register setup +7.2 ps at SS and hold +14.8 ps at FF at the tree stage, within part one's measured shift to the final database |
-| Complete run, third attempt (`runs/revision_3_0_complete.rst`) | layout identical in the working build and a fresh clone; sign-off passes slack 84 of 84, electrical, power, IR, DRC, LVS, equivalence and the goals, and fails one clock pin: a lockup latch at 75.2 ps of slew at TT against 60 ps. Workload power 27.61 mW against part one's 48.20 mW and the goal of 31.46 mW (an estimate, from the SRAM models) |
+| `make ci` (clean clone of ea983d8, empty HOME) | pass in 15 minutes: bench 17 of 17, coverage 98.2% lines and 95.6% branches, mutants 28 of 30 and 16 of 20, both proofs, lockstep, top-level defect tests, place, `--early`, floorplan with the scan settings |
+| `make check-top-defects` | `TOP DEFECTS PASS`, 4 tests at 8 and 4 lanes; all 8 runs fail on the RTL before the mends (`runs/revision_3_0_defects.rst`) |
+| Fifth complete run, `make signoff SIGNOFF_ARGS=--record` (132c59a, fresh clone) | `SIGNOFF FAIL mesquite (not signed off): 27 passed; failed: clocks`; power_mw 27.569 (goal 31.46), faults 14 of 14; `make checks` all pass but IR drop, which passed (0.88% and 0.78% at 65.4 mW) once its script was mended (90aebfb) |
+| Sixth complete run (ea983d8, working build) | stopped in the ECO stage, 6 router shorts after the DRT-1231 retry |
 
-The scan stage's fix for that latch (every lockup latch on its clock's
-port net) is committed, and the next complete run, its `--record` and
-the fresh-clone `make release` are still to do. Until then revision 3.0
-has no signed-off layout, and `runs/signoff.csv` still holds part one's
-record. The layout picture with the gates marked (register gates as
-squares, SRAM gates as crosses) is from the third attempt:
+Workload power at TT by class from the fifth attempt's sign-off power run
+(`scripts/power_split.py`, `runs/power/split_rev3_0_run5.rst`; SRAM
+figures are estimates from an abstract, typical-only model):
+
+| Class | Part one (mW) | Fifth attempt (mW) |
+|---|---|---|
+| SRAM models (10), of which clock-pin energy | 22.9 (21.5) | 7.97 (6.61) |
+| SRAM, the specification's 1.5 mW each, added by sign-off | 15.0 | 15.0 |
+| Clock tree buffers and inverters, clock gates | 3.69 | 1.37 |
+| Flops and latches | 4.09 | 1.12 |
+| Combinational logic and hold buffers | 2.41 | 2.02 |
+| Spares and ties | 0.10 | 0.10 |
+| Sign-off power_mw | 48.20 | 27.57 |
+
+The saving of 20.63 mW compares with the estimate's 19.36 mW (16.74 mW
+after its allowance, which set the goal of 31.46 mW). The SRAM clock
+energy fell most, as the estimate said, because a window SRAM is enabled
+in 38% of the cycles and a log SRAM in 2.6%. The layout picture with the
+gates marked (register gates as squares, SRAM gates as crosses) is from
+the third attempt:
 
 ![Clock gates of revision 3.0](runs/revision_3_0_gates.png)
 
-Open in part two, beyond the complete run and the release: the power by
-class and by unit, each gate's measured idle fraction against the plan
-and the slack per mode against part one are to be written from the
-signed-off run; the mutant survivors of the gated RTL (two of 30 and four
-of 20, within sign-off's bars) are listed in the run records; the capture
-gate also opens for the invalid beats of an open span and during MBIST;
-the lockstep check holds `scan_en` at 0 and runs one random seed.
+Open in revision 3.0:
+
+- The complete run, its `--record` and the fresh-clone `make release`.
+- The mutant survivors of sign-off's draw (2 of 30 and 4 of 20, within
+  its bars: `rtl/mq_mul_array.sv:28`, `rtl/mq_front.sv:131`,
+  `rtl/mq_kalman.sv:487` and `:488`, `rtl/mq_reader.sv:119`,
+  `rtl/mq_core_regs.sv:189`) wait for the next revision of the locked
+  bench.
+- The capture beat gate also opens for the invalid beats of an open span
+  and during MBIST, and the lockstep check holds `scan_en` at 0 and runs
+  one random seed.
+- The top-level defect tests compare two copies rather than the model
+  for the MBIST abort, and cover register reads only in the first cycle
+  of a core reset (`runs/revision_3_0_defects.rst`).
+- The crossing times in the interface are derived from the RTL's
+  synchronizer chains, not measured by a test.
+- The IR drop check builds its bench without Verilator's optimizations,
+  because Verilator 5.046 stops with an internal error under SAIF
+  tracing, and Verilator 5.032 cannot build the RTL.
+- Each gate's idle fraction in the power run against the plan
+  (`scripts/gate_activity.py`) and the slack per mode against part one
+  are not yet written for the mended RTL.
 
 ### Part one: fold and power baseline
 
