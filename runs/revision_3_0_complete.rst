@@ -192,10 +192,16 @@ net between hold buffers ``hold1922`` and ``hold6628``::
         bbox = (19.8810, 170.3130) - (19.9660, 170.3360) on Layer M6
     eco_repair: 6 violations left by the router
 
-The stage fails on any violation, so no layout of the mended RTL has
-passed sign-off. Not tried yet: taking up only the blocked pin's net,
-clearing the decap around the blocked cell, or leaving the two
-endpoints between +4.5 and +5 ps to sign-off's own hold check.
+A second trial by hand took up only the blocked pin's net (``net1150``,
+the scan enable of 34 flops) and left the same 6 shorts on ``net1921``.
+That net is one of the six planned nets, the hold buffer chain of a
+window SRAM data input at the north edge, so the shorts come from
+routing a planned net among the held wires over the window SRAMs, not
+from the retry. The stage fails on any violation, so no layout of the
+mended RTL has passed sign-off. Not tried yet: a different place for
+that delay cell, clearing more of the region around it, or a route of
+the planned nets with the M5 and M6 straps over the SRAMs kept out of
+their guides.
 
 Mutant survivors
 ----------------

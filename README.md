@@ -47,7 +47,9 @@ against 60 ps), which the clock tree stage now mends. The sixth attempt
 (ea983d8, working build) stopped in the ECO stage's second pass: the
 router found no access point on an untouched scan-enable pin
 (DRT-1231), and after the nets of that cell were taken up and routed
-again, 6 shorts with VDD on M6 were left. That is the open work.
+again, 6 shorts with VDD on M6 were left on one of the repaired nets, a
+hold buffer chain of a window SRAM input at the north edge. That is the
+open work.
 
 | Run | Verdict |
 |---|---|
