@@ -145,6 +145,66 @@ if {[llength $plan] == 0 && [llength $slew_plan] == 0} {
   error "eco_repair: nothing to repair"
 }
 
+# Move each insertion point back along the buffers that drive only this endpoint, to the input whose net is shortest
+# The inserted cells delay the same endpoint from any point of that chain. Only the net feeding that point is routed again, and a long net over the SRAMs, whose M6 is crowded, left shorts with the M6 straps when it was routed again alone.
+proc net_span {net} {
+  if {[llength [$net getBTerms]]} {
+    return 1e12
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+proc single_load_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+    return ""
+  }
+  set driver ""
+  set loads 0
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver $other
+    } elseif {[$other isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$driver eq "" || $loads != 1 || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  return [[$driver getInst] findITerm A]
+}
+set moved_plan {}
+foreach {pin cells} $plan {
+  set iterm [sta::sta_to_db_pin [get_pins $pin]]
+  set best_pin $pin
+  set best_span [net_span [$iterm getNet]]
+  set endpoint_span $best_span
+  for {set step 0} {$step < 16} {incr step} {
+    set iterm [single_load_driver $iterm]
+    if {$iterm eq "" || $iterm eq "NULL"} {
+      break
+    }
+    set name "[[$iterm getInst] getName]/A"
+    set span [net_span [$iterm getNet]]
+    if {$span < $best_span && ![catch {get_pins $name} sta_pin] && [llength $sta_pin] == 1 && [sta::sta_to_db_pin $sta_pin] eq $iterm} {
+      set best_pin $name
+      set best_span $span
+    }
+  }
+  lappend moved_plan $best_pin $cells
+  if {$best_pin ne $pin} {
+    puts [format "eco_repair: %s delayed at %s, whose net spans %.1f um against %.1f um at the endpoint" \
+      $pin $best_pin [expr {$best_span / double($dbu)}] [expr {$endpoint_span / double($dbu)}]]
+  }
+}
+set plan $moved_plan
+
 # Clear the decap and fill around each new cell's place, so that the legalizer finds sites there
 # The cleared sites are filled again by the finish stage with plain fill only, whose cells carry no shapes beside the routed pins.
 set reach_x [expr {round(3.0 * $dbu)}]
@@ -260,35 +320,104 @@ foreach name $touched {
 puts "eco_repair: [llength $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $out/repair_congestion.rpt
 
-# Route again after taking up the nets of any pin that the router finds no access point for
-# The router can stop on a pin of an untouched net beside the held wires (DRT-1231). Its nets are taken up too, and the route runs again.
+# Take up the signal nets named by the router and those whose pins span a violation, widened by 1 um
+proc take_up_violations {report} {
+  global block dbu
+  set reach [expr {round(1.0 * $dbu)}]
+  set boxes {}
+  set named {}
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {srcs:(.*)} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.*)} $source -> name]} {
+          lappend named $name [string map {\\ {}} $name]
+        }
+      }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend boxes [expr {round($x1 * $dbu) - $reach}] [expr {round($y1 * $dbu) - $reach}] \
+        [expr {round($x2 * $dbu) + $reach}] [expr {round($y2 * $dbu) + $reach}]
+    }
+  }
+  close $handle
+  if {[llength $boxes] == 0} {
+    error "eco_repair: no violation read from $report"
+  }
+  set taken 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set hit [expr {[$net getName] in $named}]
+    set xs {}
+    set ys {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set box [$term getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    if {!$hit && [llength $xs]} {
+      set net_x1 [tcl::mathfunc::min {*}$xs]
+      set net_y1 [tcl::mathfunc::min {*}$ys]
+      set net_x2 [tcl::mathfunc::max {*}$xs]
+      set net_y2 [tcl::mathfunc::max {*}$ys]
+      foreach {x1 y1 x2 y2} $boxes {
+        if {$net_x1 <= $x2 && $net_x2 >= $x1 && $net_y1 <= $y2 && $net_y2 >= $y1} {
+          set hit 1
+          break
+        }
+      }
+    }
+    if {$hit} {
+      odb::dbWire_destroy [$net getWire]
+      incr taken
+    }
+  }
+  return [list [expr {[llength $boxes] / 4}] $taken]
+}
+
+# Route, and route again while the router stops on a pin without access point or leaves violations
+# The router can stop on a pin of an untouched net beside the held wires (DRT-1231), and a planned net routed alone among held wires over the SRAMs was left with shorts. The nets involved are taken up as well, so that the router can move them too.
+set route_attempts 5
 for {set attempt 1} {1} {incr attempt} {
+  file delete -force $out/repair_route_drc.rpt
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $out/repair_route_drc.rpt -droute_end_iter $route_iterations -drc_report_iter_step 10 -verbose 1} message]
   set text [utl::teeStringEnd]
-  if {!$failed} {
+  if {$failed} {
+    if {$attempt == $route_attempts || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $text -> blocked_name blocked_pin]} {
+      error "eco_repair: detailed route failed: $message"
+    }
+    set blocked [$block findInst $blocked_name]
+    if {$blocked eq "NULL"} {
+      error "eco_repair: the router names $blocked_name, which is not in the database"
+    }
+    set taken 0
+    foreach iterm [$blocked getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr taken
+    }
+    puts "eco_repair: no access point on $blocked_name/$blocked_pin, its $taken signal nets taken up, route attempt [expr {$attempt + 1}]"
+    continue
+  }
+  if {![file exists $out/repair_route_drc.rpt]} {
+    error "eco_repair: the router wrote no violation report"
+  }
+  set handle [open $out/repair_route_drc.rpt]
+  set violations [regexp -all {violation type} [read $handle]]
+  close $handle
+  if {$violations == 0 || $attempt == $route_attempts} {
     break
   }
-  if {$attempt == 5 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $text -> blocked_name blocked_pin]} {
-    error "eco_repair: detailed route failed: $message"
-  }
-  set blocked [$block findInst $blocked_name]
-  if {$blocked eq "NULL"} {
-    error "eco_repair: the router names $blocked_name, which is not in the database"
-  }
-  set taken 0
-  foreach iterm [$blocked getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr taken
-  }
-  puts "eco_repair: no access point on $blocked_name/$blocked_pin, its $taken signal nets taken up, route attempt [expr {$attempt + 1}]"
+  lassign [take_up_violations $out/repair_route_drc.rpt] boxes taken
+  puts "eco_repair: $violations violations left by the router, $taken nets at $boxes places taken up, route attempt [expr {$attempt + 1}]"
 }
 
 # Check antennas, unrouted nets and violations as the route stage does
@@ -299,7 +428,6 @@ if {$antenna_violations} {
 if {![design_is_routed]} {
   error "eco_repair: nets are left unrouted"
 }
-set violations [expr {[file exists $out/repair_route_drc.rpt] ? [regexp -all {violation type} [read [open $out/repair_route_drc.rpt]]] : 0}]
 puts "eco_repair: $violations violations left by the router"
 write_db $out/eco.odb
 puts "eco_repair: written $out/eco.odb"
