@@ -737,7 +737,11 @@ own, beside the locked limits, and run `make release` there. At 1a3c7d8
 that builds release 1.0 and its revision 1.1 ECO (`make eco1`), and at
 3bc719e the 2.0 layout and its revision 2.1 ECO (`make eco2`), and signs
 both levels off. The make targets, patches and sign-off levels that the
-release sections below name exist at those commits. Revision 3.0's flow
+release sections below name exist at those commits. The patches of the
+two ECOs stay in the tree (`eco/eco1/` for revision 1.1, which runs at
+1a3c7d8, and `eco/eco2/` for revision 2.1, which runs at 3bc719e), and
+no build target or CI step reads them, because revision 3.0 is a new
+layout. Revision 3.0's flow
 takes the released die, splits tie nets and moves clock gates, so the
 earlier layouts rebuild only at their own commits. The sign-off level of
 revision 2.1 (`signoff/mesquite_eco2.toml` with its limits) is kept at
