@@ -22,7 +22,7 @@ SETTINGS := $(call STAGE_SETTINGS,floorplan pdn placement scan cts route)
 SDC := $(wildcard constraints/*.sdc)
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: all rtl synth synth-lanes8 floorplan pdn place reports scan cts shift-hold cts-timing global-route route route-timing eco finish picture power-sources views early check-floorplan signoff checks check-log-proof check-resets check-mbist check-scan check-scan-sample check-random-start layout-metrics ir-drop ci clean
+.PHONY: all rtl synth synth-lanes8 floorplan pdn place reports scan cts shift-hold cts-timing global-route route route-timing eco repair finish picture power-sources views early check-floorplan signoff checks check-log-proof check-resets check-mbist check-scan check-scan-sample check-random-start layout-metrics ir-drop ci clean
 
 all: reports
 
@@ -97,13 +97,18 @@ route-timing: route
 # Repair the last hold misses on extracted wires, timing every mode at both corners before and after
 # The timing runs one session a thread, about 2 GB each.
 eco: route
-	flow/stage.sh $(BUILD)/eco $(BUILD)/eco/eco.odb $(BUILD)/route/routed.odb $(SETTINGS_ROUTE) $(SDC) flow/eco.sh flow/eco.tcl flow/eco_repair.tcl flow/eco_parasitics.tcl flow/eco_timing.tcl -- \
+	flow/stage.sh $(BUILD)/eco $(BUILD)/eco/eco.odb $(BUILD)/route/routed.odb $(SETTINGS_ROUTE) $(SDC) flow/eco.sh flow/eco_time.sh flow/eco.tcl flow/eco_parasitics.tcl flow/eco_timing.tcl -- \
 	  env STAGE_DIR=$(BUILD)/eco INPUT=$(BUILD)/route/routed.odb THREADS=$(ECO_THREADS) flow/eco.sh
 
+# Repair the hold misses and slews that the ECO's full route left, with every other wire held, and judge the ECO's timing
+repair: eco
+	flow/stage.sh $(BUILD)/repair $(BUILD)/repair/repaired.odb $(BUILD)/eco/eco.odb $(BUILD)/eco/after/summary.txt $(SETTINGS_ROUTE) $(SDC) flow/eco_repair.sh flow/eco_time.sh flow/eco_repair.tcl flow/eco_parasitics.tcl flow/eco_timing.tcl -- \
+	  env STAGE_DIR=$(BUILD)/repair INPUT=$(BUILD)/eco/eco.odb FIRST_PASS=$(BUILD)/eco THREADS=$(ECO_THREADS) flow/eco_repair.sh
+
 # Fill, write the final database, DEF and netlist, and stream the GDS with the platform's layer map
-finish: eco
-	flow/stage.sh $(BUILD)/final $(BUILD)/final/final.gds $(BUILD)/eco/eco.odb $(BUILD)/scan/chains.txt $(SETTINGS) flow/finish.tcl flow/check_chains.tcl flow/stream_gds.py -- \
-	  env STAGE_DIR=$(BUILD)/final INPUT=$(BUILD)/eco/eco.odb CHAINS=$(BUILD)/scan/chains.txt $(OPENROAD) flow/finish.tcl
+finish: repair
+	flow/stage.sh $(BUILD)/final $(BUILD)/final/final.gds $(BUILD)/repair/repaired.odb $(BUILD)/scan/chains.txt $(SETTINGS) flow/finish.tcl flow/check_chains.tcl flow/stream_gds.py -- \
+	  env STAGE_DIR=$(BUILD)/final INPUT=$(BUILD)/repair/repaired.odb CHAINS=$(BUILD)/scan/chains.txt $(OPENROAD) flow/finish.tcl
 
 # Draw the routed layout for the README from the GDS, and the spare cells and the clock gates over faint copies of it
 picture: finish

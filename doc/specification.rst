@@ -1134,15 +1134,16 @@ layout, so no wire moves. It then adds delay cells at the endpoints under
 gain update from -4.6 ps to a positive slack, and added 4 delay cells.
 After the decap goes in, the stage routes every net again, which can move
 a hold slack by several ps, so it times every mode once more. Where hold
-at FF is under 5 ps or a pin is over its slew limit, a second pass on the
-routed database adds delay cells and a buffer halfway along each net over
-the limit, in sites cleared of decap and fill, and routes only the nets
-that it touched. It places an endpoint's delay cells at the input of its
-buffer chain whose net is shortest, so that no long net over the SRAMs
-is routed again alone. Where the router finds no access point on a pin
-or leaves violations, the nets of that pin, or those at each violation,
-are taken up and routed again, up to five attempts. The stage fails if a
-miss remains.
+at FF is under 5 ps or a pin is over its slew limit, the repair stage, a
+second pass on the routed database, adds delay cells at those endpoints
+and at endpoints under 6 ps within 10 µm of them, whose wires it may
+disturb, and a buffer halfway along each net over the limit, in sites
+cleared of decap and fill, and routes only the nets that it touched. It
+places an endpoint's delay cells at the input of its buffer chain whose
+net is shortest, so that no long net over the SRAMs is routed again alone.
+Where the router finds no access point on a pin or leaves violations, the
+nets of that pin, or those at each violation, are taken up and routed
+again, up to five attempts. The repair stage fails if a miss remains.
 
 ====================  ============================================================
 Boundary              Constraint

@@ -54,22 +54,52 @@ foreach file [lsort [glob -nocomplain $timing/*_slew.txt]] {
 set hold_target 5.0
 set hold_guard 3.0
 
-# Take pins up to 1 ps above the target too
-# Routing the repaired nets again moves their neighbours' hold slack by a fraction of a ps, and took wd_in[14] of window SRAM 7 from 5.05 to 4.77 ps.
+# Take pins up to 1 ps above the target too where they lie within 10 um of a pin under it
+# Routing the repaired nets again moves their neighbours' hold slack by a fraction of a ps, and took wd_in[14] of window SRAM 7 from 5.05 to 4.77 ps, 1.6 um from the repaired wd_in[11]. A pin far from every repair keeps its slack, and each repair routes nets again among held wires, which the router does not always finish.
 set reroute_allowance 1.0
+set neighbour_reach [expr {10.0 * $dbu}]
 set delay_cell BUFx2_ASAP7_75t_R
 set cell_hold_delay 10.0
 set cell_setup_delay 45.0
 set setup_margin 20.0
 set setup_listed 400.0
 set longest_chain 8
-set plan {}
-set unfixed {}
+proc pin_centre {pin} {
+  set box [[sta::sta_to_db_pin [get_pins $pin]] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set missed {}
+set near {}
 foreach pin [lsort [dict keys $hold_slacks]] {
   set slack [dict get $hold_slacks $pin]
-  if {$slack >= $hold_target + $reroute_allowance} {
-    continue
+  if {$slack < $hold_target} {
+    lappend missed $pin
+  } elseif {$slack < $hold_target + $reroute_allowance && [string first / $pin] >= 0} {
+    lappend near $pin
   }
+}
+set centres {}
+foreach pin $missed {
+  if {[string first / $pin] >= 0} {
+    lappend centres [pin_centre $pin]
+  }
+}
+set candidates $missed
+foreach pin $near {
+  lassign [pin_centre $pin] x y
+  foreach centre $centres {
+    lassign $centre other_x other_y
+    if {abs($x - $other_x) + abs($y - $other_y) <= $neighbour_reach} {
+      lappend candidates $pin
+      break
+    }
+  }
+}
+puts "eco_repair: [llength $missed] endpoints under $hold_target ps of hold, [expr {[llength $candidates] - [llength $missed]}] of [llength $near] under [expr {$hold_target + $reroute_allowance}] ps beside them"
+set plan {}
+set unfixed {}
+foreach pin [lsort $candidates] {
+  set slack [dict get $hold_slacks $pin]
   set cells [expr {int(ceil(($hold_target + $hold_guard - $slack) / $cell_hold_delay))}]
   set room [expr {[dict exists $setup_slacks $pin] ? [dict get $setup_slacks $pin] : $setup_listed}]
   set allowed [expr {min($longest_chain, max(0, int(($room - $setup_margin) / $cell_setup_delay)))}]
@@ -429,8 +459,8 @@ if {![design_is_routed]} {
   error "eco_repair: nets are left unrouted"
 }
 puts "eco_repair: $violations violations left by the router"
-write_db $out/eco.odb
-puts "eco_repair: written $out/eco.odb"
+write_db $out/repaired.odb
+puts "eco_repair: written $out/repaired.odb"
 if {$violations} {
   error "eco_repair: $violations violations left by the router, see $out/repair_route_drc.rpt"
 }

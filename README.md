@@ -706,7 +706,7 @@ Measured in the release 1.0 run at commit 539098b.
 |---|---|
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, both log proofs, the lockstep check, the top-level defect tests, the flow through placement, `signoff --early` on the placed database, and the floorplan check with the scan settings |
 | `make reports` | Synthesis, floorplan, power grid, placement with the spare clusters, and timing reports at SS and FF in every mode |
-| `make finish` | Scan stitch, clock trees, global and detailed route, the timing ECO with decap and its hold repair on the routed database, fill, final netlist and GDS |
+| `make finish` | Scan stitch, clock trees, global and detailed route, the timing ECO with decap (`make eco`), its hold and slew repair on the routed database (`make repair`), fill, final netlist and GDS |
 | `make signoff` | Rebuilds the layout, runs the whole sign-off command on `mesquite`, then the project's own checks (`make checks`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make checks` | The project's own checks: both log proofs, the lockstep check and its fault, the gate enable unit bench, four-state reset, MBIST and TAP and scan shift on the final netlist, the RTL bench from random starts, layout metrics (with spares and decap) and IR drop; writes `runs/test_results/` |
 | `make check-top-defects` | The top-level tests of the held MBIST start, the MBIST abort and the reads as a core reset starts, at 8 and 4 lanes (`tests/unit/top`, in `make ci`) |
