@@ -818,7 +818,6 @@ requirement was eased. The outcomes are from the runs named in
        fixed die.
      - ``make signoff SIGNOFF_ARGS=--record``, ``make check-floorplan``,
        ``make layout-metrics``
-     - open: placed utilization 50.9% and final 54.5% on the fixed die
-       (checks pass, fifth complete run); the record and the fresh-clone
-       release wait for a complete run of the mended RTL that passes
-       sign-off
+     - fixed: placed utilization 50.9% and final 54.46% on the fixed die
+       (checks pass); sign-off of the layout of 8e9372b was recorded
+       (SIGNOFF PASS, 29 passed) before any release-bar run

@@ -41,6 +41,12 @@ specification (Mesquite-PPT specification, section Resets). In short, a
 core reset keeps the software configuration and a fabric reset stops
 tracking with the defaults.
 
+``hresetn`` also reaches ``ahb_hrdata`` through logic, because the link
+reset clears the status snapshot at once. The path is timed in the
+block against the 2.0 ns input and output budgets (about 0.40 ns
+through the block at SS), and the Liberty models carry it as a
+combinational arc from ``hresetn`` to each read data bit.
+
 Equalizer
 =========
 
@@ -121,7 +127,7 @@ revision 3.0 layout chains 0, 3, 6, 9, 12, 15, 18 and 21 invert, and the
 others hand scan_in to scan_out unchanged.
 
 The TAP follows IEEE 1149.1 and has no boundary-scan register. IDCODE is
-0x54D5101F in revision 3.0, which is not yet released, 0x44D5101F in
+0x54D5101F in release 3.0, 0x44D5101F in
 revision 2.1, 0x34D5101F in revision 2.0, 0x24D5101F in
 revision 1.1 and 0x14D5101F in release 1.0. Its instructions
 are in the interface document (Mesquite-PPT interface, section TAP).
@@ -252,6 +258,6 @@ decap and fill cells are in the GDS and the DEF but not in the netlist.
 
 The scan, MBIST, TAP and reset simulation results on the final netlists
 are in ``runs/test_results/rev2_1/`` (revision 2.1). ``runs/test_results/``
-holds those of the current sources (revision 3.0, not released), and the
+holds those of release 3.0, and the
 revision 2.0 results are at the release 2.1 commit. The results of releases 1.0 and 1.1
 are at their release commits (539098b and 1a3c7d8).

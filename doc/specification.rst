@@ -1387,8 +1387,8 @@ the target of 54% at placement, because the outline was sized with an
 allowance for the tree, the repairs and the hold buffers that come after
 placement. The placement check keeps
 its window of 54% ± 4 points, and the final utilization, with the tree,
-the repairs and the hold buffers, must stay within 50% to 58%. The fifth
-complete run of revision 3.0 gave 54.5% with the spares and 54.1%
+the repairs and the hold buffers, must stay within 50% to 58%. The
+released layout of revision 3.0 has 54.46% with the spares and 54.08%
 without (``runs/revision_3_0_complete.rst``).
 
 Spare cells

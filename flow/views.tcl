@@ -432,6 +432,27 @@ proc values_line {line values} {
   return $line
 }
 
+# Measure an input-to-output delay from the model pin, the worst of the input edges that the arc's sense allows
+# The link reset reaches the register read data through logic (hresetn clears the snapshot fields at once), so the read data has an arc from hresetn.
+proc through_delay {from to sense transition side} {
+  global drivers
+  set sources [dict get {positive_unate {same} negative_unate {opposite} non_unate {same opposite}} $sense]
+  set worst ""
+  foreach source $sources {
+    set edge [expr {$source eq "same" ? $transition : ($transition eq "rise" ? "fall" : "rise")}]
+    foreach end [find_timing_paths -${edge}_from [get_ports $from] -${transition}_to [get_ports $to] -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+      set delay [expr {[ps [$end data_arrival_time]] - [ps [[[$end path] start_path] arrival]] - [dict get $drivers $from,$edge,$side]}]
+      if {$worst eq "" || ($side eq "max" ? $delay > $worst : $delay < $worst)} {
+        set worst $delay
+      }
+    }
+  }
+  if {$worst eq ""} {
+    error "views: no $side path from $from to $to for the model's $sense arc"
+  }
+  return $worst
+}
+
 # Write the late and the early model from the raw one, replacing every figure of every arc
 # The early model differs only in its clock-to-output tables, and the top reads it as the minimum library.
 set handle [open $raw]
@@ -497,6 +518,13 @@ foreach line $lines {
         dict set used $late_key 1
       }
       set early_delay [expr {min([dict get $delays $early_key] / $early_derate, $late_delay)}]
+      set load [expr {$capacitance + [sta::capacitance_sta_ui [sta::port_ext_pin_cap [get_ports $pin] max]]}]
+      set at_load [interpolate $loads $values $load]
+      set line [values_line $line [lmap value $values {expr {$value + $late_delay - $at_load}}]]
+      set early_line [values_line $line [lmap value $values {expr {$value + $early_delay - $at_load}}]]
+    } elseif {$type eq "combinational"} {
+      set late_delay [through_delay $related $pin $sense $transition max]
+      set early_delay [expr {min([through_delay $related $pin $sense $transition min], $late_delay)}]
       set load [expr {$capacitance + [sta::capacitance_sta_ui [sta::port_ext_pin_cap [get_ports $pin] max]]}]
       set at_load [interpolate $loads $values $load]
       set line [values_line $line [lmap value $values {expr {$value + $late_delay - $at_load}}]]

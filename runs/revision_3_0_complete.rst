@@ -203,6 +203,101 @@ that delay cell, clearing more of the region around it, or a route of
 the planned nets with the M5 and M6 straps over the SRAMs kept out of
 their guides.
 
+Seventh attempt: the repair routes fewer nets
+---------------------------------------------
+
+The three ways not yet tried were run by hand on the sixth attempt's
+routed database (MD5 36edb1e2, the same in both builds). Moving the
+delay cell of ``wd_in[23]`` back along its buffer chain to the input of
+``hold1922``, whose net spans 13.6 µm against 23.1 µm for the SRAM pin's
+net over window SRAM 0, removed the six M6 shorts but left one M4 short
+with a neighbour at the west edge::
+
+    violation type: Short
+        srcs: net:u_front.g_ram\[1\].u_ram.macro_wdata\[23\] net:u_front.g_ram\[1\].u_ram.macro_wdata\[26\]
+        bbox = (7.9680, 168.6240) - (8.0640, 168.6480) on Layer M4
+
+Both nets run from AO21 drivers among the hold buffers of the symbol
+inputs at x = 7 µm to hold buffers at x = 19 µm, and their guides share
+one row of global routing cells. Taking up the nets at the violation and
+routing again cleared it in a trial at 7 threads (80 nets, and 192 nets
+around the six M6 shorts of the first placement), and the pass now does
+that, up to five attempts (2f3a369). At 8 threads the same retry left
+the same short three times in a row, so it is a help, not a cure.
+
+The cause is that the pass routed nets that needed no repair. Of the
+three endpoints, only ``wd_in[4]`` of window SRAM 7 (+4.5 ps) was under
+the 5 ps target. The other two (+5.2 ps and +5.1 ps) were taken by the
+1 ps allowance, which is there because routing repaired nets again moves
+their neighbours' slack (``wd_in[14]``, 1.6 µm from the repaired
+``wd_in[11]``, in the second attempt). Both lie far from window SRAM 7.
+The allowance now applies only within 10 µm of an endpoint under the
+target, and the repair is a stage of its own (``make repair``), so that
+a change to it reruns only the repair (8e9372b). On the same database
+the pass then inserted one delay cell, routed its 2 nets, stopped once on
+DRT-1231 at the same untouched pin, and routed with 0 violations on the
+second attempt.
+
+The complete run then used that pass. In the working build the ECO's
+first pass was rebuilt for the new stage split (the same database, MD5
+36edb1e2), and the repair stage gave::
+
+    eco_repair: 1 endpoints under 5.0 ps of hold, 0 of 2 under 6.0 ps beside them
+    eco_repair: no access point on u_track.u_recip.fraction_stage4\[7\]$_DFFE_PP_/SE, its 4 signal nets taken up, route attempt 2
+    eco_repair: 0 violations left by the router
+    func     FF          24.4         26.7          2.3          5.1
+
+A fresh clone of 2f3a369 had built synthesis to the detailed route with
+the same databases; pulled to 8e9372b, it found them up to date, built
+the ECO, the repair and the finish, and its final database equals the
+working build's (MD5 82c1f58d). Sign-off on that layout in the working
+checkout, where the locked limits are found::
+
+    SIGNOFF PASS mesquite: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The run recorded ``runs/signoff.csv`` (power_mw 27.571, hold_slack_ns
+0.005133, the scan input of ``partial_low[24]``, which the repair left at
++5.1 ps). Every own check passed in the clone (``make checks``). The
+release target's own sign-off step stopped at once, because ``--record``
+cannot run with ``--release``, and its views stage stopped on an arc
+that the model writer did not expect::
+
+    Error: views.tcl, 511 views: ahb_hrdata[31] has a combinational arc, which the model does not expect
+
+The link reset of the fabric (``hresetn`` low, or the core reset seen
+by the fabric) clears the status snapshot at once since the mends of
+132c59a, so the read data depends on ``hresetn`` through logic. The model
+writer now measures such an arc from the model pin, as it does the
+other arcs (the late arc is 399.8 ps at SS at the smallest load). The
+views were then written in the working build, and the read-back missed
+on that arc alone::
+
+    corner check paths low_rest at              high_rest at              misses
+    SS     setup   526    -0.01 ahb_haddr[7]      197.94 hresetn             1
+    SS     hold    521    -0.01 scan_in[8]         76.52 ahb_hrdata[28]     11
+
+Flat timing of the path itself (``report_checks -from hresetn -to
+ahb_hrdata[28]``) counts the input and output budgets from the same
+reference register's clock, so the clock latency cancels there. The
+read-back corrects an input's row by its launch clock arrival and an
+output's by its capture clock arrival, which suits paths that end or
+start at a register inside, and how a path through the block should be
+compared was not worked out. The miss is listed in ``signoff/pending``.
+
+Own measurements on the released layout (``scripts/trial_timing.tcl`` on
+the final database with extracted wires, functional mode):
+
+=================================  ====================================================================
+Figure                             Value
+=================================  ====================================================================
+Register to register, setup at SS  +18.8 ps (part one +19.4 ps)
+Register to register, hold at FF   +5.1 ps (part one +8.6 ps)
+Worst gate enable setup at SS      +118.9 ps (multiplier operand gate)
+Macro input hold at FF             +5.2 ps at least (``wd_in[23]`` of window SRAM 1)
+Hold buffers                       5,366, 5.27% of the logic area, 235 at macro inputs
+Registers behind a clock gate      4,861 of 5,365 registers and latches (part one 1,253 of 5,078 flops)
+=================================  ====================================================================
+
 Mutant survivors
 ----------------
 

@@ -138,7 +138,12 @@ def main():
         fail(f"no gate for {', '.join(missing)}")
 
     # Write the table
-    lines = [".. list-table::", "   :header-rows: 1", "", "   * - Gate", "     - Item", "     - Planned idle %",
+    title = "Clock gate idle fractions"
+    lines = [title, "=" * len(title), "",
+             f"Written by ``scripts/gate_activity.py`` from ``{arguments.classes}`` and ``{arguments.estimate}``.",
+             "A gate's measured idle fraction is one less the toggle density of its output over that of its clock",
+             "in sign-off's workload power run. Part one's gates have no planned figure.", "",
+             ".. list-table::", "   :header-rows: 1", "", "   * - Gate", "     - Item", "     - Planned idle %",
              "     - Measured idle %", "     - Difference (points)"]
     for name, item, planned, measured in rows:
         lines += [f"   * - ``{name}``", f"     - {item}", f"     - {'' if planned is None else f'{planned:.1f}'}",

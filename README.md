@@ -8,23 +8,21 @@ filter over three Jones rotation angles and the carrier phase, and returns a
 flat block in ASAP7 at 800 MHz, with an AHB-Lite register port, a posterior log
 in two SRAMs, full scan, an IEEE 1149.1 TAP and memory BIST.
 
-![Routed layout, signal layers M2 to M7](runs/final_layout.png)
+![Routed layout, signal layers M2 to M7](runs/revision_3_0_layout.png)
 
-The picture shows the routed block of revision 2.0 (124.4 µm by 185.8 µm
+The picture shows the routed block of release 3.0 (124.4 µm by 185.8 µm
 die) from its GDS, drawn by `flow/gds_image.py` with M1 and the M8 and M9
 straps hidden: the window SRAMs in two rows of facing pairs at the
 north-west, with M6 routes over them, and the two log SRAMs at the
-south-east. Revision 2.1 differs from it only in the wires of its ECO.
+south-east.
 
-## Revision 3.0, in progress (not signed off)
+## Release 3.0
 
-The sources in `rtl/` are revision 3.0, which is not released. It will be
-the next mask set on all layers, on the die, pins and bump sites of
-release 2.1, with the function of revision 2.1, three mends and a lower
-workload power from clock gating (specification, sections Clock gating
-and Starting and stopping; interface, section Differences between
-revisions). Release 2.1 (commit 3bc719e) stays the current hand-off and
-the last metal-only base.
+Revision 3.0 is the current hand-off. It is a new mask set on all
+layers, on the die, pins and bump sites of release 2.1, with the
+function of revision 2.1, three mends and a lower workload power from
+clock gating (specification, sections Clock gating and Starting and
+stopping; interface, section Differences between revisions):
 
 - ID 0x4D510504 at 4 lanes and IDCODE 0x54D5101F.
 - Each of the ten SRAMs and 32 register groups are clocked through a
@@ -38,31 +36,35 @@ the last metal-only base.
 - The fabric reads the reset values of the crossings from the first cycle
   of a core reset (snapshot registers 0, PENDING 1).
 
-Revision 3.0 has no signed-off layout yet, and `runs/signoff.csv` still
-holds part one's record. The complete runs are in
-`runs/revision_3_0_complete.rst`. The fifth attempt (mended RTL, 132c59a,
-fresh clone) failed sign-off on one check, the clock pin slew of a
-register that the tree builder had left on a branch net (69.6 ps at TT
-against 60 ps), which the clock tree stage now mends. The sixth attempt
-(ea983d8, working build) stopped in the ECO stage's second pass: the
-router found no access point on an untouched scan-enable pin
-(DRT-1231), and after the nets of that cell were taken up and routed
-again, 6 shorts with VDD on M6 were left on one of the repaired nets, a
-hold buffer chain of a window SRAM input at the north edge. That is the
-open work.
+The layout is that of commit 8e9372b. `make release` in a fresh clone
+(`/var/cache` build folder of its own) built it from synthesis to GDS,
+and its final database (MD5 82c1f58d) equals the working build's byte
+for byte. The clone started at 2f3a369, where synthesis to the detailed
+route were built; 8e9372b changes only the ECO's repair, so the clone
+found those stages up to date and built the ECO, the repair and the
+finish there. Sign-off was recorded in the working checkout on the
+working build's copy of that layout, because the clone lies outside the
+locked limits' folder (sign-off's lock check is not applicable there),
+and `--record` cannot run with `--release`. The own checks ran in the
+clone. The views stage then stopped on the new arc from `hresetn` to the
+read data (the link reset clears the snapshot fields at once), which the
+model writer did not expect; `flow/views.tcl` now measures such arcs
+like every other, and the views and read-back were built in the working
+build. Later commits change no input of the layout.
 
 | Run | Verdict |
 |---|---|
-| `make ci` (clean clone of ea983d8, empty HOME) | pass in 15 minutes: bench 17 of 17, coverage 98.2% lines and 95.6% branches, mutants 28 of 30 and 16 of 20, both proofs, lockstep, top-level defect tests, place, `--early`, floorplan with the scan settings |
+| `signoff run signoff/mesquite.toml --record` | `SIGNOFF PASS mesquite: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`; slack 84 of 84, clocks 44 of 44, electrical 25 of 25, faults 14 of 14; `runs/signoff.csv` renewed |
+| `make checks` (fresh clone) | all pass: both log proofs, four-state reset (3 of 3, 0 unknown of 7,576 samples), MBIST and TAP (11 of 11, IDCODE 0x54D5101F), scan shift (24 chains, 5,176 flops, 3 skews), random starts (36 of 36), lockstep and its fault, gate enable unit bench, layout metrics, IR drop |
+| `make views`, `make readback` | views written (GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode, pins, chains, spares); read-back **missed** on the new arc from `hresetn` to `ahb_hrdata` (`hresetn` setup 197.9 ps and the hold of 11 read data bits up to 76.5 ps pessimistic at SS, limit 30 ps), every other port within 0.01 ps; listed in `signoff/pending` |
+| `make ci` (clean clone of @CICOMMIT@, empty HOME) | @CI@ |
 | `make check-top-defects` | `TOP DEFECTS PASS`, 4 tests at 8 and 4 lanes; all 8 runs fail on the RTL before the mends (`runs/revision_3_0_defects.rst`) |
-| Fifth complete run, `make signoff SIGNOFF_ARGS=--record` (132c59a, fresh clone) | `SIGNOFF FAIL mesquite (not signed off): 27 passed; failed: clocks`; power_mw 27.569 (goal 31.46), faults 14 of 14; `make checks` all pass but IR drop, which passed (0.88% and 0.78% at 65.4 mW) once its script was mended (90aebfb) |
-| Sixth complete run (ea983d8, working build) | stopped in the ECO stage, 6 router shorts after the DRT-1231 retry |
 
-Workload power at TT by class from the fifth attempt's sign-off power run
-(`scripts/power_split.py`, `runs/power/split_rev3_0_run5.rst`; SRAM
-figures are estimates from an abstract, typical-only model):
+Workload power at TT by class, from the recorded sign-off run
+(`scripts/power_split.py`, `runs/power/split_rev3_0.rst`; SRAM figures
+are estimates from an abstract, typical-only model):
 
-| Class | Part one (mW) | Fifth attempt (mW) |
+| Class | Part one (mW) | Release 3.0 (mW) |
 |---|---|---|
 | SRAM models (10), of which clock-pin energy | 22.9 (21.5) | 7.97 (6.61) |
 | SRAM, the specification's 1.5 mW each, added by sign-off | 15.0 | 15.0 |
@@ -73,22 +75,46 @@ figures are estimates from an abstract, typical-only model):
 | Sign-off power_mw | 48.20 | 27.57 |
 
 The saving of 20.63 mW compares with the estimate's 19.36 mW (16.74 mW
-after its allowance, which set the goal of 31.46 mW). The SRAM clock
-energy fell most, as the estimate said, because a window SRAM is enabled
-in 38% of the cycles and a log SRAM in 2.6%. The layout picture with the
-gates marked (register gates as squares, SRAM gates as crosses) is from
-the third attempt:
+after its allowance, which set the goal of 31.46 mW). Gates clock 4,861
+of the 5,365 registers and latches, against 1,253 flops before gating.
+The SRAM clock energy fell most, as the estimate said, because a window
+SRAM is enabled in 38% of the cycles and a log SRAM in 2.6%. Each gate's
+measured idle fraction is within 1.2 points of the plan
+(`scripts/gate_activity.py`, `runs/power/gate_activity_rev3_0.rst`). The
+gates (register gates as squares, SRAM gates as crosses) over a faint
+copy of the layout:
 
 ![Clock gates of revision 3.0](runs/revision_3_0_gates.png)
 
+### Targets of revision 3.0
+
+Measured on the layout of 8e9372b.
+
+| Target | Specification | Measured | Judged by |
+|---|---|---|---|
+| Update period, latency | 160 cycles at 4 lanes; at most 96 cycles | 160 cycles; 96 cycles | sign-off bench and goals |
+| Setup and hold, every mode, SS TT FF | 0 ps or better | met; register to register +18.8 ps setup at SS and +5.1 ps hold at FF (sign-off's setup figure 0 ps is the chain 23 lockup latch, which borrows); SRAM inputs +5.2 ps hold at FF at least | sign-off slack; `scripts/trial_timing.tcl` |
+| Gated timing bar | register to register setup at SS and hold at FF at least +5 ps | +18.8 ps and +5.1 ps | `scripts/trial_timing.tcl` on the final database |
+| Clock pin slew | at most 60 ps | 27.8 ps at TT | sign-off clocks |
+| Slew, capacitance | within the Liberty limits | 25 of 25 | sign-off electrical |
+| Die outline | 22,650 to 23,575 µm², aspect 1.48 to 1.52 | 23,112 µm², 1.4931 (the released die) | sign-off goals |
+| Utilization, SLVT, hold buffers | 54%; at most 28%; under 8% | 54.46% with spares, 54.08% without; 0%; 5.27% | `make layout-metrics` |
+| Scan chains | at most 24, within 2% | 24 of 215 and 216 flops, 0.47% | `make layout-metrics` |
+| Static IR drop, 1.25 x higher case | at most 3% per rail | capture 0.88% VDD, 0.78% VSS (65.4 mW); tracking 1.50%, 1.70% (37.7 mW) | `make ir-drop` |
+| Static IR drop at the workload | at most 3% per rail | 0.74% VDD, 0.66% VSS | sign-off ir |
+| Power at the workload, TT | at most 31.46 mW (the plan's goal, an estimate) | 27.57 mW | sign-off power |
+| Equivalence, gate simulation | proven; all runs | 6 of 6; 24 of 24 | sign-off equiv, gatesim |
+| Coverage, mutants | 90%; 85% of 30 and 70% of 20 | 98.2% lines, 95.6% branches; 28 of 30, 16 of 20 | sign-off coverage, mutants |
+| Router and deck DRC, LVS | clean | clean | sign-off routing, drc, lvs |
+| Liberty read-back | every port, setup and hold, SS TT FF: at most 2 ps optimistic, 30 ps pessimistic | 525 ports within 0.01 ps but the `hresetn` to `ahb_hrdata` arc, up to 197.9 ps pessimistic: **missed** | `make readback` |
+
 Open in revision 3.0:
 
-- The complete run, its `--record` and the fresh-clone `make release`.
 - The mutant survivors of sign-off's draw (2 of 30 and 4 of 20, within
   its bars: `rtl/mq_mul_array.sv:28`, `rtl/mq_front.sv:131`,
   `rtl/mq_kalman.sv:487` and `:488`, `rtl/mq_reader.sv:119`,
   `rtl/mq_core_regs.sv:189`) wait for the next revision of the locked
-  bench.
+  bench (`runs/revision_3_0_complete.rst`).
 - The capture beat gate also opens for the invalid beats of an open span
   and during MBIST, and the lockstep check holds `scan_en` at 0 and runs
   one random seed.
@@ -100,9 +126,20 @@ Open in revision 3.0:
 - The IR drop check builds its bench without Verilator's optimizations,
   because Verilator 5.046 stops with an internal error under SAIF
   tracing, and Verilator 5.032 cannot build the RTL.
-- Each gate's idle fraction in the power run against the plan
-  (`scripts/gate_activity.py`) and the slack per mode against part one
-  are not yet written for the mended RTL.
+- The repair stage's router still stops once on an untouched scan-enable
+  pin (DRT-1231) and routes on its second attempt, and routing a long
+  net again among held wires left shorts that only more freedom cleared
+  (`runs/revision_3_0_complete.rst`). Repairs that touch many nets may
+  meet that again.
+- The read data has a combinational arc from `hresetn`, through the link
+  reset that clears the snapshot fields. It is timed (2.0 ns in, 2.0 ns
+  out, about 0.40 ns through at SS) and the Liberty models carry it, but
+  the read-back of those models misses on it (`signoff/pending`), and
+  how such a path should be compared is not worked out.
+- Slack per mode is not compared with part one, whose sign-off report
+  was not kept; the register-to-register bar above is the comparison.
+- No release-bar run (`--release`) followed the record, so the figures
+  of `runs/signoff.csv` have not been compared with a second build.
 
 ### Part one: fold and power baseline
 
@@ -197,7 +234,7 @@ Measured in the complete run of commit 100ee63 on the HEAD layout.
 The figures of this section were judged at the release commit 3bc719e,
 where the make targets, patches and the sign-off level `mesquite_eco2`
 that it names exist.
-Revision 2.1 is the current hand-off. It is the first metal-only ECO on
+Revision 2.1 was the hand-off before release 3.0. It is the first metal-only ECO on
 the revision 2.0 mask set, as the revision 2.1 change request asks: a load
 with LOG_ARM = 1 clears and re-arms the log trigger only when LOG_ARM
 rises, so software can retune the filter while a frozen log waits to be
