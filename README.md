@@ -36,28 +36,30 @@ stopping; interface, section Differences between revisions):
 - The fabric reads the reset values of the crossings from the first cycle
   of a core reset (snapshot registers 0, PENDING 1).
 
-The layout is that of commit 8e9372b. `make release` in a fresh clone
-(`/var/cache` build folder of its own) built it from synthesis to GDS,
-and its final database (MD5 82c1f58d) equals the working build's byte
-for byte. The clone started at 2f3a369, where synthesis to the detailed
-route were built; 8e9372b changes only the ECO's repair, so the clone
-found those stages up to date and built the ECO, the repair and the
-finish there. Sign-off was recorded in the working checkout on the
-working build's copy of that layout, because the clone lies outside the
-locked limits' folder (sign-off's lock check is not applicable there),
-and `--record` cannot run with `--release`. The own checks ran in the
-clone. The views stage then stopped on the new arc from `hresetn` to the
-read data (the link reset clears the snapshot fields at once), which the
-model writer did not expect; `flow/views.tcl` now measures such arcs
-like every other, and the views and read-back were built in the working
-build. Later commits change no input of the layout.
+The layout is that of commit 8e9372b; later commits change no input of
+it. `make release SIGNOFF_ARGS=--record` in a fresh clone with a build
+folder of its own built it to GDS, and its final database (MD5 82c1f58d)
+equals the working build's byte for byte. The clone started at 2f3a369,
+where it built synthesis to the detailed route; 8e9372b changes only
+the ECO's repair, so those stages were up to date there. The release
+target itself failed twice. Its sign-off step stopped at once, because
+`--record` cannot run with `--release`, so sign-off was recorded and
+then judged against the release bars in the working checkout, on the
+working build's copy of the layout, where the locked limits are found
+(in the clone sign-off's lock check is not applicable). Its views stage
+stopped on the new arc from `hresetn` to the read data (the link reset
+clears the snapshot fields at once), which the model writer did not
+expect. `flow/views.tcl` now measures such arcs like every other, and
+the views and read-back were built in the working build. The own checks
+ran in the clone.
 
 | Run | Verdict |
 |---|---|
 | `signoff run signoff/mesquite.toml --record` | `SIGNOFF PASS mesquite: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`; slack 84 of 84, clocks 44 of 44, electrical 25 of 25, faults 14 of 14; `runs/signoff.csv` renewed |
 | `make checks` (fresh clone) | all pass: both log proofs, four-state reset (3 of 3, 0 unknown of 7,576 samples), MBIST and TAP (11 of 11, IDCODE 0x54D5101F), scan shift (24 chains, 5,176 flops, 3 skews), random starts (36 of 36), lockstep and its fault, gate enable unit bench, layout metrics, IR drop |
+| `signoff run signoff/mesquite.toml --release` (after the record) | `SIGNOFF PASS mesquite: 30 passed; not applicable: frozen, antenna, rebuilt, levels`; record 20 of 20 |
 | `make views`, `make readback` | views written (GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode, pins, chains, spares); read-back **missed** on the new arc from `hresetn` to `ahb_hrdata` (`hresetn` setup 197.9 ps and the hold of 11 read data bits up to 76.5 ps pessimistic at SS, limit 30 ps), every other port within 0.01 ps; listed in `signoff/pending` |
-| `make ci` (clean clone of @CICOMMIT@, empty HOME) | @CI@ |
+| `make ci` (clean clone of b14fde8, empty HOME) | pass in 19 minutes beside a sign-off run: bench 17 of 17, coverage 98.2% lines and 95.6% branches, mutants 28 of 30 and 16 of 20, both proofs, lockstep, top-level defect tests, place, `--early`, floorplan with the scan settings |
 | `make check-top-defects` | `TOP DEFECTS PASS`, 4 tests at 8 and 4 lanes; all 8 runs fail on the RTL before the mends (`runs/revision_3_0_defects.rst`) |
 
 Workload power at TT by class, from the recorded sign-off run
@@ -138,8 +140,9 @@ Open in revision 3.0:
   how such a path should be compared is not worked out.
 - Slack per mode is not compared with part one, whose sign-off report
   was not kept; the register-to-register bar above is the comparison.
-- No release-bar run (`--release`) followed the record, so the figures
-  of `runs/signoff.csv` have not been compared with a second build.
+- The release bars were judged on the same database that was recorded
+  (equal to the fresh clone's), so they compare the record with itself
+  and not with a second sign-off of another build.
 
 ### Part one: fold and power baseline
 
