@@ -319,6 +319,10 @@ foreach name $outputs {
             || ![dict exists $clock_ports $clock] || [string match "*Filter*" [$path tag]]} {
           continue
         }
+        # Skip paths launched at an input port, whose arcs are measured on their own
+        if {[llength [get_ports -quiet [get_full_name [[$path start_path] pin]]]]} {
+          continue
+        }
         set edge [expr {$mark eq "^" ? "rise" : "fall"}]
         set delay [expr {[ps [$path arrival]] - [ps [[sta::find_clock $clock] time $edge]] - [dict get $drivers [dict get $clock_ports $clock],$edge,$side]}]
         set key [list $name $clock $edge $transition $side]
@@ -471,6 +475,8 @@ foreach line $lines {
     set type ""
     set capacitance 0
   } elseif {[regexp {^\s*capacitance : ([0-9.]+);} $line -> capacitance]} {
+  } elseif {[regexp {^\s*timing\(\)} $line]} {
+    set sense non_unate
   } elseif {[regexp {^\s*related_pin : "([^"]+)"} $line -> related]} {
   } elseif {[regexp {^\s*timing_sense : (\S+);} $line -> sense]} {
   } elseif {[regexp {^\s*timing_type : (\S+);} $line -> type]} {
@@ -523,8 +529,8 @@ foreach line $lines {
       set line [values_line $line [lmap value $values {expr {$value + $late_delay - $at_load}}]]
       set early_line [values_line $line [lmap value $values {expr {$value + $early_delay - $at_load}}]]
     } elseif {$type eq "combinational"} {
-      set late_delay [through_delay $related $pin $sense $transition max]
-      set early_delay [expr {min([through_delay $related $pin $sense $transition min], $late_delay)}]
+      set late_delay [expr {[through_delay $related $pin $sense $transition max] / $late_derate}]
+      set early_delay [expr {min([through_delay $related $pin $sense $transition min] / $early_derate, $late_delay)}]
       set load [expr {$capacitance + [sta::capacitance_sta_ui [sta::port_ext_pin_cap [get_ports $pin] max]]}]
       set at_load [interpolate $loads $values $load]
       set line [values_line $line [lmap value $values {expr {$value + $late_delay - $at_load}}]]

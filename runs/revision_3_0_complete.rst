@@ -276,13 +276,29 @@ on that arc alone::
     SS     setup   526    -0.01 ahb_haddr[7]      197.94 hresetn             1
     SS     hold    521    -0.01 scan_in[8]         76.52 ahb_hrdata[28]     11
 
-Flat timing of the path itself (``report_checks -from hresetn -to
-ahb_hrdata[28]``) counts the input and output budgets from the same
-reference register's clock, so the clock latency cancels there. The
-read-back corrects an input's row by its launch clock arrival and an
-output's by its capture clock arrival, which suits paths that end or
-start at a register inside, and how a path through the block should be
-compared was not worked out. The miss is listed in ``signoff/pending``.
+Three faults of the new arc's model showed in that read-back and in
+path reports of the model session against flat timing. The arc was not
+divided by the OCV derate as the other arcs are (the model's late arc
+read 315.5 ps against 300.5 ps measured, 1.05 times). Arcs without a
+timing sense, which Liberty reads as non-unate (``ahb_hrdata[0]``, where
+the PENDING bit falls as the others rise), took the sense of the
+previous arc. The clock-to-output measurement took the arrivals of paths
+launched at ``hresetn`` as clock-to-output delays (2,437 ps for
+``ahb_hrdata[0]`` against 350 ps). ``flow/views.tcl`` now mends all
+three. The read-back now keeps paths from an input through the block to
+an output apart, with no reference shift, because both of their budgets
+count from the same clock, and it lists up to 400 paths to an output,
+because the routes from ``hresetn`` had crowded the register paths out
+of its list of 20. A search from the registers' clock pins alone crashed
+the flat session (signal 11). With those changes every compared path is
+within the limits (rest −0.01 ps to +1.54 ps), but the model session
+lists no hold path from ``hresetn`` through the model for 31 of the 32
+read data bits, which flat timing has, so the read-back still fails::
+
+    readback: ahb_hrdata[13] hold hclk/through has no counterpart or no path (model) and no listed reason at SS
+
+Why the model session finds no such hold path was not worked out. The
+miss is listed in ``signoff/pending``.
 
 Own measurements on the released layout (``scripts/trial_timing.tcl`` on
 the final database with extracted wires, functional mode):

@@ -104,7 +104,8 @@ foreach name $bits {
     if {$direction eq "input"} {
       set ends [find_timing_paths -from $port -path_delay $delay -group_path_count 20 -endpoint_path_count 1 -sort_by_slack]
     } else {
-      set ends [find_timing_paths -to $port -path_delay $delay -group_path_count 20 -endpoint_path_count 20 -sort_by_slack]
+      # List enough paths that the many routes from an input through the block cannot crowd the register paths out
+      set ends [find_timing_paths -to $port -path_delay $delay -group_path_count 400 -endpoint_path_count 400 -sort_by_slack]
     }
     set worst [dict create]
     foreach end $ends {
@@ -125,6 +126,13 @@ foreach name $bits {
         error "readback: $name $check slack '$slack' is not a number"
       }
       set kind [expr {[$end is_path_delay] ? "max_delay" : ([$end is_output_delay] ? "output" : "check")}]
+
+      # Keep a path from an input to an output apart, with no reference
+      # Both its budgets count from the same clock, so the gap between reference pins cancels, and its slack is compared as it is.
+      if {[llength [get_ports -quiet $far]]} {
+        set clock $clock/through
+        set reference 0.00
+      }
       if {![dict exists $worst $clock] || $slack < [lindex [dict get $worst $clock] 1]} {
         dict set worst $clock [list $kind $slack $reference $far]
       }
