@@ -289,16 +289,19 @@ three. The read-back now keeps paths from an input through the block to
 an output apart, with no reference shift, because both of their budgets
 count from the same clock, and it lists up to 400 paths to an output,
 because the routes from ``hresetn`` had crowded the register paths out
-of its list of 20. A search from the registers' clock pins alone crashed
-the flat session (signal 11). With those changes every compared path is
-within the limits (rest −0.01 ps to +1.54 ps), but the model session
-lists no hold path from ``hresetn`` through the model for 31 of the 32
-read data bits, which flat timing has, so the read-back still fails::
+of its list of 20. A second search restricted by ``-from`` (the inputs,
+or the registers' clock pins) crashed the flat session (signal 11), so
+the read-back lists up to 3,000 paths to an output instead. With those
+changes every compared path is within the limits (rest −0.01 ps to
++1.54 ps), but for 4 read data bits and for ``hresetn`` itself the flat
+lists still end before the hold path through the block, which the model
+session lists, so 15 rows (5 at each corner) have no counterpart and the
+read-back fails::
 
-    readback: ahb_hrdata[13] hold hclk/through has no counterpart or no path (model) and no listed reason at SS
+    readback: ahb_hrdata[4] hold hclk/through has no counterpart or no path (model) and no listed reason at SS
+    readback: hresetn hold hclk/through has no counterpart or no path (model) and no listed reason at SS
 
-Why the model session finds no such hold path was not worked out. The
-miss is listed in ``signoff/pending``.
+The miss is listed in ``signoff/pending``.
 
 Own measurements on the released layout (``scripts/trial_timing.tcl`` on
 the final database with extracted wires, functional mode):

@@ -104,8 +104,9 @@ foreach name $bits {
     if {$direction eq "input"} {
       set ends [find_timing_paths -from $port -path_delay $delay -group_path_count 20 -endpoint_path_count 1 -sort_by_slack]
     } else {
-      # List enough paths that the many routes from an input through the block cannot crowd the register paths out
-      set ends [find_timing_paths -to $port -path_delay $delay -group_path_count 400 -endpoint_path_count 400 -sort_by_slack]
+      # List enough paths that neither the routes from an input through the block nor those from registers crowd the other kind out
+      # A second search restricted by -from crashes the flat session.
+      set ends [find_timing_paths -to $port -path_delay $delay -group_path_count 3000 -endpoint_path_count 3000 -sort_by_slack]
     }
     set worst [dict create]
     foreach end $ends {

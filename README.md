@@ -58,7 +58,7 @@ ran in the clone.
 | `signoff run signoff/mesquite.toml --record` | `SIGNOFF PASS mesquite: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`; slack 84 of 84, clocks 44 of 44, electrical 25 of 25, faults 14 of 14; `runs/signoff.csv` renewed |
 | `make checks` (fresh clone) | all pass: both log proofs, four-state reset (3 of 3, 0 unknown of 7,576 samples), MBIST and TAP (11 of 11, IDCODE 0x54D5101F), scan shift (24 chains, 5,176 flops, 3 skews), random starts (36 of 36), lockstep and its fault, gate enable unit bench, layout metrics, IR drop |
 | `signoff run signoff/mesquite.toml --release` (after the record) | `SIGNOFF PASS mesquite: 30 passed; not applicable: frozen, antenna, rebuilt, levels`; record 20 of 20 |
-| `make views`, `make readback` | views written (GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode, pins, chains, spares); read-back **missed**: every compared port and check is within 0.01 ps but the new arc from `hresetn` to `ahb_hrdata` (within 1.54 ps), and the read-back finds no hold path through the model from `hresetn` for 31 of the 32 read data bits; listed in `signoff/pending` |
+| `make views`, `make readback` | views written (GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode, pins, chains, spares); read-back **missed**: every compared port and check is within the limits (rest −0.01 to +1.54 ps, the new arc from `hresetn` to `ahb_hrdata` included), but 15 hold rows of that arc (4 read data bits and `hresetn`, at each corner) have no flat counterpart, because flat timing's path lists do not reach them; listed in `signoff/pending` |
 | `make ci` (clean clone of b14fde8, empty HOME) | pass in 19 minutes beside a sign-off run: bench 17 of 17, coverage 98.2% lines and 95.6% branches, mutants 28 of 30 and 16 of 20, both proofs, lockstep, top-level defect tests, place, `--early`, floorplan with the scan settings |
 | `make check-top-defects` | `TOP DEFECTS PASS`, 4 tests at 8 and 4 lanes; all 8 runs fail on the RTL before the mends (`runs/revision_3_0_defects.rst`) |
 
@@ -108,7 +108,7 @@ Measured on the layout of 8e9372b.
 | Equivalence, gate simulation | proven; all runs | 6 of 6; 24 of 24 | sign-off equiv, gatesim |
 | Coverage, mutants | 90%; 85% of 30 and 70% of 20 | 98.2% lines, 95.6% branches; 28 of 30, 16 of 20 | sign-off coverage, mutants |
 | Router and deck DRC, LVS | clean | clean | sign-off routing, drc, lvs |
-| Liberty read-back | every port, setup and hold, SS TT FF: at most 2 ps optimistic, 30 ps pessimistic | every compared path within 1.54 ps, but no hold path through the model from `hresetn` for 31 read data bits: **missed** | `make readback` |
+| Liberty read-back | every port, setup and hold, SS TT FF: at most 2 ps optimistic, 30 ps pessimistic | every compared path within 1.54 ps, but 15 hold rows of the `hresetn` arc without a flat counterpart: **missed** | `make readback` |
 
 Open in revision 3.0:
 
@@ -136,8 +136,8 @@ Open in revision 3.0:
 - The read data has a combinational arc from `hresetn`, through the link
   reset that clears the snapshot fields. It is timed (2.0 ns in, 2.0 ns
   out, about 0.40 ns through at SS) and the Liberty models carry it, but
-  the read-back of those models finds no hold path through the model for
-  31 of the 32 bits (`signoff/pending`), and why is not worked out.
+  the read-back does not reach 15 of its hold rows in flat timing
+  (`signoff/pending`).
 - Slack per mode is not compared with part one, whose sign-off report
   was not kept; the register-to-register bar above is the comparison.
 - The release bars were judged on the same database that was recorded
