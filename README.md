@@ -59,7 +59,7 @@ ran in the clone.
 | `make checks` (fresh clone) | all pass: both log proofs, four-state reset (3 of 3, 0 unknown of 7,576 samples), MBIST and TAP (11 of 11, IDCODE 0x54D5101F), scan shift (24 chains, 5,176 flops, 3 skews), random starts (36 of 36), lockstep and its fault, gate enable unit bench, layout metrics, IR drop |
 | `signoff run signoff/mesquite.toml --release` (after the record) | `SIGNOFF PASS mesquite: 30 passed; not applicable: frozen, antenna, rebuilt, levels`; record 20 of 20 |
 | `make views`, `make readback` | views written (GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode, pins, chains, spares); read-back **missed**: every compared port and check is within the limits (rest −0.01 to +1.54 ps, the new arc from `hresetn` to `ahb_hrdata` included), but 15 hold rows of that arc (4 read data bits and `hresetn`, at each corner) have no flat counterpart, because flat timing's path lists do not reach them; listed in `signoff/pending` |
-| `make ci` (clean clone of b14fde8, empty HOME) | pass in 19 minutes beside a sign-off run: bench 17 of 17, coverage 98.2% lines and 95.6% branches, mutants 28 of 30 and 16 of 20, both proofs, lockstep, top-level defect tests, place, `--early`, floorplan with the scan settings |
+| `make ci` (clean clone of 4f69b9e, empty HOME) | pass in 11 minutes: bench 17 of 17, coverage 98.2% lines and 95.6% branches, mutants 28 of 30 and 16 of 20, both proofs, lockstep, top-level defect tests, place, `--early`, floorplan with the scan settings |
 | `make check-top-defects` | `TOP DEFECTS PASS`, 4 tests at 8 and 4 lanes; all 8 runs fail on the RTL before the mends (`runs/revision_3_0_defects.rst`) |
 
 Workload power at TT by class, from the recorded sign-off run
