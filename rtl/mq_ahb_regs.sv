@@ -258,11 +258,12 @@ module mq_ahb_regs #(
       log_word <= log_data;
   end
 
-  // Read the reset values of the crossings from the first cycle of a link reset
+  // Read the reset values of the crossings from the first cycle of a core reset
   // The core clears its ends of the handshakes before this side sees its reset, and the registers here clear an edge later.
-  assign snapshot = link_rst ? '0 : status;
-  assign config_pending = config_busy || config_wanted || link_rst;
-  assign mbist_shown = mbist_active && !link_rst;
+  // A fabric reset needs no mask, since no transfer is taken while hresetn is low and the registers it clears read their reset values in the first two cycles after it.
+  assign snapshot = core_reset ? '0 : status;
+  assign config_pending = config_busy || config_wanted || core_reset;
+  assign mbist_shown = mbist_active && !core_reset;
 
   // Select the read data
   always_comb begin

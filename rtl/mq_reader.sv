@@ -37,6 +37,7 @@ module mq_reader #(
   localparam int FRAME_CYCLES = READ_CYCLES + 96;
 
   logic       abort;
+  logic       frame_waiting;
   logic       last_cycle;
   logic [2:0] read_slot;
 
@@ -49,10 +50,10 @@ module mq_reader #(
   always_ff @(posedge clk) begin
     if (abort) begin
       frame_running <= 1'b0;
-      waiting <= 1'b0;
+      frame_waiting <= 1'b0;
     end else begin
       frame_running <= frame_begin | (frame_running & ~last_cycle);
-      waiting <= ~frame_begin & (waiting | (frame_running & last_cycle));
+      frame_waiting <= ~frame_begin & (frame_waiting | (frame_running & last_cycle));
     end
   end
 
@@ -132,6 +133,10 @@ module mq_reader #(
 
   // Allow loads outside a frame and in its last cycle
   assign load_window = ~frame_running | last_cycle;
+
+  // Drop tracking and waiting together in the first cycle of an MBIST run
+  // The abort clears the wait only at the next edge, and a snapshot taken there must not show a wait without tracking.
   assign tracking = track_enable & ~mbist_active;
+  assign waiting = frame_waiting & ~mbist_active;
 
 endmodule
