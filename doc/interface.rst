@@ -559,7 +559,7 @@ full log never reads as a part-filled one. The write address comes from
 the update count n, not from ENTRIES. The log SRAMs are not cleared by a
 reset and their contents are undefined after MBIST. The entry of an update
 whose ``cor_valid`` comes in the two ``clk`` cycles before the core enters
-reset may not be written.
+reset, or in its first cycle, may not be written.
 
 The transient trigger fires on the first entry with M > THRESHOLD that is
 written while it is armed. LOG_STATUS.TRIGGERED is then set and
@@ -774,7 +774,7 @@ Where requests meet
    * - Update-IR of MBIST while a run is in progress
      - Ignored.
    * - Update-IR of MBIST while the core is in reset, with its falling
-       ``tck`` edge before the second ``clk`` edge that samples ``rst_n``
+       ``tck`` edge before the first ``clk`` edge that samples ``rst_n``
        high
      - Dropped. No run starts, then or when the core leaves reset, also
        while ``tck`` stays stopped. A later Update-IR of MBIST starts a
@@ -794,7 +794,10 @@ Where requests meet
      - Not stored, from write cycle c + 1 after ``rst_n`` falls (section
        Symbol input).
    * - MBIST run or core reset while a frame runs
-     - The frame ends at once and gives no correction. The outputs hold,
+     - The frame ends at once and gives no correction. A frame whose
+       ``cor_valid`` cycle is the first or second cycle of an MBIST run,
+       or the first cycle of a core reset, still gives its correction,
+       and after the run the filter holds that update. The outputs hold,
        or show the reset values after a core reset. After an MBIST run the
        filter holds the state of the last issued update (Mesquite-PPT
        specification, section Starting and stopping).

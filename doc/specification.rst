@@ -339,15 +339,18 @@ interface document (Mesquite-PPT interface, section Configuration
 transfers). The outputs hold their last values.
 
 A core reset or the start of an MBIST run ends the frame in progress at
-once, and that frame gives no correction. While either lasts no beat is
-written. An MBIST run leaves the filter in the state of the last issued
-update. The variances, the phase and the stored rotation return to the
-copies taken at that update's issue, so an update that the filter had
-begun is dropped whole, and so are the prediction and the renormalization
-of the aborted frame's cycle 0. The increment history loads at each issue,
-so the lag term counts issued corrections only. When an MBIST run ends with ENABLE set, capture restarts as at a
-tracking start, and window 0 takes the first valid beats from the first
-write cycle after the run.
+once, and that frame gives no correction. A frame whose ``cor_valid`` cycle
+is the first or second cycle of an MBIST run, or the first cycle of a core
+reset, still gives its correction, and after the run the filter holds that
+update. While either lasts no beat is written. An MBIST run leaves the
+filter in the state of the last issued update. The variances, the phase and
+the stored rotation return to the copies taken at that update's issue, so
+an update that the filter had begun is dropped whole, and so are the
+prediction and the renormalization of the aborted frame's cycle 0. The
+increment history loads at each issue, so the lag term counts issued
+corrections only. When an MBIST run ends with ENABLE set, capture restarts
+as at a tracking start, and window 0 takes the first valid beats from the
+first write cycle after the run.
 
 Tracking filter
 ===============
