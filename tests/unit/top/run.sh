@@ -89,7 +89,7 @@ done
 [ -z "$build_failed" ] || fail "${build_failed#, } (see $work/build_l*.log), no test ran"
 
 # Run one test and judge it from its exit status and its verdict line
-tests="mbist_held_start mbist_abort_state status_reset_entry pending_reset_entry"
+tests="mbist_held_start mbist_abort_state status_reset_entry pending_reset_entry status_mbist_entry"
 run_test() {
   local test=$1 lanes=$2
   local log="$work/l$lanes/$test.log"

@@ -39,7 +39,7 @@ module tb_defects #(
   localparam int START_LATENCY = 3;
 
   // Each test keeps under this much simulated time
-  localparam real TIME_LIMIT = 120000.0;
+  localparam real TIME_LIMIT = 200000.0;
 
   logic clk = 1'b0;
   logic hclk = 1'b0;
@@ -937,6 +937,114 @@ module tb_defects #(
       progress($sformatf("case %0d writes and resets: FAIL in %0d trials", trials, bad_trials));
   endtask
 
+  // Test 5: STATUS across the start of an MBIST run while a frame waits for beats
+
+  // Hold the stream until the frame after an update waits for beats, and see STATUS read TRACKING and WAITING
+  task automatic hold_stream(input int start, output bit ok);
+    logic [31:0] data;
+    int base;
+    base = copy_a.updates;
+    wait_updates(base + 1, 8, ok);
+    check(ok, $sformatf("start %0d: no update on the stream", start));
+    @(posedge clk);
+    #(CLK_DRIVE);
+    sym_valid = 1'b0;
+    poll_reg(REG_STATUS, 32'hF, 32'h9, 200, ok, data);
+    check(ok, $sformatf("start %0d: STATUS reads %08h with the stream held, not 00000009", start, data));
+  endtask
+
+  task automatic test_status_mbist_entry();
+    localparam int STARTS = 40;
+    localparam int READS = 32;
+    localparam int GRID = 240;
+    localparam real LEAD = 40.0;
+    bit ok;
+    logic [31:0] data;
+    logic [63:0] tdo_bits;
+    realtime origin;
+    realtime run_time;
+    int periods;
+    int reads;
+    int bad_reads;
+    int bad_starts;
+    int first_active;
+    int errors_before;
+
+    power_on();
+    start_tracking(2);
+    @(posedge clk);
+    origin = $realtime;
+    reads = 0;
+    bad_reads = 0;
+    bad_starts = 0;
+
+    for (int start = 0; start < STARTS; start++) begin
+      int bad;
+      int first_bad;
+      errors_before = errors;
+
+      // Park the TAP in Pause-IR with MBIST shifted in, then let the next frame wait
+      copy_a.tap.walk_bits(9, 64'b0_1000_0011, 64'b0_0011_0000, tdo_bits);
+      hold_stream(start, ok);
+
+      // Aim each start one clk cycle further along a grid of 240 cycles
+      // The fault shows only in a snapshot taken at the end of the run's first cycle, and a snapshot is taken every 12 clk cycles, so every phase is met 3 or 4 times in 40 starts.
+      periods = $rtoi($ceil(($realtime + 6.0 * TCK_PERIOD - origin) / (GRID * CLK_PERIOD)));
+      run_time = origin + (periods * GRID + start) * CLK_PERIOD;
+
+      // Let the falling tck edge come 0.3 ns after a clk edge rather than on it, so that the run starts at the aimed edge without a race
+      fork
+        aim_update_ir(1'b0, run_time + 0.3);
+        begin
+          #(run_time - LEAD - $realtime);
+          copy_a.read_burst(REG_STATUS, READS);
+        end
+      join
+
+      // Judge every read of the burst
+      bad = 0;
+      first_bad = -1;
+      first_active = -1;
+      for (int i = 0; i < READS; i++) begin
+        data = copy_a.master.result_rdata[i];
+        check(!copy_a.master.result_error[i], $sformatf("start %0d: STATUS read %0d got ERROR", start, i));
+        if (data[WAITING] && !data[TRACKING]) begin
+          if (first_bad < 0)
+            first_bad = i;
+          bad++;
+        end
+        if (data[MBIST_ACTIVE] && first_active < 0)
+          first_active = i;
+      end
+      reads += READS;
+      bad_reads += bad;
+      check(copy_a.master.result_rdata[0][3:0] == 4'h9,
+            $sformatf("start %0d: first STATUS read %08h, not 00000009 (TRACKING and WAITING)", start, copy_a.master.result_rdata[0]));
+      check(first_active > 0, $sformatf("start %0d: MBIST_ACTIVE read 1 in none of the reads or in the first (read %0d)", start, first_active));
+      if (first_bad >= 0)
+        check(1'b0, $sformatf("start %0d: STATUS read WAITING without TRACKING in %0d of %0d reads, first %08h at %0.1f ns from the run start",
+                              start, bad, READS, copy_a.master.result_rdata[first_bad],
+                              copy_a.burst_start + (first_bad + 2) * HCLK_PERIOD - run_time));
+      progress($sformatf("start %0d: run at %0.2f ns, MBIST_ACTIVE from read %0d, %0d bad reads", start, run_time, first_active, bad));
+
+      // Wait for the end of the run and restart the stream
+      poll_reg(REG_STATUS, 32'h1 << MBIST_ACTIVE, 32'h0, 1200, ok, data);
+      check(ok, $sformatf("start %0d: STATUS.MBIST_ACTIVE stays 1", start));
+      @(posedge clk);
+      #(CLK_DRIVE);
+      sym_valid = 1'b1;
+      if (errors > errors_before)
+        bad_starts++;
+    end
+
+    progress($sformatf("%0d starts, %0d STATUS reads, %0d with WAITING and not TRACKING, %0d starts failed",
+                       STARTS, reads, bad_reads, bad_starts));
+    if (bad_starts == 0)
+      progress($sformatf("case %0d starts: PASS", STARTS));
+    else
+      progress($sformatf("case %0d starts: FAIL in %0d starts", STARTS, bad_starts));
+  endtask
+
   // Run the selected test
 
   initial begin
@@ -952,6 +1060,7 @@ module tb_defects #(
       "mbist_abort_state":  test_mbist_abort_state();
       "status_reset_entry": test_status_reset_entry();
       "pending_reset_entry": test_pending_reset_entry();
+      "status_mbist_entry": test_status_mbist_entry();
       default:              give_up($sformatf("unknown test '%s'", test_name));
     endcase
     finish_test();
