@@ -168,9 +168,9 @@ signoff: finish
 # Expected identity of the revision for the check benches
 REVISION_ID := REVISION=3.0 IDCODE=0x54D5101F ID_VERSION=0x05 DESIGN=design.json
 
-checks: check-log-proof check-rearm-proof check-lockstep check-lockstep-fault check-gating-unit check-resets check-mbist check-scan check-random-start layout-metrics ir-drop
+checks: check-log-proof check-rearm-proof check-lockstep check-lockstep-fault check-gating-unit check-front-unit check-resets check-mbist check-scan check-random-start layout-metrics ir-drop
 
-.PHONY: check-rearm-proof check-log-mutants check-top-defects check-lockstep check-lockstep-fault check-gating-unit check-gating-faults trial-timing
+.PHONY: check-rearm-proof check-log-mutants check-top-defects check-lockstep check-lockstep-fault check-gating-unit check-gating-faults check-front-unit trial-timing
 
 # Run the part-one RTL (rtl/ at e2fc087, modules renamed, with the later function mends) and the gated RTL side by side, and compare every output in every cycle
 check-lockstep:
@@ -187,6 +187,10 @@ check-lockstep-fault:
 # Run the top-level tests of the held MBIST start, the MBIST abort and the reads as a core reset starts, at 4 and 8 lanes
 check-top-defects:
 	tests/unit/top/run.sh --work build/checks/top_defects --jobs 4
+
+# Check the capture, reader, lanes and adder tree against the front-end model, cycle by cycle, at 8 and 4 lanes
+check-front-unit:
+	FRONT_WORK=$(CURDIR)/build/checks/front tests/unit/front/run.sh
 
 # Check the enables of the capture and lane gates against free-running copies of their registers
 check-gating-unit:

@@ -97,3 +97,71 @@ Not covered
   since every run pulses ``trst_n`` at power-up (the integration notes ask
   for it).
 * Every run is two-state (Verilator).
+
+Second round
+------------
+
+Two more defects were seen at the ports of the mended RTL (cda68ed), and
+both were mended in b31a423.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Defect
+     - Cause
+     - Mend
+   * - STATUS read WAITING with TRACKING = 0 (0x8 or 0xA) in the first
+       cycle of an MBIST run, in 9 to 12 of about 1,450 reads over 40
+       starts.
+     - ``mq_reader`` forms TRACKING as ``track_enable & ~mbist_active``,
+       which falls in the run's first cycle, while the abort clears the
+       wait register only at the next edge, where a snapshot can be taken.
+     - The wait flag leaves ``mq_reader`` masked with ``mbist_active`` in
+       the same way. The other snapshot fields are registers that change
+       at that edge or later and have no rule that ties them to TRACKING.
+   * - ``hresetn`` reached ``ahb_hrdata`` through logic, and the read-back
+       of the block models failed on that arc.
+     - The first round masked the snapshot fields, PENDING and
+       MBIST_ACTIVE with the link reset, which contains ``!hresetn``.
+     - The mask takes the registered ``core_reset_fabric`` alone. No
+       transfer is accepted while ``hresetn`` is low, and the registers
+       that it clears read their reset values in the first two ``hclk``
+       cycles after it rises.
+
+The new test ``status_mbist_entry`` aims 40 MBIST starts, one ``clk``
+cycle apart on a grid of 240 cycles, at a frame that waits for beats, and
+reads STATUS back to back across each start. Its first read must be 0x9,
+so it cannot pass with no wait in progress. Before the mend (export of
+cda68ed):
+
+.. code-block:: text
+
+   top defects: status_mbist_entry at 4 lanes: FAIL: start 1: STATUS read WAITING without TRACKING in 3 of 32 reads, first 0000000a at 17.6 ns from the run start
+       case 40 starts: FAIL in 4 starts
+   top defects: status_mbist_entry at 8 lanes: FAIL: start 5: STATUS read WAITING without TRACKING in 3 of 32 reads, first 0000000a at 17.6 ns from the run start
+       case 40 starts: FAIL in 3 starts
+
+After it, 0 of 1,280 reads at each lane count:
+
+.. code-block:: text
+
+   top defects: status_mbist_entry at 4 lanes: PASS (status_mbist_entry: 4 lanes, 10323 checks, 0 failed, 156622.4 ns simulated)
+   top defects: status_mbist_entry at 8 lanes: PASS (status_mbist_entry: 8 lanes, 10219 checks, 0 failed, 156842.4 ns simulated)
+
+The failing starts come 12 apart, the period of the status snapshot in
+``clk`` cycles. The earlier four tests pass on both RTL versions. No test
+was added for the read data arc, which the read-back of the hand-off views
+judges. The lockstep reference carries both mends.
+
+Not covered in this round:
+
+* The test meets the failing phase only because the snapshot period
+  divides the 240-cycle grid at the bench's fixed clock ratio. It cannot
+  see the snapshot edges from outside, so a change of the handshake timing
+  could let it pass without reaching that phase.
+* Only the MBIST start is exercised. A core reset clears TRACKING and the
+  wait register at the same edge, which was read in the RTL and not
+  simulated for this rule.
+* The bench's time limit rose from 120 to 200 µs for every test, because
+  this one simulates about 157 µs.

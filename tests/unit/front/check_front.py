@@ -98,6 +98,7 @@ def expected_log(lanes, cycles):
         stat_valid = running and fc == read_cycles + 8
         load_window = (not running) or fc == frame_cycles - 1
         tracking = track and not cycle.mbist
+        waiting_shown = waiting and not cycle.mbist
         cfg_load = pending is not None and load_window
         effect_now = effect_at == c
 
@@ -131,7 +132,7 @@ def expected_log(lanes, cycles):
         stat_text = ""
         if stat_valid:
             stat_text = " lag=%d " % frame_lag + " ".join(str(frame_stats[k]) for k in frontend.STAT_NAMES)
-        flags = "%d%d%d%d %d%d%d" % (frame_start, last_read, cor_strobe, stat_valid, load_window, tracking, waiting)
+        flags = "%d%d%d%d %d%d%d" % (frame_start, last_read, cor_strobe, stat_valid, load_window, tracking, waiting_shown)
         lines.append("%d %s %s%s" % (c, flags, ram_text, stat_text))
 
         # Step the input register and the correction counters
