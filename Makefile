@@ -130,7 +130,7 @@ readback: views
 
 # Rebuild the layout, judge it against the release bars with the project's checks beside, then write and read back the views and draw the layout
 # A failed step fails the target, but the later steps still run on the finished layout, so the views are written when a sign-off is open.
-# The release run judges every check that make signoff judges, so it stands in its place here. SIGNOFF_ARGS may add --record.
+# The release run judges every check that make signoff judges, so it stands in its place here. The record must be made first with make signoff, since --record cannot run with --release.
 release:
 	$(MAKE) finish
 	status=0; \
@@ -155,7 +155,7 @@ check-floorplan: place
 early: place
 	signoff run signoff/mesquite.toml --early $(BUILD)/place/placed.odb
 
-# Rebuild the layout to GDS and run the sign-off command on it, then the project's own checks, which run even when the sign-off fails
+# Rebuild the layout to GDS and run the sign-off command on it, then the project's own checks and the read-back of the views, which run even when the sign-off fails
 # SIGNOFF_ARGS may add --record or --out.
 signoff: finish
 	status=0; \
@@ -163,6 +163,7 @@ signoff: finish
 	signoff run signoff/mesquite.toml $(SIGNOFF_ARGS) > build/signoff/mesquite.log 2>&1 || status=1; \
 	cat build/signoff/mesquite.log; \
 	$(MAKE) -k -j4 checks || status=1; \
+	$(MAKE) readback || status=1; \
 	exit $$status
 
 # Expected identity of the revision for the check benches
