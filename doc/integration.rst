@@ -41,11 +41,9 @@ specification (Mesquite-PPT specification, section Resets). In short, a
 core reset keeps the software configuration and a fabric reset stops
 tracking with the defaults.
 
-``hresetn`` also reaches ``ahb_hrdata`` through logic, because the link
-reset clears the status snapshot at once. The path is timed in the
-block against the 2.0 ns input and output budgets (about 0.40 ns
-through the block at SS), and the Liberty models carry it as a
-combinational arc from ``hresetn`` to each read data bit.
+The read data come from ``hclk`` registers alone, so no input reaches
+``ahb_hrdata`` through logic and the Liberty models give it clock-to-output
+arcs only. The fabric takes no transfer while ``hresetn`` is low.
 
 Equalizer
 =========

@@ -817,7 +817,7 @@ it is a new mask set that the tester and software must tell apart. Revision
 fields again, as the Revision 2.1 change request asks. It is built as a
 metal-only change of the revision 2.0 layout, with the spare cells placed
 in that layout. Revision 3.0 is a new mask set with the function of
-revision 2.1, its version fields raised, and the three mends in the last
+revision 2.1, its version fields raised, and the four mends in the last
 rows. The ports, the register map, the SRAMs and the port budgets are
 those of revision 1.0 in every revision.
 
@@ -907,3 +907,10 @@ those of revision 1.0 in every revision.
        with CORE_RESET = 1.
      - Software that polls PENDING could take that read for the load of
        its write.
+   * - STATUS in the first ``clk`` cycle of an MBIST run
+     - A read may show WAITING = 1 with TRACKING = 0.
+     - as revision 1.0
+     - as revision 1.0
+     - as revision 1.0
+     - WAITING falls with TRACKING.
+     - A frame can wait for beats only while tracking runs.

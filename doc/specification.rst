@@ -15,15 +15,16 @@ one flat block (``mesquite``) in ASAP7, closed at 800 MHz at SS
 The ports, registers and bit layouts are in the interface document
 (Mesquite-PPT interface).
 
-This specification describes revision 3.0, the next mask set on all
-layers. It has the function of revision 2.1, in which only a rising LOG_ARM
-re-arms the log trigger and an MBIST run clears and disarms it (section Log
-trigger), with both version fields raised to 5 and three mends: a held
-MBIST start request starts no run at a core reset, an MBIST run leaves the
-filter in the state of the last issued update, and the fabric reads the
-reset values of the crossings from the first cycle of a core reset. It cuts
-the workload power by gating the clocks of the SRAM macros and of most
-register groups (section Clock gating).
+This specification describes revision 3.0, the next mask set on all layers.
+It has the function of revision 2.1, in which only a rising LOG_ARM re-arms
+the log trigger and an MBIST run clears and disarms it (section Log
+trigger), with both version fields raised to 5 and four mends: a held MBIST
+start request starts no run at a core reset, an MBIST run leaves the filter
+in the state of the last issued update, the fabric reads the reset values
+of the crossings from the first cycle of a core reset, and STATUS.WAITING
+falls with TRACKING as an MBIST run starts. It cuts the workload power by
+gating the clocks of the SRAM macros and of most register groups (section
+Clock gating).
 
 Revision 2.0, the production mask set, has the function of revision 1.1 (a
 reset value of 40 for APPLY_DELAY and a LOG_STATUS.ENTRIES count that stops

@@ -1,7 +1,7 @@
 Clock gate idle fractions
 =========================
 
-Written by ``scripts/gate_activity.py`` from ``/var/cache/psplit7/work/classes.tsv`` and ``runs/power/gating_estimate_head.rst``.
+Written by ``scripts/gate_activity.py`` from ``/var/cache/psplit8/work/classes.tsv`` and ``runs/power/gating_estimate_head.rst``.
 A gate's measured idle fraction is one less the toggle density of its output over that of its clock
 in sign-off's workload power run. Part one's gates have no planned figure.
 
