@@ -818,6 +818,6 @@ requirement was eased. The outcomes are from the runs named in
        fixed die.
      - ``make signoff SIGNOFF_ARGS=--record``, ``make check-floorplan``,
        ``make layout-metrics``
-     - fixed: placed utilization 50.9% and final 54.46% on the fixed die
-       (checks pass); sign-off of the layout of 8e9372b was recorded
+     - fixed: placed utilization 51.5% and final 54.54% on the fixed die
+       (checks pass); sign-off of the layout of b31a423 was recorded
        (SIGNOFF PASS, 29 passed) before any release-bar run

@@ -1384,15 +1384,15 @@ relies on. Gating removes the hold multiplexers of about 2,400 bits, so
 a core sized from the synthesized area would shrink the die below the
 outline's minimum. The floorplan script therefore takes the die from the
 released outline (``flow/settings/floorplan.tcl``) and reports the
-utilization that it gives. On the gated netlist the placed utilization is
-50.9%, against 51.8% for part one's netlist on the same die. The
-synthesized cell area fell from 6,402 µm² to 6,216 µm². Both read under
+utilization that it gives. On the released gated netlist the placed
+utilization is 51.5%, against 51.8% for part one's netlist on the same
+die. The synthesized cell area fell from 6,402 µm² to 6,323 µm². Both read under
 the target of 54% at placement, because the outline was sized with an
 allowance for the tree, the repairs and the hold buffers that come after
 placement. The placement check keeps
 its window of 54% ± 4 points, and the final utilization, with the tree,
 the repairs and the hold buffers, must stay within 50% to 58%. The
-released layout of revision 3.0 has 54.46% with the spares and 54.08%
+released layout of revision 3.0 has 54.54% with the spares and 54.17%
 without (``runs/revision_3_0_complete.rst``).
 
 Spare cells

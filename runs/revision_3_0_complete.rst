@@ -341,3 +341,86 @@ cannot answer in this revision:
 The second survivor changes which cycles window SRAM 5 is read in, which
 the bench should see in the statistics. It is listed for the next
 revision of the bench, as are the others.
+
+Eighth attempt: the layout of the second defect mends
+-----------------------------------------------------
+
+The mends of b31a423 (WAITING masked with ``mbist_active`` in
+``mq_reader``, and the read data masked with the registered core reset
+instead of the link reset in ``mq_ahb_regs``) went through the complete
+flow in the working build and in a fresh clone whose build folder
+started empty (clone of 15a86f5, whose flow inputs are those of
+b31a423). Both final databases have MD5 fe01895b. Global routing had no
+overflow, the detailed route left 0 violations, the ECO's first pass
+inserted 11 delay cells, and the repair stage found nothing to do::
+
+    eco: 11 endpoints to repair, 0 that delay cells cannot repair
+    eco: 0 violations left by the router
+    eco: no hold miss or slew over its limit after the first pass
+    func     FF          35.0         17.6         -1.4          5.1
+
+``make signoff SIGNOFF_ARGS=--record`` in the working checkout::
+
+    SIGNOFF PASS mesquite: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Every own check passed after it, and so did the read-back, which now has
+no arc through the block to compare::
+
+    corner check paths low_rest at              high_rest at              misses
+    SS     setup   526    -0.01 cor_data[15]        0.01 tap_tms             0
+    SS     hold    521    -0.01 cor_data[24]        0.01 ahb_hrdata[5]       0
+    readback: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Seventh attempt (8e9372b)
+     - Eighth attempt (b31a423)
+   * - Sign-off power_mw
+     - 27.571
+     - 27.583
+   * - Register to register setup at SS, hold at FF
+     - +18.8 ps, +5.1 ps
+     - +22.6 ps, +5.1 ps
+   * - Macro input hold at FF, least
+     - +5.2 ps
+     - +5.6 ps (``wd_in[27]`` of window SRAM 7)
+   * - Worst gate enable setup at SS
+     - +118.9 ps (multiplier operand gate)
+     - +77.2 ps (capture beat gate)
+   * - Worst clock pin slew (sign-off, TT)
+     - 27.8 ps
+     - 39.2 ps (``u_front.u_tree.u_sum_g3.total[1]``)
+   * - Delay cells, ECO first pass and repair
+     - 3 and 1
+     - 11 and 0
+   * - Hold buffers
+     - 5,366, 5.27%
+     - 5,565, 5.45%
+   * - Final utilization with and without spares
+     - 54.46%, 54.08%
+     - 54.54%, 54.17%
+   * - Read-back
+     - failed, 15 rows of the ``hresetn`` arc without a flat counterpart
+     - passed, 525 ports within 0.01 ps
+   * - Mutants, whole design and control
+     - 28 of 30, 16 of 20
+     - 27 of 30, 16 of 20
+
+The own timing figures come from ``scripts/trial_timing.tcl`` on the
+final database with extracted wires in the functional mode. The
+synthesized netlist has 144 more cells than the seventh attempt's
+(51,287), so placement, the tree and the hold repair all moved. The
+clock pin slew rose but stays under the 60 ps limit. It was not traced
+further.
+
+Sign-off's mutant draw follows the netlist, so it changed. A new
+survivor, ``rtl/mq_reader.sv:106`` (``stat_lag[1]`` inverted), is missed
+by the locked bench, whose runs keep the lag at 1 or 2 with small
+increments. The front-end unit bench catches it (all 23 of its scenarios
+fail, at 8 and at 4 lanes, on a copy of the RTL with the inversion), and it now runs in
+``make checks`` (``make check-front-unit``). Its model had expected the
+old WAITING in one MBIST scenario and was corrected with the mend. The
+other survivors are those listed above, with ``rtl/mq_reader.sv:119``
+now at line 120.

@@ -52,3 +52,4 @@ r30_part2_run4,2026-12-27,2943eb1,sign-off,0.0,0.0,6.8,0,0,,"working build of th
 r30_part2_run5,2026-12-27,132c59a,sign-off,0.0,0.0,6.5,0,0,7516,"fresh clone, mended RTL: signoff --record FAIL on clocks only (u_track.u_jones.cor_data[13]/CLK 69.6 ps at TT, a register the tree left on a branch net); 27 passed; power 27.569 mW; make checks all pass but IR drop (Verilator internal error under SAIF tracing); fixes in e4e8930; record not committed"
 r30_part2_run6,2026-12-27,ea983d8,eco,0.0,0.0,4.5,0,6,,"working build from the clock tree stage with registers moved off branch nets (2 moved): ECO second pass stopped on DRT-1231 (u_track.u_recip.fraction_stage4[7]/SE, no access point); with the cell's nets taken up and routed again (ea983d8, tried on that database by hand) 6 shorts with VDD on M6 were left by net1921 (hold1922 to hold6628); not signed off"
 r30_part2_run7,2026-12-27,8e9372b,sign-off,0.0,0.0,5.1,0,0,7512.1,"repair a stage of its own, allowance only beside a miss: 1 delay cell, 0 violations after one DRT-1231 retry; final MD5 82c1f58d in the working build and a fresh clone; signoff --record PASS (29 passed); make checks pass in the clone; power 27.571 mW; views written, read-back missed on the hresetn to ahb_hrdata arc"
+r30_part2_run8,2026-12-27,b31a423,sign-off,0.0,0.0,5.1,0,0,7530.05,"second defect mends (WAITING with TRACKING, read data masked by the registered core reset): working build and fresh clone, final MD5 fe01895b; ECO 11 delay cells, repair none; signoff --record PASS (29 passed); own checks and read-back pass (525 ports within 0.01 ps); power 27.583 mW"
