@@ -18,10 +18,10 @@ south-east.
 
 ## Release 3.0
 
-Revision 3.0 is the current hand-off. It is a new mask set on all
-layers, on the die, pins and bump sites of release 2.1, with the
-function of revision 2.1, three mends and a lower workload power from
-clock gating (specification, sections Clock gating and Starting and
+Revision 3.0 is the current hand-off, and it is signed off. It is a new
+mask set on all layers, on the die, pins and bump sites of release 2.1,
+with the function of revision 2.1, four mends and a lower workload power
+from clock gating (specification, sections Clock gating and Starting and
 stopping; interface, section Differences between revisions):
 
 - ID 0x4D510504 at 4 lanes and IDCODE 0x54D5101F.
@@ -34,33 +34,27 @@ stopping; interface, section Differences between revisions):
   and an Update-IR of MBIST during a core reset is dropped.
 - An MBIST run leaves the filter in the state of the last issued update.
 - The fabric reads the reset values of the crossings from the first cycle
-  of a core reset (snapshot registers 0, PENDING 1).
+  of a core reset (snapshot registers 0, PENDING 1). The mask is the
+  registered core reset, so no input reaches `ahb_hrdata` through logic.
+- STATUS.WAITING falls with TRACKING as an MBIST run starts.
 
-The layout is that of commit 8e9372b; later commits change no input of
-it. `make release SIGNOFF_ARGS=--record` in a fresh clone with a build
-folder of its own built it to GDS, and its final database (MD5 82c1f58d)
-equals the working build's byte for byte. The clone started at 2f3a369,
-where it built synthesis to the detailed route; 8e9372b changes only
-the ECO's repair, so those stages were up to date there. The release
-target itself failed twice. Its sign-off step stopped at once, because
-`--record` cannot run with `--release`, so sign-off was recorded and
-then judged against the release bars in the working checkout, on the
-working build's copy of the layout, where the locked limits are found
-(in the clone sign-off's lock check is not applicable). Its views stage
-stopped on the new arc from `hresetn` to the read data (the link reset
-clears the snapshot fields at once), which the model writer did not
-expect. `flow/views.tcl` now measures such arcs like every other, and
-the views and read-back were built in the working build. The own checks
-ran in the clone.
+The layout is that of commit b31a423, and later commits change no input
+of it. `make finish` built it in the working build and in a fresh clone
+whose build folder started empty, and the two final databases are equal
+byte for byte (MD5 fe01895b). `make signoff SIGNOFF_ARGS=--record` ran in
+the working checkout, where the locked limits are found, and `make
+checks` ran again in the clone at 4a3e0d3 (`runs/revision_3_0_complete.rst`,
+eighth attempt).
 
 | Run | Verdict |
 |---|---|
-| `signoff run signoff/mesquite.toml --record` | `SIGNOFF PASS mesquite: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`; slack 84 of 84, clocks 44 of 44, electrical 25 of 25, faults 14 of 14; `runs/signoff.csv` renewed |
-| `make checks` (fresh clone) | all pass: both log proofs, four-state reset (3 of 3, 0 unknown of 7,576 samples), MBIST and TAP (11 of 11, IDCODE 0x54D5101F), scan shift (24 chains, 5,176 flops, 3 skews), random starts (36 of 36), lockstep and its fault, gate enable unit bench, layout metrics, IR drop |
+| `make signoff SIGNOFF_ARGS=--record`: sign-off | `SIGNOFF PASS mesquite: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`; slack 84 of 84, clocks 44 of 44, electrical 25 of 25, faults 14 of 14; `runs/signoff.csv` renewed |
+| `make signoff`: own checks | all pass: both log proofs, lockstep and its fault, gate enable and front-end unit benches, four-state reset (3 of 3, 0 unknown of 7,576 samples), MBIST and TAP (11 of 11, IDCODE 0x54D5101F), scan shift (24 chains, 5,176 flops, 3 skews), random starts (36 of 36), layout metrics, IR drop |
+| `make signoff`: read-back | `readback: PASS`; 525 ports, every setup and hold within 0.01 ps at SS, TT and FF; the models hold no combinational arc |
+| `make checks` (fresh clone, 4a3e0d3) | all pass, with the same figures; writes the tables of `runs/test_results/` |
 | `signoff run signoff/mesquite.toml --release` (after the record) | `SIGNOFF PASS mesquite: 30 passed; not applicable: frozen, antenna, rebuilt, levels`; record 20 of 20 |
-| `make views`, `make readback` | views written (GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode, pins, chains, spares); read-back **missed**: every compared port and check is within the limits (rest −0.01 to +1.54 ps, the new arc from `hresetn` to `ahb_hrdata` included), but 15 hold rows of that arc (4 read data bits and `hresetn`, at each corner) have no flat counterpart, because flat timing's path lists do not reach them; listed in `signoff/pending` |
-| `make ci` (clean clone of 4f69b9e, empty HOME) | pass in 11 minutes: bench 17 of 17, coverage 98.2% lines and 95.6% branches, mutants 28 of 30 and 16 of 20, both proofs, lockstep, top-level defect tests, place, `--early`, floorplan with the scan settings |
-| `make check-top-defects` | `TOP DEFECTS PASS`, 4 tests at 8 and 4 lanes; all 8 runs fail on the RTL before the mends (`runs/revision_3_0_defects.rst`) |
+| `bash .ci/run` (clean clone of 815931a, empty HOME) | pass in 8 minutes: bench 17 of 17, coverage 98.2% lines and 95.6% branches, mutants 27 of 30 and 16 of 20, both proofs, lockstep, top-level defect tests, place, `--early`, floorplan with the scan settings |
+| `make check-top-defects` | `TOP DEFECTS PASS`, 5 tests at 8 and 4 lanes; each fails on the RTL before its mend (`runs/revision_3_0_defects.rst`) |
 
 Workload power at TT by class, from the recorded sign-off run
 (`scripts/power_split.py`, `runs/power/split_rev3_0.rst`; SRAM figures
@@ -72,12 +66,12 @@ are estimates from an abstract, typical-only model):
 | SRAM, the specification's 1.5 mW each, added by sign-off | 15.0 | 15.0 |
 | Clock tree buffers and inverters, clock gates | 3.69 | 1.37 |
 | Flops and latches | 4.09 | 1.12 |
-| Combinational logic and hold buffers | 2.41 | 2.02 |
+| Combinational logic and hold buffers | 2.41 | 2.03 |
 | Spares and ties | 0.10 | 0.10 |
-| Sign-off power_mw | 48.20 | 27.57 |
+| Sign-off power_mw | 48.20 | 27.58 |
 
-The saving of 20.63 mW compares with the estimate's 19.36 mW (16.74 mW
-after its allowance, which set the goal of 31.46 mW). Gates clock 4,861
+The saving of 20.62 mW compares with the estimate's 19.36 mW (16.74 mW
+after its allowance, which set the goal of 31.46 mW). Gates clock 4,871
 of the 5,365 registers and latches, against 1,253 flops before gating.
 The SRAM clock energy fell most, as the estimate said, because a window
 SRAM is enabled in 38% of the cycles and a log SRAM in 2.6%. Each gate's
@@ -90,59 +84,58 @@ copy of the layout:
 
 ### Targets of revision 3.0
 
-Measured on the layout of 8e9372b.
+Measured on the layout of b31a423.
 
 | Target | Specification | Measured | Judged by |
 |---|---|---|---|
 | Update period, latency | 160 cycles at 4 lanes; at most 96 cycles | 160 cycles; 96 cycles | sign-off bench and goals |
-| Setup and hold, every mode, SS TT FF | 0 ps or better | met; register to register +18.8 ps setup at SS and +5.1 ps hold at FF (sign-off's setup figure 0 ps is the chain 23 lockup latch, which borrows); SRAM inputs +5.2 ps hold at FF at least | sign-off slack; `scripts/trial_timing.tcl` |
-| Gated timing bar | register to register setup at SS and hold at FF at least +5 ps | +18.8 ps and +5.1 ps | `scripts/trial_timing.tcl` on the final database |
-| Clock pin slew | at most 60 ps | 27.8 ps at TT | sign-off clocks |
+| Setup and hold, every mode, SS TT FF | 0 ps or better | met; register to register +22.6 ps setup at SS and +5.1 ps hold at FF (sign-off's setup figure 0 ps is the chain 23 lockup latch, which borrows); SRAM inputs +5.6 ps hold at FF at least | sign-off slack; `scripts/trial_timing.tcl` |
+| Gated timing bar | register to register setup at SS and hold at FF at least +5 ps | +22.6 ps and +5.1 ps | `scripts/trial_timing.tcl` on the final database |
+| Clock pin slew | at most 60 ps | 39.2 ps at TT | sign-off clocks |
 | Slew, capacitance | within the Liberty limits | 25 of 25 | sign-off electrical |
 | Die outline | 22,650 to 23,575 µm², aspect 1.48 to 1.52 | 23,112 µm², 1.4931 (the released die) | sign-off goals |
-| Utilization, SLVT, hold buffers | 54%; at most 28%; under 8% | 54.46% with spares, 54.08% without; 0%; 5.27% | `make layout-metrics` |
+| Utilization, SLVT, hold buffers | 54%; at most 28%; under 8% | 54.54% with spares, 54.17% without; 0%; 5.45% | `make layout-metrics` |
 | Scan chains | at most 24, within 2% | 24 of 215 and 216 flops, 0.47% | `make layout-metrics` |
-| Static IR drop, 1.25 x higher case | at most 3% per rail | capture 0.88% VDD, 0.78% VSS (65.4 mW); tracking 1.50%, 1.70% (37.7 mW) | `make ir-drop` |
-| Static IR drop at the workload | at most 3% per rail | 0.74% VDD, 0.66% VSS | sign-off ir |
-| Power at the workload, TT | at most 31.46 mW (the plan's goal, an estimate) | 27.57 mW | sign-off power |
+| Static IR drop, 1.25 x higher case | at most 3% per rail | capture 0.91% VDD, 0.79% VSS (65.4 mW); tracking 1.49%, 2.04% (37.8 mW) | `make ir-drop` |
+| Static IR drop at the workload | at most 3% per rail | 0.75% VDD, 0.66% VSS | sign-off ir |
+| Power at the workload, TT | at most 31.46 mW (the plan's goal, an estimate) | 27.58 mW | sign-off power |
 | Equivalence, gate simulation | proven; all runs | 6 of 6; 24 of 24 | sign-off equiv, gatesim |
-| Coverage, mutants | 90%; 85% of 30 and 70% of 20 | 98.2% lines, 95.6% branches; 28 of 30, 16 of 20 | sign-off coverage, mutants |
+| Coverage, mutants | 90%; 85% of 30 and 70% of 20 | 98.2% lines, 95.6% branches; 27 of 30, 16 of 20 | sign-off coverage, mutants |
 | Router and deck DRC, LVS | clean | clean | sign-off routing, drc, lvs |
-| Liberty read-back | every port, setup and hold, SS TT FF: at most 2 ps optimistic, 30 ps pessimistic | every compared path within 1.54 ps, but 15 hold rows of the `hresetn` arc without a flat counterpart: **missed** | `make readback` |
+| Liberty read-back | every port, setup and hold, SS TT FF: at most 2 ps optimistic, 30 ps pessimistic | 525 ports within 0.01 ps | `make readback` |
 
 Open in revision 3.0:
 
-- The mutant survivors of sign-off's draw (2 of 30 and 4 of 20, within
-  its bars: `rtl/mq_mul_array.sv:28`, `rtl/mq_front.sv:131`,
-  `rtl/mq_kalman.sv:487` and `:488`, `rtl/mq_reader.sv:119`,
-  `rtl/mq_core_regs.sv:189`) wait for the next revision of the locked
-  bench (`runs/revision_3_0_complete.rst`).
+- The mutant survivors of sign-off's draw (3 of 30 and 4 of 20, within
+  its bars: `rtl/mq_reader.sv:106`, `rtl/mq_mul_array.sv:28`,
+  `rtl/mq_front.sv:131`, `rtl/mq_kalman.sv:487` and `:488`,
+  `rtl/mq_reader.sv:120`, `rtl/mq_core_regs.sv:189`) wait for the next
+  revision of the locked bench (`runs/revision_3_0_complete.rst`). The
+  front-end unit bench (`make check-front-unit`, in `make checks`) fails
+  on the first of them, an inverted `stat_lag[1]`, in all 23 scenarios
+  at each lane count.
 - The capture beat gate also opens for the invalid beats of an open span
   and during MBIST, and the lockstep check holds `scan_en` at 0 and runs
   one random seed.
 - The top-level defect tests compare two copies rather than the model
-  for the MBIST abort, and cover register reads only in the first cycle
-  of a core reset (`runs/revision_3_0_defects.rst`).
+  for the MBIST abort, cover register reads only in the first cycle of a
+  core reset, and meet the one failing phase of the WAITING test only
+  because the snapshot period divides its grid of starts
+  (`runs/revision_3_0_defects.rst`).
 - The crossing times in the interface are derived from the RTL's
   synchronizer chains, not measured by a test.
 - The IR drop check builds its bench without Verilator's optimizations,
   because Verilator 5.046 stops with an internal error under SAIF
   tracing, and Verilator 5.032 cannot build the RTL.
-- The repair stage's router still stops once on an untouched scan-enable
-  pin (DRT-1231) and routes on its second attempt, and routing a long
-  net again among held wires left shorts that only more freedom cleared
-  (`runs/revision_3_0_complete.rst`). Repairs that touch many nets may
-  meet that again.
-- The read data has a combinational arc from `hresetn`, through the link
-  reset that clears the snapshot fields. It is timed (2.0 ns in, 2.0 ns
-  out, about 0.40 ns through at SS) and the Liberty models carry it, but
-  the read-back does not reach 15 of its hold rows in flat timing
-  (`signoff/pending`).
+- The repair stage's router has stopped once on an untouched scan-enable
+  pin (DRT-1231) and routed on its second attempt, and routing a long net
+  again among held wires has left shorts that only more freedom cleared
+  (`runs/revision_3_0_complete.rst`). This layout needed no repair.
 - Slack per mode is not compared with part one, whose sign-off report
   was not kept; the register-to-register bar above is the comparison.
-- The release bars were judged on the same database that was recorded
-  (equal to the fresh clone's), so they compare the record with itself
-  and not with a second sign-off of another build.
+- The release bars were judged on the same database that was recorded,
+  so they compare the record with itself and not with a second sign-off
+  of another build.
 
 ### Part one: fold and power baseline
 
@@ -747,16 +740,17 @@ Measured in the release 1.0 run at commit 539098b.
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutants checks, both log proofs, the lockstep check, the top-level defect tests, the flow through placement, `signoff --early` on the placed database, and the floorplan check with the scan settings |
 | `make reports` | Synthesis, floorplan, power grid, placement with the spare clusters, and timing reports at SS and FF in every mode |
 | `make finish` | Scan stitch, clock trees, global and detailed route, the timing ECO with decap (`make eco`), its hold and slew repair on the routed database (`make repair`), fill, final netlist and GDS |
-| `make signoff` | Rebuilds the layout, runs the whole sign-off command on `mesquite`, then the project's own checks (`make checks`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make checks` | The project's own checks: both log proofs, the lockstep check and its fault, the gate enable unit bench, four-state reset, MBIST and TAP and scan shift on the final netlist, the RTL bench from random starts, layout metrics (with spares and decap) and IR drop; writes `runs/test_results/` |
-| `make check-top-defects` | The top-level tests of the held MBIST start, the MBIST abort and the reads as a core reset starts, at 8 and 4 lanes (`tests/unit/top`, in `make ci`) |
+| `make signoff` | Rebuilds the layout, runs the whole sign-off command on `mesquite`, then the project's own checks (`make checks`) and the read-back of the views (`make readback`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make checks` | The project's own checks: both log proofs, the lockstep check and its fault, the gate enable and front-end unit benches, four-state reset, MBIST and TAP and scan shift on the final netlist, the RTL bench from random starts, layout metrics (with spares and decap) and IR drop; writes `runs/test_results/` |
+| `make check-top-defects` | The top-level tests of the held MBIST start, the MBIST abort, the reads as a core reset starts and STATUS as an MBIST run starts, at 8 and 4 lanes (`tests/unit/top`, in `make ci`) |
 | `make check-lockstep` | Runs `rtl/` at e2fc087 (part one, modules renamed by `tests/lockstep/rename.py`, with the later mends of `tests/lockstep/reference_mends.patch`) and the gated `rtl/` side by side on the bench's tests and random AHB-Lite and TAP traffic, and compares every output in every cycle (in `make ci`); `make check-lockstep-fault` shows it failing on a wrong enable |
+| `make check-front-unit` | The capture, reader, lanes and adder tree against the front-end model, cycle by cycle, at 8 and 4 lanes, and one corrupted run that must fail (`tests/unit/front`, in `make checks`) |
 | `make check-gating-unit` | The capture and lane gate enables against free-running copies of their registers at 4 and 8 lanes; `make check-gating-faults` shows it failing on four wrong enables |
 | `make trial-timing` | Times the clock tree stage in every mode at SS, TT and FF for the placed trial: register paths, every gate's enable and placement, the macro clocks and inputs, and the hold buffers |
 | `make check-log-mutants` | The ten hand mutants of the log trigger against the top bench, the log unit bench and the re-arm proof (16 minutes); writes `runs/test_results/log_hand_mutants.rst` |
 | `make views` | The hand-off views in `build/flow/views/`: GDS, LEF, netlist, SPEF and an early and a late Liberty model per corner, the SDC of every mode, the pin order, the scan chain order and the spare cells |
 | `make readback` | Times every port of the SS, TT and FF models against flat timing of the final layout |
-| `make release` | Rebuilds the layout, runs the release bars with `make checks` beside them, then the views, the read-back and the pictures |
+| `make release` | Rebuilds the layout, runs the release bars with `make checks` beside them, then the views, the read-back and the pictures; record the run with `make signoff SIGNOFF_ARGS=--record` first, since the sign-off command refuses `--record` with `--release` |
 | `make picture` | The routed layout, spare and clock gate pictures |
 | `make check-log-proof`, `make check-rearm-proof` | The SymbiYosys proofs that the ENTRIES count saturates and that the log trigger keeps and re-arms as specified, both on `rtl/` |
 | `python3 scripts/power_split.py RUN NETLIST ...` | Splits the workload power of a sign-off power run by class and by unit (`runs/power_baseline.rst` gives the command lines) |
