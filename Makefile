@@ -169,9 +169,9 @@ signoff: finish
 # Expected identity of the revision for the check benches
 REVISION_ID := REVISION=3.0 IDCODE=0x54D5101F ID_VERSION=0x05 DESIGN=design.json
 
-checks: check-log-proof check-rearm-proof check-lockstep check-lockstep-fault check-gating-unit check-front-unit check-resets check-mbist check-scan check-random-start layout-metrics ir-drop
+checks: check-log-proof check-rearm-proof check-lockstep check-lockstep-fault check-gating-unit check-front-unit check-track-unit check-resets check-mbist check-scan check-random-start layout-metrics ir-drop
 
-.PHONY: check-rearm-proof check-log-mutants check-top-defects check-lockstep check-lockstep-fault check-gating-unit check-gating-faults check-front-unit trial-timing
+.PHONY: check-rearm-proof check-log-mutants check-top-defects check-lockstep check-lockstep-fault check-gating-unit check-gating-faults check-front-unit check-track-unit trial-timing
 
 # Run the part-one RTL (rtl/ at e2fc087, modules renamed, with the later function mends) and the gated RTL side by side, and compare every output in every cycle
 check-lockstep:
@@ -192,6 +192,10 @@ check-top-defects:
 # Check the capture, reader, lanes and adder tree against the front-end model, cycle by cycle, at 8 and 4 lanes
 check-front-unit:
 	FRONT_WORK=$(CURDIR)/build/checks/front tests/unit/front/run.sh
+
+# Check the multiplier array, reciprocal, CORDIC, Kalman engine and Jones stage bit for bit against the back-end model
+check-track-unit:
+	tests/unit/track/run.sh
 
 # Check the enables of the capture and lane gates against free-running copies of their registers
 check-gating-unit:

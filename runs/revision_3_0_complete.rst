@@ -424,3 +424,46 @@ fail, at 8 and at 4 lanes, on a copy of the RTL with the inversion), and it now 
 old WAITING in one MBIST scenario and was corrected with the mend. The
 other survivors are those listed above, with ``rtl/mq_reader.sv:119``
 now at line 120.
+
+Each survivor was then tried by hand, as a patch on a scratch copy of
+``rtl/``, against the two unit benches of the data path:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Survivor
+     - Unit bench
+     - Outcome
+   * - ``rtl/mq_reader.sv:106``, ``stat_lag[1]`` inverted
+     - front end
+     - caught, all 23 scenarios at each lane count
+   * - ``rtl/mq_reader.sv:120``, ``reading`` stuck at 1 in the even read
+       enable
+     - front end
+     - caught, all 23 scenarios at 4 lanes
+   * - ``rtl/mq_kalman.sv:487``, ``history_new`` loaded with all ones
+     - back end
+     - caught (``TRACK UNIT FAIL: 211168 mismatches over 700 updates``)
+   * - ``rtl/mq_kalman.sv:488``, ``history_old`` not cleared by the reset
+     - back end
+     - missed; no run makes a lag-2 update before the first issue after
+       a reset
+   * - ``rtl/mq_mul_array.sv:28``, ``stage_valid`` reset to 01
+     - back end
+     - missed; the partial products load once after a reset from
+       operands that no consumer takes, so the outputs do not change
+   * - ``rtl/mq_front.sv:131``, window SRAM 5 enabled on the inverse of
+       ``read_enable[4]``
+     - front end
+     - missed at 4 lanes; the macro then reads the same address one
+       cycle early and holds it, so only its enable cycles change
+   * - ``rtl/mq_core_regs.sv:189``, the log address loaded in every state
+       while a read is pending
+     - not tried
+     - the fabric holds the address until the acknowledge, so the load
+       repeats the same value
+
+The back-end unit bench now runs in ``make checks`` as well (``make
+check-track-unit``). The last three rows rest on reading the RTL, not on
+a proof, and the ``history_old`` survivor still needs a test.

@@ -741,10 +741,11 @@ Measured in the release 1.0 run at commit 539098b.
 | `make reports` | Synthesis, floorplan, power grid, placement with the spare clusters, and timing reports at SS and FF in every mode |
 | `make finish` | Scan stitch, clock trees, global and detailed route, the timing ECO with decap (`make eco`), its hold and slew repair on the routed database (`make repair`), fill, final netlist and GDS |
 | `make signoff` | Rebuilds the layout, runs the whole sign-off command on `mesquite`, then the project's own checks (`make checks`) and the read-back of the views (`make readback`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make checks` | The project's own checks: both log proofs, the lockstep check and its fault, the gate enable and front-end unit benches, four-state reset, MBIST and TAP and scan shift on the final netlist, the RTL bench from random starts, layout metrics (with spares and decap) and IR drop; writes `runs/test_results/` |
+| `make checks` | The project's own checks: both log proofs, the lockstep check and its fault, the gate enable, front-end and back-end unit benches, four-state reset, MBIST and TAP and scan shift on the final netlist, the RTL bench from random starts, layout metrics (with spares and decap) and IR drop; writes `runs/test_results/` |
 | `make check-top-defects` | The top-level tests of the held MBIST start, the MBIST abort, the reads as a core reset starts and STATUS as an MBIST run starts, at 8 and 4 lanes (`tests/unit/top`, in `make ci`) |
 | `make check-lockstep` | Runs `rtl/` at e2fc087 (part one, modules renamed by `tests/lockstep/rename.py`, with the later mends of `tests/lockstep/reference_mends.patch`) and the gated `rtl/` side by side on the bench's tests and random AHB-Lite and TAP traffic, and compares every output in every cycle (in `make ci`); `make check-lockstep-fault` shows it failing on a wrong enable |
 | `make check-front-unit` | The capture, reader, lanes and adder tree against the front-end model, cycle by cycle, at 8 and 4 lanes, and one corrupted run that must fail (`tests/unit/front`, in `make checks`) |
+| `make check-track-unit` | The tracking back end (`mq_track`) bit for bit against the back-end model over 700 updates (`tests/unit/track`, in `make checks`) |
 | `make check-gating-unit` | The capture and lane gate enables against free-running copies of their registers at 4 and 8 lanes; `make check-gating-faults` shows it failing on four wrong enables |
 | `make trial-timing` | Times the clock tree stage in every mode at SS, TT and FF for the placed trial: register paths, every gate's enable and placement, the macro clocks and inputs, and the hold buffers |
 | `make check-log-mutants` | The ten hand mutants of the log trigger against the top bench, the log unit bench and the re-arm proof (16 minutes); writes `runs/test_results/log_hand_mutants.rst` |
