@@ -447,8 +447,9 @@ Each survivor was then tried by hand, as a patch on a scratch copy of
      - caught (``TRACK UNIT FAIL: 211168 mismatches over 700 updates``)
    * - ``rtl/mq_kalman.sv:488``, ``history_old`` not cleared by the reset
      - back end
-     - missed; no run makes a lag-2 update before the first issue after
-       a reset
+     - missed; after a reset the lag is 0 until the first issue, which
+       loads ``history_old`` from the cleared ``history_new``, so the
+       stale value is never used
    * - ``rtl/mq_mul_array.sv:28``, ``stage_valid`` reset to 01
      - back end
      - missed; the partial products load once after a reset from
@@ -465,5 +466,5 @@ Each survivor was then tried by hand, as a patch on a scratch copy of
        repeats the same value
 
 The back-end unit bench now runs in ``make checks`` as well (``make
-check-track-unit``). The last three rows rest on reading the RTL, not on
-a proof, and the ``history_old`` survivor still needs a test.
+check-track-unit``). The four missed rows rest on reading the RTL, not on
+a proof of equivalence.
