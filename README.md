@@ -110,10 +110,10 @@ Open in revision 3.0:
   its bars: `rtl/mq_reader.sv:106`, `rtl/mq_mul_array.sv:28`,
   `rtl/mq_front.sv:131`, `rtl/mq_kalman.sv:487` and `:488`,
   `rtl/mq_reader.sv:120`, `rtl/mq_core_regs.sv:189`) wait for the next
-  revision of the locked bench (`runs/revision_3_0_complete.rst`). The
-  front-end unit bench (`make check-front-unit`, in `make checks`) fails
-  on the first of them, an inverted `stat_lag[1]`, in all 23 scenarios
-  at each lane count.
+  revision of the locked bench. The front-end and back-end unit benches
+  (in `make checks`) catch three of them (`mq_reader.sv:106` and `:120`,
+  `mq_kalman.sv:487`). The other four change no output by a reading of
+  the RTL, which no proof backs (`runs/revision_3_0_complete.rst`).
 - The capture beat gate also opens for the invalid beats of an open span
   and during MBIST, and the lockstep check holds `scan_en` at 0 and runs
   one random seed.
