@@ -468,3 +468,11 @@ Each survivor was then tried by hand, as a patch on a scratch copy of
 The back-end unit bench now runs in ``make checks`` as well (``make
 check-track-unit``). The four missed rows rest on reading the RTL, not on
 a proof of equivalence.
+
+``make release`` then ran in the clone at afc6639, on its own build of the
+same layout, and passed (exit status 0): the release bars gave ``SIGNOFF
+PASS mesquite: 29 passed; not applicable: lock, frozen, antenna, rebuilt,
+levels`` with the record 20 of 20 (the lock check does not apply outside
+the folder of the locked limits), every own check passed beside it, and
+the views, the read-back (``readback: PASS``) and the pictures were
+written.

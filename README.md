@@ -42,9 +42,9 @@ The layout is that of commit b31a423, and later commits change no input
 of it. `make finish` built it in the working build and in a fresh clone
 whose build folder started empty, and the two final databases are equal
 byte for byte (MD5 fe01895b). `make signoff SIGNOFF_ARGS=--record` ran in
-the working checkout, where the locked limits are found, and `make
-checks` ran again in the clone at 4a3e0d3 (`runs/revision_3_0_complete.rst`,
-eighth attempt).
+the working checkout, where the locked limits are found. In the clone
+`make checks` ran again at 4a3e0d3 and `make release` at afc6639
+(`runs/revision_3_0_complete.rst`, eighth attempt).
 
 | Run | Verdict |
 |---|---|
@@ -53,6 +53,7 @@ eighth attempt).
 | `make signoff`: read-back | `readback: PASS`; 525 ports, every setup and hold within 0.01 ps at SS, TT and FF; the models hold no combinational arc |
 | `make checks` (fresh clone, 4a3e0d3) | all pass, with the same figures; writes the tables of `runs/test_results/` |
 | `signoff run signoff/mesquite.toml --release` (after the record) | `SIGNOFF PASS mesquite: 30 passed; not applicable: frozen, antenna, rebuilt, levels`; record 20 of 20 |
+| `make release` (fresh clone, afc6639) | passes: `SIGNOFF PASS mesquite: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels` (the lock check does not apply outside the folder of the locked limits), record 20 of 20; every own check passes; views written; `readback: PASS` |
 | `bash .ci/run` (clean clone of 815931a, empty HOME) | pass in 8 minutes: bench 17 of 17, coverage 98.2% lines and 95.6% branches, mutants 27 of 30 and 16 of 20, both proofs, lockstep, top-level defect tests, place, `--early`, floorplan with the scan settings |
 | `make check-top-defects` | `TOP DEFECTS PASS`, 5 tests at 8 and 4 lanes; each fails on the RTL before its mend (`runs/revision_3_0_defects.rst`) |
 
@@ -133,9 +134,10 @@ Open in revision 3.0:
   (`runs/revision_3_0_complete.rst`). This layout needed no repair.
 - Slack per mode is not compared with part one, whose sign-off report
   was not kept; the register-to-register bar above is the comparison.
-- The release bars were judged on the same database that was recorded,
-  so they compare the record with itself and not with a second sign-off
-  of another build.
+- The release bars compare the record with a sign-off of the same
+  database (in the working checkout) or of a byte-for-byte equal one (in
+  the clone), so they show that the build repeats, not that the figures
+  hold across builds that differ.
 
 ### Part one: fold and power baseline
 
