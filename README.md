@@ -54,7 +54,7 @@ the working checkout, where the locked limits are found. In the clone
 | `make checks` (fresh clone, 4a3e0d3) | all pass, with the same figures; writes the tables of `runs/test_results/` |
 | `signoff run signoff/mesquite.toml --release` (after the record) | `SIGNOFF PASS mesquite: 30 passed; not applicable: frozen, antenna, rebuilt, levels`; record 20 of 20 |
 | `make release` (fresh clone, afc6639) | passes: `SIGNOFF PASS mesquite: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels` (the lock check does not apply outside the folder of the locked limits), record 20 of 20; every own check passes; views written; `readback: PASS` |
-| `bash .ci/run` (clean clone of 815931a, empty HOME) | pass in 8 minutes: bench 17 of 17, coverage 98.2% lines and 95.6% branches, mutants 27 of 30 and 16 of 20, both proofs, lockstep, top-level defect tests, place, `--early`, floorplan with the scan settings |
+| `bash .ci/run` (clean clones of 815931a and 0954b7e, empty HOME) | pass in 8 and 9 minutes: bench 17 of 17, coverage 98.2% lines and 95.6% branches, mutants 27 of 30 and 16 of 20, both proofs, lockstep, top-level defect tests, place, `--early`, floorplan with the scan settings |
 | `make check-top-defects` | `TOP DEFECTS PASS`, 5 tests at 8 and 4 lanes; each fails on the RTL before its mend (`runs/revision_3_0_defects.rst`) |
 
 Workload power at TT by class, from the recorded sign-off run
